@@ -1,0 +1,218 @@
+Susak-C2C interface
+===================
+
+This document gives what is seen at the ports and registers of
+``susak_c2c`` and ``c2c_lane``, fully enough to verify from. The function
+behind it is in the specification. All cycle counts are core cycles between
+the cycles in which two events are presented at the top's ports.
+
+Top ports
+---------
+
+=========================  =====  =========  ============================================
+Port                       Dir    Width      Meaning
+=========================  =====  =========  ============================================
+``clk``                    in     1          core clock, 1.0 GHz
+``rst_n``                  in     1          core reset, asynchronous, active low
+``ring_clk``               in     1          ring clock, 100 MHz, asynchronous to ``clk``
+``ring_rst_n``             in     1          ring reset, asynchronous, active low
+``pixK_valid``             in     1          beat of lane K (K = 0 to 3)
+``pixK_sol``               in     1          first beat of a row
+``pixK_eol``               in     1          last beat of a row
+``pixK_data``              in     24         two pixels, pixel ``2b`` in [11:0]
+``pix_rgn_valid``          in     1          region select
+``pix_rgn_id``             in     8          region to select
+``resK_valid``             out    1          result beat of lane K
+``resK_sol``               out    1          pair 0 of a row
+``resK_eol``               out    1          last pair of a row
+``resK_perr``              out    1          parity error in the beat
+``resK_prev_ok``           out    2          previous-cell reference valid, bit i for pixel i
+``resK_next_ok``           out    2          next-cell reference valid
+``resK_data``              out    72         ``{next1, next0, prev1, prev0, pix1, pix0}``
+``res_trk_valid``          out    1          active values change, or an epoch starts
+``res_trk_region``         out    8          active region
+``res_trk_pitch``          out    28         active 12.16 pitch
+``ring_in_valid``          in     1          ring word
+``ring_in_data``           in     16
+``ring_out_valid``         out    1          ring word
+``ring_out_data``          out    16
+``scan_en``                in     1          scan shift enable, 0 in ``func``
+``scan_in``                in     19         chains 0 to 15 in the lanes, 16 to 18 at the top
+``scan_out``               out    19
+=========================  =====  =========  ============================================
+
+The pixel and result interfaces have no back-pressure. A source must keep
+these rules:
+
+* The four lanes start their rows in the same cycle (``pixK_sol`` together).
+* A row is at least 16 beats long.
+* The next row's first pair is not issued before the old row's drain has
+  ended. For rows of at least ``B`` beats this means at least
+  ``B_old - B_new`` idle cycles between a ``pix_eol`` beat and the next
+  ``pix_sol`` beat, where ``B = ceil((D + 4) / 2)`` for the row delays ``D``
+  of the two rows. Rows of equal delay can be back to back.
+* ``pix_rgn_valid`` comes at least 16 cycles before the ``pix_sol`` at which
+  the new region should take effect.
+
+Result timing
+~~~~~~~~~~~~~
+
+Pair ``j`` of a row with delay ``D`` is triggered by beat ``j + B`` of that
+row and presented on ``resK_*`` 8 cycles after that beat. After the
+``pix_eol`` beat, presented in cycle ``t``, the pairs not yet triggered are
+presented in cycles ``t + 9``, ``t + 10`` and so on, one per cycle. ``resK_valid``
+is low in every other cycle, and the other result outputs are then 0.
+
+The active values of a triggered pair are those of its triggering beat. Those
+of a drained pair are those of its row's ``pix_eol`` beat. The active values
+of each beat are told by ``res_trk_*``: a pulse presented in cycle ``t``
+gives the values of every beat presented from cycle ``t - 2`` on, until the
+next pulse. Pulses come every 64 cycles, and also 2 cycles after each row start
+at which a region load took effect.
+
+A bench computes the expected references from the active pitch ``P`` (the
+integer part of ``res_trk_pitch``), the round bit and coefficient row ``k =
+res_trk_pitch[15:9]`` of the table it wrote, with the formulas of the
+specification. A reference is valid, and then exact, when its flag is high.
+
+Lane ports
+----------
+
+The lane's ports are listed where they differ from the top's. All are in the
+``clk`` domain.
+
+======================  =====  ==============  ==================================================
+Port                    Dir    Width           Meaning
+======================  =====  ==============  ==================================================
+``rst_n``               in     1               synchronous reset from the top's reset tree
+``scan_in``             in     4               chains ``4K`` to ``4K + 3`` of the top
+``bc_load``             in     1               shadow load
+``bc_epoch``            in     1               epoch boundary
+``bc_gen``              in     2               generation of the load
+``bc_pitch``            in     12              integer pitch ``P``
+``bc_round``            in     1               fraction at least one half
+``bc_coef``             in     ``8*TAPS``      coefficient row, tap ``i`` in [8i+7:8i]
+``bc_par_flip``         in     1               store pixel ``4w``'s parity inverted (test)
+``sum_valid``           out    1               epoch dump
+``sum_gen``             out    2               generation of the dumped sums
+``sum_lo``              out    32              sum at lag ``C - 1``
+``sum_mid``             out    32              sum at lag ``C``
+``sum_hi``              out    32              sum at lag ``C + 1``
+``sum_count``           out    8               products per lag in the epoch, at most 128
+``sum_perr``            out    1               a result beat of the epoch had ``res_perr``
+======================  =====  ==============  ==================================================
+
+``bc_epoch`` presented in cycle ``t`` makes the shadow values active for beats
+presented from cycle ``t + 1`` on. ``bc_load`` and ``bc_epoch`` never come in
+the same cycle. A held region load is used by the ``pix_sol`` beat if the load
+was presented at least one cycle before it.
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+A frame is a run of 16-bit words with ``ring_in_valid`` high in every cycle
+of it. Frames are separated by at least one idle cycle. The station forwards
+every word two ``ring_clk`` cycles after it arrived, except a request
+addressed to this station, which it takes.
+
+Header word:
+
+=======  =================================================================
+Bits     Field
+=======  =================================================================
+[15:12]  hop count. A request with hop count 0 is for this station. Any other
+         request is forwarded with its hop count less one.
+[11:10]  kind: 0 read request, 1 write request, 2 response, 3 reserved
+[9:8]    status, in a response: 0 done, 1 address error, 2 reset error,
+         3 a frame was dropped since the last response
+[7:0]    0
+=======  =================================================================
+
+========================  ==========================================================
+Frame                     Words after the header
+========================  ==========================================================
+read request              address
+write request             address, data[15:0], data[31:16], data[47:32], data[63:48]
+response to a read        data[15:0], data[31:16], data[47:32], data[63:48]
+response to a write       none
+========================  ==========================================================
+
+Responses are forwarded unchanged. A frame of reserved kind, or a request
+whose length is wrong, is dropped and reported by status 3 on the next
+response. The ring master keeps one request outstanding on the whole ring and
+waits for its response. A request that reaches the station while it still
+works on one is dropped and reported the same way.
+
+The response leaves the station when the core access has finished. A read
+response holds the value read. A write response comes after the write.
+
+Address map
+~~~~~~~~~~~
+
+===================  ======  =====================================================
+Address              Access  Content
+===================  ======  =====================================================
+0x0000 to 0x00FF     R/W     recipe of region r (64 bits)
+0x0100 to 0x01FF     R/W     saved pitch of region r, [27:0], upper bits read 0
+0x0200 to 0x027F     R/W     coefficient row k (64 bits, tap i in [8i+7:8i])
+0x0300               R/W     ``CTRL``
+0x0301               R/W     ``STATUS``, a write clears the sticky bits
+0x0302               R       ``TRACK``
+other                        address error
+===================  ======  =====================================================
+
+Recipe word:
+
+=======  ==========================================================
+Bits     Field
+=======  ==========================================================
+[11:0]   lowest pitch in pixels, taken as at least 16
+[23:12]  highest pitch in pixels, taken as at most 2048
+[26:24]  gain shift ``g``
+[31:27]  curvature shift ``c``
+[41:32]  count threshold
+[63:42]  0
+=======  ==========================================================
+
+Control and status:
+
+========  =======  ==============================================================
+Register  Bits     Field
+========  =======  ==============================================================
+CTRL      [0]      ``TRACK_EN``: Newton steps allowed, reset 0
+CTRL      [1]      ``PAR_FLIP``: every lane stores pixel ``4w``'s parity inverted, reset 0
+STATUS    [7:0]    active region
+STATUS    [8]      a region select is waiting for its row start
+STATUS    [9]      sticky: a lane reported a parity error
+STATUS    [10]     sticky: a dump with an old generation was discarded
+TRACK     [27:0]   tracked 12.16 pitch
+TRACK     [29:28]  generation
+========  =======  ==============================================================
+
+Unused bits read 0. Writes to read-only fields are ignored.
+
+Where requests meet
+-------------------
+
+=====================================================  ==================================================
+Case                                                   Outcome
+=====================================================  ==================================================
+ring and tracker on the recipe memory                  tracker first, ring access in the next free cycle
+ring and tracker on the pitch memory                   tracker first, the same
+ring and tracker on the coefficient memory             tracker first. An update in the same cycle reads the old row, and the ring write is done in the next free cycle
+ring write to row ``k`` while an update reads it       as above: the update uses the old row, the next read of the row the new one
+ring write to the active region's saved pitch          stored, and loaded into the tracker and lanes at the next row start as a select of the active region without write back
+ring write to a selected region not yet active         stored. The select already read its pitch and is not changed
+ring write to the active pitch while a select waits    stored only, the waiting select is not changed
+region select while another waits for its row start    the later select replaces the earlier one
+region select during a Newton step                     the step in flight is cancelled, and no step is taken until the row start
+dump with an older generation                          discarded, ``STATUS[10]`` set
+ring request while ``rst_n`` is low                    reset error response
+``rst_n`` while a ring request is open                 reset error response
+``ring_rst_n`` while a ring request is open            no response, the core abandons the request
+frame during ``ring_rst_n``, or cut by its end          dropped, never half taken
+parity error                                           ``resK_perr`` on the beat, ``sum_perr`` on the epoch's dump, ``STATUS[9]``
+=====================================================  ==================================================

@@ -1,0 +1,470 @@
+Susak-C2C specification
+=======================
+
+Susak-C2C is one quadrant of the cell-to-cell comparison front end of a wafer
+inspector. Four lanes each take two 12-bit pixels per cycle at 1.0 GHz, so the
+block carries 8 Gpixel/s. A lane delays the stream by one cell pitch and emits
+every pixel together with two references, interpolated one fractional pitch
+before and one after it. The tracker in the top measures the pitch from the
+lanes' autocorrelation sums and broadcasts it back once per epoch of 64
+cycles. The block is built in ASAP7 and timed at SS, 0.63 V, 100 C for setup
+and at FF for hold.
+
+Ports, registers and the ring protocol are in the interface document. This
+document gives the function, the pipeline, the sizes and the physical plan.
+
+Levels and names
+----------------
+
+=====================================  ==========================================
+Item                                   Name
+=====================================  ==========================================
+Top level                              ``susak_c2c``
+Lane partition, built once             ``c2c_lane``, instances ``u_lane0`` to ``u_lane3``
+Core clock                             ``clk``, 1.0 ns in ``func``, 10 ns in ``shift``
+Ring clock                             ``ring_clk``, 10 ns, asynchronous to ``clk``
+Modes                                  ``func`` and ``shift`` (``scan_en`` = 1)
+Resets                                 ``rst_n`` (core), ``ring_rst_n`` (ring), active low
+Sizing parameter                       ``TAPS`` in ``c2c_pkg``, even, 2 to 6
+=====================================  ==========================================
+
+Numbers used throughout
+-----------------------
+
+=========================  =====  ==============================================
+Symbol                     Value  Meaning
+=========================  =====  ==============================================
+``TAPS``                   4      interpolator taps
+``R``                      2      row delay reach in pixels
+``P_MIN``, ``P_MAX``       16, 2048  pitch range in pixels
+``EPOCH``                  64     cycles per epoch
+``L_OUT``                  8      cycles from a triggering beat to its result beat
+``K_TRK``                  2      cycles from a change in the lanes to ``res_trk_valid``
+``LEAD``                   16     cycles from ``pix_rgn_valid`` to the row start it serves
+=========================  =====  ==============================================
+
+A cycle count between two port events is counted between the cycles in which
+each event is presented at the ports of ``susak_c2c``. The pixel ports reach
+the lanes through buffers only, so a lane sees a beat in the same cycle as the
+top.
+
+Pitch format
+------------
+
+A pitch ``p`` is held as an unsigned 12.16 fixed-point number (28 bits). Its
+integer part is ``P = p[27:16]`` and its fraction ``f = p[15:0] / 65536``.
+The rounded pitch is ``C = P + p[15]``, the nearest integer. The phase is
+``k = p[15:9]``, one of 128 rows of the coefficient table.
+
+The lanes receive ``P`` on ``bc_pitch``, ``p[15]`` on ``bc_round`` and row
+``k`` of the table on ``bc_coef``. They never see the lower fraction bits.
+
+Lane function
+-------------
+
+Rows and beats
+~~~~~~~~~~~~~~
+
+A beat is a cycle with ``pix_valid`` high. It carries pixels ``2b`` and
+``2b + 1`` of its row, where ``b`` counts beats from 0 at the beat with
+``pix_sol``. A row of ``N`` beats has pixels 0 to ``2N - 1`` and ends with the
+beat that carries ``pix_eol``. A beat with both flags is a row of one beat.
+Beats that come before the first ``pix_sol`` after reset, and beats between a
+``pix_eol`` and the next ``pix_sol``, belong to no row and are dropped. A
+``pix_sol`` that comes before the previous row's ``pix_eol`` ends that row.
+Its remaining pairs are then drained from the cycle of that ``pix_sol`` beat
+on, with the active values of the row's last beat.
+
+Row delay
+~~~~~~~~~
+
+At each row start the lane latches the row delay ``D``, the integer pitch
+active for the ``pix_sol`` beat, and keeps it for the whole row. From ``D`` it
+derives the delay in beats
+
+.. math::
+
+   B = \lceil (D + R + TAPS/2) / 2 \rceil
+
+Pixel pair ``j`` of the row (pixels ``2j`` and ``2j + 1``) is triggered by
+beat ``j + B`` of the same row. A pair whose triggering beat never comes,
+because the row ended first, is drained: after the ``pix_eol`` beat the
+remaining pairs are issued one per cycle, the first in the cycle after the
+``pix_eol`` beat. Each pair leaves exactly once, in order, ``L_OUT`` cycles
+after the cycle that issued it (its triggering beat, or its drain cycle).
+
+The drain of one row can overlap the start of the next. The old row's last
+pair is issued ``min(N_old, B_old)`` cycles after its ``pix_eol`` beat. The
+new row's first pair is issued by its beat ``B_new``, or in the cycle after
+its ``pix_eol`` beat if the row is shorter than ``B_new``. The source must
+keep the second after the first. For rows of at least ``B_new`` beats this
+means at least ``B_old - B_new`` idle cycles between the ``pix_eol`` beat and
+the next ``pix_sol`` beat, so when the delay stays the same or grows, rows can
+follow each other with no gap. If a source leaves a shorter gap, the pairs of
+the old row that are still undrained when the new row's first pair is issued
+are dropped. The bench never does this.
+
+Worked at ``D = 2048``: ``B = 1026``, so a row needs at least 1,026 beats
+before any pair is triggered, and the drain after the last beat takes 1,026
+cycles. At ``D = 16``, ``B = 10``.
+
+Active values
+~~~~~~~~~~~~~
+
+The lane holds one set of active values: the integer pitch ``P``, the round
+bit, the coefficient row ``c[0..TAPS-1]`` and the generation. Every triggered
+pair uses the active values of the cycle in which its triggering beat was
+presented. The drained pairs of a row use the active values of its
+``pix_eol`` beat. The values are carried along the pipeline with the data, so
+each stage changes when the first beat of the new values reaches it.
+
+A pair is in reach when ``D - R <= P <= D + R``. The row delay does not
+follow ``P`` within a row, so a pitch that leaves the reach makes the
+references invalid until the next row start.
+
+References
+~~~~~~~~~~
+
+For output pixel ``m`` (``m = 2j`` or ``2j + 1``) with active pitch ``P`` and
+coefficient row ``c``:
+
+.. math::
+
+   next_m = sat\Big(\big(\textstyle\sum_{i=0}^{TAPS-1} c[i]\, x[m + P - TAPS/2 + 1 + i] + 32\big) \gg 6\Big)
+
+   prev_m = sat\Big(\big(\textstyle\sum_{i=0}^{TAPS-1} c[TAPS-1-i]\, x[m - P - TAPS/2 + i] + 32\big) \gg 6\Big)
+
+Pixels are 12-bit unsigned, coefficients 8-bit two's complement with 1.0 =
+64, the shift is arithmetic (rounding half up) and ``sat`` clamps to 0 to 4095.
+The previous-cell reference uses the same row in reverse order. This is exact
+for every phase, phase 0 included, because every row of the table must be a
+sample of one kernel that is symmetric about zero: row ``k`` holds
+``h(i - TAPS/2 + 1 - k/128)`` for ``i = 0 .. TAPS-1``. A table that breaks this
+rule gives previous-cell references at the mirrored phase.
+
+Flags, per output pixel:
+
+* ``next_ok`` is high for a triggered pair in reach. It is low for every
+  drained pair and every pair out of reach.
+* ``prev_ok`` is high for a pair in reach when ``m >= P + TAPS/2``, so every
+  tap lies in the row.
+* A reference whose flag is low is driven as 0.
+* ``res_perr`` is high when a stored parity bit is wrong for ``pix0`` or
+  ``pix1`` of the beat, or for any tap of a previous-cell reference whose
+  ``prev_ok`` is high.
+* ``res_sol`` marks pair 0 of a row and ``res_eol`` pair ``N - 1``.
+
+Correlator
+~~~~~~~~~~
+
+For every triggered pair in reach the lane adds, for each of its two pixels
+``m``, the products ``x[m] x[m + C - 1]``, ``x[m] x[m + C]`` and
+``x[m] x[m + C + 1]`` to the accumulators ``lo``, ``mid`` and ``hi``, where
+``C = P + round`` of that pair, and adds 2 to the count. Drained pairs and
+pairs out of reach add nothing. All the lag pixels of a triggered pair have
+arrived by its triggering beat, so the correlator needs no memory read of its
+own. The accumulators are 32 bits. The largest epoch sum is
+``128 x 4095^2 = 2.15e9``, which fits.
+
+The epoch of a product is the epoch of its triggering beat. When ``bc_epoch``
+reaches the lane, the accumulators, the count and the generation of the
+ending epoch are dumped on ``sum_*`` after its last product has been added,
+and the accumulators restart from 0. ``sum_perr`` reports a parity error in
+any result beat issued in the epoch. When a region load takes effect at a row
+start (see below), the accumulators restart at that beat, and the next dump
+carries the new generation and only the products made since.
+
+Line buffer
+~~~~~~~~~~~
+
+Every word holds four pixels of one row, with a parity bit for each:
+
+==========  ==============================================
+Bits        Content
+==========  ==============================================
+[11:0]      pixel ``4w``
+[23:12]     pixel ``4w + 1``
+[35:24]     pixel ``4w + 2``
+[47:36]     pixel ``4w + 3``
+[51:48]     even parity of the four pixels, bit 48 for pixel ``4w``
+[63:52]     0
+==========  ==============================================
+
+While the test control ``bc_par_flip`` is high, bit 48 is stored inverted.
+Each row starts on a new word, and a row's last word may be half full.
+
+There are eight single-port 256x64 banks in two groups of four. Word ``w``
+(a ten-bit running count of words written) goes to bank ``w mod 4`` of each
+group at row address ``w div 4 mod 256``. Each group therefore holds the last
+1,024 words, 4,096 pixels. The near group serves the delayed pixels of the
+output pairs (the pixel tap). The far group serves the previous-cell window.
+The next-cell window and the correlator's lags come from a register window of
+the newest input pixels.
+
+A group takes at most one write per two cycles, since a word needs two beats.
+A write uses only its own bank, and reads use the other three banks in the
+same cycle. Read data are registered straight after the bank select mux.
+
+Capacity at ``p = 2048``. The previous-cell window of pair ``j`` spans pixels
+``2j - D - R - TAPS/2`` to ``2j - D + R + TAPS/2``, 9 pixels for any ``P`` in
+reach. When pair ``j`` is triggered, the newest pixel is
+``2j + 2B + 1 = 2j + D + R + TAPS/2 + 1`` or one more. The oldest needed pixel
+is therefore up to ``2D + 2R + TAPS + 2 = 4,106`` pixels behind the newest, ten
+more than the 4,096 stored. The far reader fetches its words ahead of need and
+holds them in registers, so each word is read before it is overwritten. The
+read-ahead depth is derived in ``c2c_pkg`` for ``TAPS`` = 6.
+
+Pipeline and output latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ======
+Stage                                       Cycles
+==========================================  ======
+input port register                         1
+alignment and window register               1
+multiply                                    3
+tap sum, then round, clamp and flags        2
+output port register                        1
+total ``L_OUT``                             8
+==========================================  ======
+
+The requirement counts from the beat that carries pixel ``m + P`` to the
+result beat that carries pixel ``m``, at ``P = D`` on a gapless stream. Pixel
+``m + P`` lies in beat ``j + floor((m - 2j + D) / 2)``, and the pair is
+triggered by beat ``j + B``. The worst case is ``D`` odd and ``m = 2j``, where
+the difference is 3 beats, so the latency is at most ``3 + 8 = 11`` cycles,
+exactly the limit. The reach costs one of these beats. At ``TAPS`` = 6 the
+same sum gives 11 with ``R`` = 2, and at ``TAPS`` = 2 it gives 10.
+
+Broadcast capture and the clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's shadow registers load on ``bc_load``. A load whose ``bc_gen``
+equals the active generation is an update, and its values become active for
+beats presented from the cycle after the next ``bc_epoch``. A load whose
+``bc_gen`` is the active generation plus one (modulo 4) is a region load. It
+is held until the next ``pix_sol`` beat, and that beat and the rest of its row
+use it, with the new generation. A later region load replaces a held one. A
+load with any other generation is ignored, since it was sent before a region
+load took effect.
+
+The datapath branch of the lane clock stops when the lane has nothing left to
+do, and restarts one cycle after a valid beat. It stays open during reset, for
+more than the pipeline depth after the last beat, while a row is draining, and
+until an epoch's sums have been dumped. The port registers, the broadcast
+capture and the sum registers stay on the free branch. In ``shift`` mode
+``scan_en`` holds the gate open.
+
+Tracker
+-------
+
+Sums and Newton step
+~~~~~~~~~~~~~~~~~~~~
+
+Every lane dumps its sums at the same cycle. Two receive stations on every
+lane's bus make all lanes equal, and a two-level adder tree forms 34-bit sums
+``S-``, ``S0`` and ``S+`` (lags ``C - 1``, ``C``, ``C + 1``) and a 10-bit count.
+Sums whose generation differs from the tracker's are discarded, and so are all
+sums while ``TRACK_EN`` is low or a region select is waiting for its row start.
+
+The tracker keeps ``A``, the 12.16 pitch active in the lanes during the
+measured epoch, and ``C = A[27:16] + A[15]``. A step is taken as follows, with
+the recipe's gain shift ``g``, curvature shift ``c``, count threshold and
+range:
+
+#. No step when the count is below the recipe's threshold.
+#. When ``S0 >= S-`` and ``S0 >= S+``: with ``N = S+ - S-`` and
+   ``D = 2 S0 - S- - S+``, no step unless ``D > 0`` and
+   ``D >= S0 >> c``. Otherwise ``q = N / 2D``, computed as below, and the
+   target is ``T = C + q``.
+#. When ``S-`` is the largest (``S- > S0`` and ``S- >= S+``), or ``S+`` is the
+   largest (``S+ > S0`` and ``S+ > S-``): no step unless
+   ``|N| >= S0 >> c``. Otherwise the target lies 33/64 pixel towards that
+   neighbour, ``T = C - 33/64`` or ``T = C + 33/64``.
+#. The new pitch is ``A + ((T - A) >>> g)`` in 12.16, clamped to the recipe's
+   range. Its row ``k`` is read from the coefficient table and the values are
+   broadcast as an update.
+
+The target for a larger neighbour lies 1/64 pixel beyond the rounding edge
+of ``C``. A target of exactly one half would be approached and never crossed
+at any gain shift above 0, so ``C`` would never move. A whole pixel would make
+the pitch hop between two lag sets when the true pitch is near a half pixel.
+With 1/64, which is more than the 2^-9 pixel that the arithmetic shift can
+leave at the largest gain shift of 7, the pitch crosses the edge and the
+Newton step takes over from the new centre.
+The curvature floor is applied to ``D`` only when the centre lag is the
+largest. When a neighbour is the largest, ``D`` is negative on the outer slope
+of the peak, so the floor is applied to ``|N|`` instead. A flat noisy field
+then gives a small ``|N|`` and no step, and a clear slope gives the half-pixel
+step towards the peak.
+
+Quotient. When ``S0`` is the largest, ``|N| <= D``, so ``|q| <= 1/2``. Both are
+normalized by one shift ``s``, the number of leading zeros of ``D`` in 36 bits.
+The top 12 bits of the shifted values are ``N'`` and ``D'``, with
+``2048 <= D' <= 4095``. The magnitude is
+``qm = min(511, floor(|N'| * 512 / D'))`` in units of ``2^-10`` pixel, found by a
+radix-4 restoring division over five steps, and ``q`` takes the sign of ``N``.
+In 12.16 the target is ``T = (C << 16) + (q << 6)``.
+
+We carry ``N / 2D`` as a numerator and denominator until the last stage, in
+the manner of the rational-fraction arithmetic in *Calculation of the Sigmoid
+Activation Function in FPGA Using Rational Fractions* (Serhiienko et al.),
+section 3.2, where both parts are normalized by an equal left shift and the
+division is deferred. Here a single shift from the leading-zero count of ``D``
+keeps the quotient to ten bits, so the loop holds no full divider.
+
+Loop latency
+~~~~~~~~~~~~
+
+============================  ======
+Step                          Cycles
+============================  ======
+receive stations              2
+adder tree                    2
+``N`` and ``D``               1
+normalize                     2
+quotient                      3
+new pitch and phase           1
+coefficient memory, one row   2
+broadcast stations            2
+lane shadow register          1
+total                         16
+============================  ======
+
+The limit is 20 cycles from ``sum_valid`` at a lane's port to the new
+coefficients registered in every lane. An assertion in ``susak_c2c`` checks
+it on every update. An update made from the sums of epoch ``n`` reaches the
+lanes early in epoch ``n + 1`` and becomes active at the start of epoch
+``n + 2``. The Newton step of ``n + 1`` uses its own ``A``, so the error
+shrinks by ``1 - 2^-g`` every second update and the loop does not oscillate.
+
+Epochs and the status output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker issues ``bc_epoch`` every 64 cycles from the end of the core
+reset. The epoch boundary ``E`` is the first cycle whose beats use the new
+values. ``res_trk_valid`` is presented at ``E + K_TRK`` of every epoch, and
+``K_TRK`` cycles after every row start at which a region load took effect,
+with ``res_trk_pitch`` the 12.16 pitch and ``res_trk_region`` the region that
+are active from then on. When both fall in one cycle a single pulse is given.
+A bench can therefore tell the active values of every beat from this output.
+
+Regions
+~~~~~~~
+
+The recipe memory and the pitch memory hold 256 regions. On ``pix_rgn_valid``
+the tracker stops stepping, writes its tracked pitch back to the active
+region's entry of the pitch memory, reads the new region's recipe and saved
+pitch, clamps that pitch to the recipe's range, reads its coefficient row and
+broadcasts a region load with the next generation. The lanes take it at the
+next row start. The tracker observes ``pix1_sol`` at the port, and at the row
+start that the lanes used it changes its region, ``A``, tracked pitch and
+generation, and resumes stepping. A region select that comes at least
+``LEAD`` = 16 cycles before a ``pix_sol`` takes effect at that row start. A
+later select within the same row replaces an earlier one. A select of the
+region that is already active resumes from the tracked pitch that was just
+written back.
+
+A ring write to the active region's saved pitch is handled as a select of the
+active region without the write back, so the written value is loaded at the
+next row start and all sums measured before it are discarded. While a select
+of another region waits, such a write is only stored.
+
+A select cancels every update that has not been broadcast by the cycle in
+which the select is presented. An update already broadcast stays in the
+lanes' shadow until an epoch makes it active, or until the region load
+replaces it at the row start. The tracked pitch that is written back is the
+last update broadcast, or the pitch loaded at the last row start if no update
+came since.
+
+The generation is two bits and changes only at a row start. A dump that
+carries an older generation can only be in flight for about 30 cycles, so a
+stale generation could come back equal only after three region loads in
+three rows of about ten beats each. Rows are at least 16 beats long, so that
+cannot happen.
+
+Reset state
+~~~~~~~~~~~
+
+After reset the lanes' active pitch is 64.0, the coefficient row is a unit
+tap at ``i = TAPS/2 - 1``, the generation is 0 and no region load is held.
+The tracker has region 0, tracked pitch 64.0, ``TRACK_EN`` low and no select
+waiting. Memory contents are not cleared, so the recipe, pitch and coefficient
+memories must be written over the ring before a region is selected.
+
+Register ring and bridge
+------------------------
+
+The ring station runs on ``ring_clk``. It takes one request at a time and
+forwards everything else. The bridge carries a request into the core domain
+with a request toggle and returns an acknowledge toggle, each through a
+``c2c_sync`` two-flop synchronizer, while the request's address and data and
+the response's data are held stable across the crossing. In the core domain
+the bridge shares the three memories with the tracker, and the tracker always
+wins: a ring access waits for the first cycle that the tracker leaves free.
+
+Resets
+------
+
+Both resets are asynchronous inputs. Each is synchronized in its own domain by
+``rst_sync`` and then fanned out through registers, and every register uses a
+synchronous reset, since the scan flops have no reset pin. The other domain
+sees each reset through a further synchronizer.
+
+* ``rst_n`` alone clears the lanes, the tracker and the core half of the
+  bridge. A ring request that is open, or that arrives while the ring domain
+  sees the core reset, is answered with the reset error. Pixel beats and
+  region selects during the reset are dropped.
+* ``ring_rst_n`` alone clears the station and the ring half of the bridge,
+  and the core half of the bridge sees it and abandons any request. After the
+  reset the station waits for a cycle with ``ring_in_valid`` low before it
+  takes a frame, so a frame cut by the reset is never half taken.
+
+Minimum lengths: ``rst_n`` low for at least 40 ns (40 core cycles and four
+ring cycles, so that the ring half of the bridge sees it), and ``ring_rst_n``
+low for at least four ring cycles (40 ns). A request that arrives within four
+ring cycles after ``rst_n`` rises may get the reset error. Later requests are
+served.
+
+Clocks, scan and power
+----------------------
+
+Clock tree. The insertion target at SS is 200 ps from ``clk`` to each lane's
+clock pin and 250 ps inside a lane, so about 450 ps at every lane flop against
+the limit of 600 ps. The top's own flops, stations and SRAMs are delayed to
+the same mean, because the flat skew limit is 100 ps across the core domain.
+SRAM clock pins are taken off the tree builder's macro tree and hung on the
+register tree about 30 ps ahead of the flop mean, which helps the SRAM read
+path and the hold checks at the SRAM inputs at FF. Each partition's
+constraints state the clock latency at its ports, and its port budgets count
+from the mean register arrival.
+
+Scan. Full scan with SDFH flops. Each lane has four chains on
+``scan_in[3:0]``, the top has two core chains (16 and 17) and one ``ring_clk``
+chain (18). No chain mixes clocks or ends on a synchronizer's first stage.
+Shift runs at 100 MHz on both clocks, with the clock gates held open by
+``scan_en``.
+
+Power. Each lane has M1 and M2 rails, M5 and M6 straps and its supply pins on
+M6, with M5 straps over the banks' M4 supply pins. The top has M8 and M9
+meshes with stacked vias onto the lanes' M6 pins. The static drop limit of 3%
+per rail is split into 1.0% inside a lane and 2.0% at the top, with 2 mW for
+each 256x64 and 1 mW for the 128x64 assumed. The lane's own sign-off feeds it
+at the positions of the top's via stacks on its M6 pins, so the drop along
+the M6 straps counts inside the lane.
+
+Floorplan
+---------
+
+* Lane: about 194 x 97 um at 53% utilization. The eight banks sit in one row
+  along the edge away from the band, pins facing west on 5 um channels, with
+  the near group west and the far group east. Logic fills the rest in
+  data-flow order from west to east. Pixels enter on the west edge, results
+  leave on the east edge, and ``clk``, ``rst_n`` and the tracker buses use the
+  middle third of the band-facing edge.
+* Top: lane 0, lane 1, the band, lane 2 and lane 3 from north to south, with
+  lanes 2 and 3 mirrored so that their tracker pins face the band. The
+  channels between lanes 0 and 1 and between 2 and 3 are at most 12 um and
+  hold no cells. The band, about 56 um high, holds the tracker, the ring and
+  the three SRAMs. Strips along the west and east edges hold the port buffers.
+  The top routes on M1 to M7, and over the lanes on M7 only.
