@@ -31,17 +31,17 @@ Sizing parameter                       ``TAPS`` in ``c2c_pkg``, even, 2 to 6
 Numbers used throughout
 -----------------------
 
-=========================  =====  ==============================================
-Symbol                     Value  Meaning
-=========================  =====  ==============================================
-``TAPS``                   4      interpolator taps
-``R``                      2      row delay reach in pixels
-``P_MIN``, ``P_MAX``       16, 2048  pitch range in pixels
-``EPOCH``                  64     cycles per epoch
-``L_OUT``                  8      cycles from a triggering beat to its result beat
-``K_TRK``                  2      cycles from a change in the lanes to ``res_trk_valid``
-``LEAD``                   16     cycles from ``pix_rgn_valid`` to the row start it serves
-=========================  =====  ==============================================
+========================  ========  ==========================================================
+Symbol                    Value     Meaning
+========================  ========  ==========================================================
+``TAPS``                  4         interpolator taps
+``R``                     2         row delay reach in pixels
+``P_MIN``, ``P_MAX``      16, 2048  pitch range in pixels
+``EPOCH``                 64        cycles per epoch
+``L_OUT``                 8         cycles from a triggering beat to its result beat
+``K_TRK``                 2         cycles from a change in the lanes to ``res_trk_valid``
+``LEAD``                  16        cycles from ``pix_rgn_valid`` to the row start it serves
+========================  ========  ==========================================================
 
 A cycle count between two port events is counted between the cycles in which
 each event is presented at the ports of ``susak_c2c``. The pixel ports reach
@@ -172,7 +172,15 @@ ending epoch are dumped on ``sum_*`` after its last product has been added,
 and the accumulators restart from 0. ``sum_perr`` reports a parity error in
 any result beat issued in the epoch. When a region load takes effect at a row
 start (see below), the accumulators restart at that beat, and the next dump
-carries the new generation and only the products made since.
+carries the new generation and only the products made since. The parity
+flag is not restarted, so an error earlier in that epoch is still reported.
+The dump is presented on ``sum_*`` six cycles after ``bc_epoch`` at the lane
+port, in every lane alike.
+
+At ``TAPS`` = 2 the reach costs one more lag pixel than ``B`` provides: with
+``P = D + R``, the round bit set and ``D`` odd, the pixel at lag ``C + 1``
+arrives one beat after the trigger. Such pairs are left out of the sums and
+the count. At ``TAPS`` of 4 and more the case cannot arise.
 
 Line buffer
 ~~~~~~~~~~~
@@ -201,9 +209,36 @@ output pairs (the pixel tap). The far group serves the previous-cell window.
 The next-cell window and the correlator's lags come from a register window of
 the newest input pixels.
 
-A group takes at most one write per two cycles, since a word needs two beats.
+A group takes about one write per two cycles, since a word needs two beats.
 A write uses only its own bank, and reads use the other three banks in the
-same cycle. Read data are registered straight after the bank select mux.
+same cycle. The write is registered, so a bank sees it one cycle after the
+beat that completes the word, and every SRAM input comes from a flop.
+
+The readers keep rings of word registers addressed by word number. Slot ``i``
+of a ring holds the one word at or after the ring's head whose low address
+bits equal ``i``, with the upper address bits as a tag and a valid bit. In
+every cycle each slot whose word is missing and not in flight requests its
+bank (for the near rings, only once the word is written). The write has
+priority, then the output row's ring, then the other ring, and in the far
+ring the slot nearer the head. Each slot belongs to one bank and loads
+straight from that bank's output two cycles after its request, so the slot
+register is the only logic on the SRAM output path and there is no bank
+select mux. Returns are checked against the tag, so a stale return after the
+head has moved or the ring was flushed is harmless.
+
+* Near group: two rings of four words, one for each row context. The output
+  row's ring is headed at the word of its next pair. The input row's ring
+  fetches its first four words as soon as they are written, so the pixel tap
+  of a new row's first pair is in registers whether that pair is triggered,
+  drained or issued while the older row still drains.
+* Far group: one ring of eight words for the output row, headed at the first
+  word of the next pair's 9-pixel window, and flushed when the output row
+  changes. A new row's first pairs have ``prev_ok`` low, and the ring refills
+  in about five cycles.
+
+Reads are driven by the output pair counter, the row's base word and pixel
+pointers kept incrementally, never by the write pointer, so input gaps, the
+drain and the overlap of two rows need no special case.
 
 Capacity at ``p = 2048``. The previous-cell window of pair ``j`` spans pixels
 ``2j - D - R - TAPS/2`` to ``2j - D + R + TAPS/2``, 9 pixels for any ``P`` in
@@ -211,8 +246,15 @@ reach. When pair ``j`` is triggered, the newest pixel is
 ``2j + 2B + 1 = 2j + D + R + TAPS/2 + 1`` or one more. The oldest needed pixel
 is therefore up to ``2D + 2R + TAPS + 2 = 4,106`` pixels behind the newest, ten
 more than the 4,096 stored. The far reader fetches its words ahead of need and
-holds them in registers, so each word is read before it is overwritten. The
-read-ahead depth is derived in ``c2c_pkg`` for ``TAPS`` = 6.
+holds them in registers, so each word is read before it is overwritten. A far
+read is usable three cycles after its request, and a write on the same bank
+can cost one more, while four or five pairs issue and move the window by two
+to three words. The ring therefore holds the window and three more words
+(``FAR_AHEAD`` in ``c2c_pkg``), rounded up to eight slots: five words ahead at
+``TAPS`` = 4 and four at ``TAPS`` = 6. In simulation two words ahead passed
+every case, and none or one failed, so three leave one word of margin. At
+``D`` = 2048 a word enters the window one beat before it is overwritten and
+stays in its slot until its last use four beats later.
 
 Pipeline and output latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,9 +286,12 @@ equals the active generation is an update, and its values become active for
 beats presented from the cycle after the next ``bc_epoch``. A load whose
 ``bc_gen`` is the active generation plus one (modulo 4) is a region load. It
 is held until the next ``pix_sol`` beat, and that beat and the rest of its row
-use it, with the new generation. A later region load replaces a held one. A
-load with any other generation is ignored, since it was sent before a region
-load took effect.
+use it, with the new generation. It replaces the shadow too, so an update of
+the old generation waiting there never returns. A later region load replaces
+a held one. A load with any other generation is ignored, since it was sent
+before a region load took effect. A load presented in the cycle of the
+``pix_sol`` beat that takes a held region load is judged against the new
+generation.
 
 The datapath branch of the lane clock stops when the lane has nothing left to
 do, and restarts one cycle after a valid beat. It stays open during reset, for
@@ -363,7 +408,15 @@ generation, and resumes stepping. A region select that comes at least
 ``LEAD`` = 16 cycles before a ``pix_sol`` takes effect at that row start. A
 later select within the same row replaces an earlier one. A select of the
 region that is already active resumes from the tracked pitch that was just
-written back.
+written back. The recipe's highest pitch is taken within 16 to 2048 and its
+lowest within 16 and the highest, so the range is never empty. In the RTL a
+select reaches the lanes' ports 9 cycles after it is presented, so a row start
+10 or more cycles later takes it. Only the 16-cycle lead is promised.
+
+A region load that reaches the lanes in the very cycle of the row start at
+which they take an earlier held load is judged by them as an update of the new
+generation. The tracker detects this case and sends the later select again,
+so it takes effect at the following row start.
 
 A ring write to the active region's saved pitch is handled as a select of the
 active region without the write back, so the written value is loaded at the
@@ -381,7 +434,9 @@ The generation is two bits and changes only at a row start. A dump that
 carries an older generation can only be in flight for about 30 cycles, so a
 stale generation could come back equal only after three region loads in
 three rows of about ten beats each. Rows are at least 16 beats long, so that
-cannot happen.
+cannot happen. The 16-beat minimum also gives a row that drains without any
+trigger the six to eight cycles its first pixel-tap words need to be
+readable.
 
 Reset state
 ~~~~~~~~~~~
@@ -405,6 +460,15 @@ wins: a ring access waits for the first cycle that the tracker leaves free.
 
 Resets
 ------
+
+The bridge keeps its two toggles in step without clearing them to zero. Under
+the core reset the core half answers an open request with the reset error,
+and under the ring reset it follows the request toggle, so no old request is
+replayed. The ring half is not cleared by the core reset. A request that
+arrives while the ring domain sees the core reset is answered there with the
+reset error. Clearing the acknowledge toggle instead could let a forced
+acknowledge arrive one ring cycle ahead of the synchronized reset and be taken
+as a completion.
 
 Both resets are asynchronous inputs. Each is synchronized in its own domain by
 ``rst_sync`` and then fanned out through registers, and every register uses a
