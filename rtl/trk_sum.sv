@@ -35,7 +35,7 @@ module trk_sum
   logic [3:0][SUM_W-1:0]   first_lo;
   logic [3:0][SUM_W-1:0]   first_mid;
   logic [3:0][SUM_W-1:0]   first_hi;
-  logic [3:0][COUNT_W-1:0] first_count;
+  logic [3:0][COUNT_W-2:0] first_count;   // pairs: the product count is even
   logic [3:0]              first_perr;
 
   logic [3:0]              second_valid;
@@ -43,7 +43,7 @@ module trk_sum
   logic [3:0][SUM_W-1:0]   second_lo;
   logic [3:0][SUM_W-1:0]   second_mid;
   logic [3:0][SUM_W-1:0]   second_hi;
-  logic [3:0][COUNT_W-1:0] second_count;
+  logic [3:0][COUNT_W-2:0] second_count;
   logic [3:0]              second_perr;
 
   always_ff @(posedge clk) begin
@@ -61,7 +61,9 @@ module trk_sum
     first_lo     <= sum_lo;
     first_mid    <= sum_mid;
     first_hi     <= sum_hi;
-    first_count  <= sum_count;
+    for (int lane = 0; lane < 4; lane++) begin
+      first_count[lane] <= sum_count[lane][COUNT_W-1:1];
+    end
     first_perr   <= sum_perr;
     second_gen   <= first_gen;
     second_lo    <= first_lo;
@@ -122,7 +124,7 @@ module trk_sum
       pair_lo[pair]    <= {1'b0, second_lo[2*pair]} + {1'b0, second_lo[2*pair+1]};
       pair_mid[pair]   <= {1'b0, second_mid[2*pair]} + {1'b0, second_mid[2*pair+1]};
       pair_hi[pair]    <= {1'b0, second_hi[2*pair]} + {1'b0, second_hi[2*pair+1]};
-      pair_count[pair] <= {1'b0, second_count[2*pair]} + {1'b0, second_count[2*pair+1]};
+      pair_count[pair] <= {1'b0, second_count[2*pair], 1'b0} + {1'b0, second_count[2*pair+1], 1'b0};
     end
     total_lo    <= {1'b0, pair_lo[0]} + {1'b0, pair_lo[1]};
     total_mid   <= {1'b0, pair_mid[0]} + {1'b0, pair_mid[1]};

@@ -1,0 +1,29 @@
+export DESIGN_NAME = c2c_lane
+export DESIGN_NICKNAME = c2c_lane
+
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../asap7.mk
+
+# FLOORPLAN
+export CORE_TARGET_UTILIZATION = 53
+export CORE_ASPECT = 2
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/c2c_lane_macros.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/c2c_lane_pins.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/c2c_lane_pdn.tcl
+
+# Line banks: one row along the north edge, pins west, on 5 um channels
+export BANK_CHANNEL = 5
+export BANK_NEAR_PATTERN = u_linebuf*near*
+export BANK_FAR_PATTERN = u_linebuf*far*
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS = clk:0 clk:1 clk:2 clk:3
+export SCAN_SYNC_PATTERN = *sync_q*
+
+# ROUTING
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5

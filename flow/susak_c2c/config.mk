@@ -1,0 +1,35 @@
+export DESIGN_NAME = susak_c2c
+export DESIGN_NICKNAME = susak_c2c
+
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+  $(LANE_VIEWS)/c2c_lane.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export MACRO_SLOW_LIBS = $(LANE_VIEWS)/c2c_lane_slow.lib
+export MACRO_FAST_LIBS = $(LANE_VIEWS)/c2c_lane_fast.lib
+export MACRO_TYPICAL_LIBS = $(LANE_VIEWS)/c2c_lane_typical.lib
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../asap7.mk
+
+# FLOORPLAN
+# Rows within 3 um of a lane are cut, so the channels between lanes (under
+# 6 um) hold no cells, and each strip is 14 um of rows (the tap rule) beside
+# that halo. The outline derives the channels and the band from the lane.
+export MACRO_ROWS_HALO_X = 3
+export MACRO_ROWS_HALO_Y = 3
+export STRIP_WIDTH = 17
+export BAND_LEAST_HEIGHT = 56
+export BANK_CHANNEL = 5
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/susak_c2c_macros.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/susak_c2c_pins.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/susak_c2c_pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export SCAN_CHAINS = clk:16 clk:17 ring_clk:18
+export SCAN_SYNC_PATTERN = *sync_q*
+
+# ROUTING
+# Over the lanes only M7 is free, since their views block M1 to M6.
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5

@@ -1,0 +1,373 @@
+import argparse
+import fnmatch
+import re
+import sys
+import tomllib
+
+import odb
+import openroad
+
+# TARGETS
+# Sides are those of the fixed port lists. A lane's band-facing edge is its
+# south edge in its own coordinates.
+TARGETS = {
+    "c2c_lane": {
+        "utilization": (50.0, 56.0),
+        "aspect": (1.8, 2.2),
+        "sides": [
+            ("clk", "south"), ("rst_n", "south"), ("scan_en", "south"),
+            ("bc_*", "south"), ("sum_*", "south"),
+            ("pix_*", "west"), ("scan_in*", "west"),
+            ("res_*", "east"), ("scan_out*", "east"),
+        ],
+        "middle_third": ["bc_*", "sum_*"],
+        "centre": ["clk"],
+        "chains": {0: "clk", 1: "clk", 2: "clk", 3: "clk"},
+        "supply_layer": "M6",
+    },
+    "susak_c2c": {
+        "utilization": (0.0, 100.0),
+        "aspect": (0.4, 0.6),
+        "sides": [
+            ("clk", "west"), ("rst_n", "west"), ("ring_clk", "west"), ("ring_rst_n", "west"),
+            ("pix*", "west"), ("ring_in*", "west"), ("scan_en", "west"), ("scan_in*", "west"),
+            ("res*", "east"), ("ring_out*", "east"), ("scan_out*", "east"),
+        ],
+        "middle_third": [],
+        "centre": [],
+        "chains": {16: "clk", 17: "clk", 18: "ring_clk"},
+        "supply_layer": "M9",
+    },
+}
+
+LAYER_LEVEL = {f"M{level}": level for level in range(1, 10)}
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, condition, text):
+        if condition:
+            self.passed += 1
+            print(f"PASS: {text}")
+        else:
+            self.failed += 1
+            print(f"FAIL: {text}")
+        return condition
+
+
+def read_config(path):
+    settings = {}
+    pattern = re.compile(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$")
+    with open(path) as stream:
+        for line in stream:
+            match = pattern.match(line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def area(block, box):
+    return microns(block, box.xMax() - box.xMin()) * microns(block, box.yMax() - box.yMin())
+
+
+def overlaps(first, second):
+    return (first.xMin() < second.xMax() and second.xMin() < first.xMax()
+            and first.yMin() < second.yMax() and second.yMin() < first.yMax())
+
+
+def side_of(block, bterm):
+    die = block.getDieArea()
+    box = bterm.getBBox()
+    gaps = {
+        "west": box.xMin() - die.xMin(),
+        "east": die.xMax() - box.xMax(),
+        "south": box.yMin() - die.yMin(),
+        "north": die.yMax() - box.yMax(),
+    }
+    return min(gaps, key=gaps.get)
+
+
+def real_name(name):
+    return name.replace("\\", "")
+
+
+# SCAN TRACING
+# Repair may rebuffer a QN net with buffers or pairs of inverters, which keep
+# the value that each load sees, so the trace passes through both.
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith(("BUF", "INV"))
+
+
+def scan_successors(net):
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for bterm in current.getBTerms():
+            if real_name(bterm.getName()).startswith("scan_out["):
+                found.append(("port", real_name(bterm.getName())))
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "SI":
+                found.append(("flop", inst))
+            elif is_buffer(inst) and iterm.isInputSignal():
+                output = inst.findITerm("Y").getNet()
+                if output is not None:
+                    pending.append(output)
+    return found
+
+
+def clock_root(iterm):
+    net = iterm.getNet()
+    while net is not None:
+        bterms = list(net.getBTerms())
+        if bterms:
+            return real_name(bterms[0].getName())
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        source = inst.findITerm("CLK") or inst.findITerm("A")
+        if source is None:
+            return None
+        net = source.getNet()
+    return None
+
+
+def check_chains(block, report, target, sync_pattern):
+    flops = {inst.getName(): inst for inst in block.getInsts()
+             if inst.getMaster().getName().startswith("SDFH")}
+    covered = set()
+    for index, clock in target["chains"].items():
+        scan_in = block.findBTerm(f"scan_in[{index}]")
+        if not report.check(scan_in is not None and scan_in.getNet() is not None,
+                            f"scan_in[{index}] exists and is connected"):
+            continue
+        chain = []
+        end = None
+        step = scan_successors(scan_in.getNet())
+        while True:
+            if len(step) != 1:
+                end = f"{len(step)} successors after {len(chain)} flops"
+                break
+            kind, item = step[0]
+            if kind == "port":
+                end = item
+                break
+            if item.getName() in covered or len(chain) > len(flops):
+                end = f"a loop at {real_name(item.getName())}"
+                break
+            chain.append(item)
+            covered.add(item.getName())
+            step = scan_successors(item.findITerm("QN").getNet())
+        report.check(end == f"scan_out[{index}]",
+                     f"chain {index} runs from scan_in[{index}] to scan_out[{index}] "
+                     f"({len(chain)} flops, ends at {end})")
+        roots = {clock_root(flop.findITerm("CLK")) for flop in chain}
+        report.check(roots == {clock}, f"chain {index} is clocked by {clock} alone ({sorted(map(str, roots))})")
+        if chain:
+            last = real_name(chain[-1].getName())
+            report.check(not fnmatch.fnmatchcase(last, sync_pattern),
+                         f"chain {index} ends on {last}, no synchronizer flop")
+    report.check(len(covered) == len(flops),
+                 f"every scan flop is on a chain ({len(covered)} of {len(flops)})")
+
+
+# FLOORPLAN OF EACH LEVEL
+def check_lane_banks(block, report, settings):
+    core = block.getCoreArea()
+    banks = [inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64"]
+    report.check(len(banks) == 8, f"the lane holds 8 banks ({len(banks)})")
+    if not banks:
+        return
+    report.check(all(bank.getOrient() == "R0" for bank in banks), "every bank is in R0, pins west")
+    report.check(all(microns(block, core.yMax() - bank.getBBox().yMax()) < 0.048 for bank in banks),
+                 "every bank touches the north core edge")
+    report.check(len({bank.getBBox().yMin() for bank in banks}) == 1, "the banks stand in one row")
+    channel = float(settings.get("BANK_CHANNEL", "5"))
+    row = sorted(banks, key=lambda bank: bank.getBBox().xMin())
+    edge = core.xMin()
+    narrow = []
+    for bank in row:
+        gap = microns(block, bank.getBBox().xMin() - edge)
+        if gap < channel - 0.05:
+            narrow.append(f"{real_name(bank.getName())} ({gap:.2f} um)")
+        edge = bank.getBBox().xMax()
+    report.check(not narrow, f"each bank has a pin channel of {channel} um or more to its west {narrow}")
+    names = [real_name(bank.getName()) for bank in row]
+    near = [i for i, name in enumerate(names) if fnmatch.fnmatchcase(name, settings["BANK_NEAR_PATTERN"])]
+    far = [i for i, name in enumerate(names) if fnmatch.fnmatchcase(name, settings["BANK_FAR_PATTERN"])]
+    report.check(len(near) == 4 and len(far) == 4 and max(near) < min(far),
+                 "the near group lies west of the far group")
+    band_bottom = min(bank.getBBox().yMin() for bank in banks)
+    intruders = [inst for inst in block.getInsts()
+                 if not inst.getMaster().isBlock() and inst.getBBox().yMax() > band_bottom]
+    report.check(not intruders, f"no cell stands in the bank row or its channels ({len(intruders)})")
+
+
+def check_top_lanes(block, report):
+    lanes = {real_name(inst.getName()): inst for inst in block.getInsts()
+             if inst.getMaster().getName() == "c2c_lane"}
+    expected = [f"u_lane{index}" for index in range(4)]
+    if not report.check(sorted(lanes) == expected, f"the top holds {expected}"):
+        return
+    order = sorted(expected, key=lambda name: -lanes[name].getBBox().yMin())
+    report.check(order == expected, "lanes 0 to 3 stand from north to south")
+    report.check(all(lanes[name].getOrient() == "R0" for name in expected[:2])
+                 and all(lanes[name].getOrient() == "MX" for name in expected[2:]),
+                 "lanes 0 and 1 are in R0, lanes 2 and 3 in MX")
+    for upper, lower in (("u_lane0", "u_lane1"), ("u_lane2", "u_lane3")):
+        gap_box = odb.Rect(lanes[lower].getBBox().xMin(), lanes[lower].getBBox().yMax(),
+                          lanes[upper].getBBox().xMax(), lanes[upper].getBBox().yMin())
+        width = microns(block, lanes[upper].getBBox().yMin() - lanes[lower].getBBox().yMax())
+        report.check(0 <= width <= 12.0, f"the channel between {upper} and {lower} is {width:.2f} um")
+        cells = [inst for inst in block.getInsts()
+                 if not inst.getMaster().isBlock() and overlaps(inst.getBBox(), gap_box)]
+        report.check(not cells, f"no cell stands in the channel between {upper} and {lower} ({len(cells)})")
+    band_top = lanes["u_lane1"].getBBox().yMin()
+    band_bottom = lanes["u_lane2"].getBBox().yMax()
+    die = block.getDieArea()
+    srams = [inst for inst in block.getInsts()
+             if inst.getMaster().getName() in ("fakeram_256x64", "fakeram7_128x64")]
+    report.check(len(srams) == 3, f"the band holds 3 SRAMs ({len(srams)})")
+    for sram in srams:
+        box = sram.getBBox()
+        name = real_name(sram.getName())
+        report.check(box.yMin() >= band_bottom and box.yMax() <= band_top, f"{name} lies in the band")
+        centre = (box.xMin() + box.xMax()) / 2 - die.xMin()
+        share = centre / (die.xMax() - die.xMin())
+        if sram.getMaster().getName() == "fakeram7_128x64":
+            report.check(1 / 3 <= share <= 2 / 3, f"{name} (coefficient table) is at the centre")
+        else:
+            report.check(share < 1 / 3, f"{name} is in the west of the band")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--limits", required=True)
+    arguments = parser.parse_args(sys.argv[1:])
+
+    target = TARGETS[arguments.level]
+    settings = read_config(arguments.config)
+    with open(arguments.limits, "rb") as stream:
+        limits = tomllib.load(stream)
+
+    tech = openroad.Tech()
+    for lef in arguments.lef:
+        tech.readLef(lef)
+    design = openroad.Design(tech)
+    design.readDef(arguments.def_file)
+    block = design.getBlock()
+    if block is None or not list(block.getInsts()):
+        print(f"FAIL: {arguments.def_file} holds no placed design")
+        print("0 passed, 1 failed")
+        return 1
+    report = Report()
+
+    # OUTLINE AND UTILIZATION
+    # Rows under macros are cut, so the core is the union of rows and macros.
+    boxes = [row.getBBox() for row in block.getRows()]
+    boxes += [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    core = odb.Rect(min(box.xMin() for box in boxes), min(box.yMin() for box in boxes),
+                    max(box.xMax() for box in boxes), max(box.yMax() for box in boxes))
+    used = sum(area(block, inst.getBBox()) for inst in block.getInsts())
+    utilization = 100.0 * used / area(block, core)
+    low, high = target["utilization"]
+    report.check(low <= utilization <= high, f"utilization {utilization:.1f} % lies in {low} to {high} %")
+    aspect = (core.xMax() - core.xMin()) / (core.yMax() - core.yMin())
+    low, high = target["aspect"]
+    report.check(low <= aspect <= high, f"core aspect (width over height) {aspect:.2f} lies in {low} to {high}")
+    unplaced = [inst for inst in block.getInsts() if not inst.isPlaced()]
+    report.check(not unplaced, f"every instance is placed ({len(unplaced)} are not)")
+
+    # MACROS AND KEEP-OUTS
+    if arguments.level == "c2c_lane":
+        check_lane_banks(block, report, settings)
+    else:
+        check_top_lanes(block, report)
+
+    # PIN SIDES
+    die = block.getDieArea()
+    groups = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = real_name(bterm.getName())
+        pattern = next((pattern for pattern, side in target["sides"] if fnmatch.fnmatchcase(name, pattern)), None)
+        groups.setdefault(pattern, []).append((name, bterm))
+    report.check(None not in groups, f"every port has a side in the port list {sorted(n for n, _ in groups.get(None, []))[:5]}")
+    width = die.xMax() - die.xMin()
+    for pattern, side in target["sides"]:
+        members = groups.get(pattern, [])
+        if not report.check(members, f"ports {pattern} exist"):
+            continue
+        unplaced = [name for name, bterm in members if not bterm.getBPins()]
+        wrong = [name for name, bterm in members if bterm.getBPins() and side_of(block, bterm) != side]
+        report.check(not unplaced and not wrong,
+                     f"{len(members)} ports {pattern} are on the {side} edge {(unplaced + wrong)[:5]}")
+        positions = {name: ((bterm.getBBox().xMin() + bterm.getBBox().xMax()) / 2 - die.xMin()) / width
+                     for name, bterm in members if bterm.getBPins()}
+        if pattern in target["middle_third"]:
+            outside = [name for name, position in positions.items() if not 1 / 3 <= position <= 2 / 3]
+            report.check(not outside, f"ports {pattern} use the middle third of their edge {outside[:5]}")
+        if pattern in target["centre"]:
+            outside = [name for name, position in positions.items() if abs(position - 0.5) > 0.02]
+            report.check(not outside, f"port {pattern} is at the middle of its edge {outside}")
+
+    # ROUTING LAYERS
+    top_layer = limits["routing"]["top_layer"]
+    report.check(settings.get("MAX_ROUTING_LAYER") == top_layer,
+                 f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')} is the specification's {top_layer}")
+    report.check(settings.get("MIN_ROUTING_LAYER", "M2") == "M2", "signals start on M2")
+    high_pins = [real_name(bterm.getName()) for bterm in block.getBTerms()
+                 if bterm.getSigType() not in ("POWER", "GROUND")
+                 for pin in bterm.getBPins() for shape in pin.getBoxes()
+                 if LAYER_LEVEL.get(shape.getTechLayer().getName(), 0) > LAYER_LEVEL[top_layer]]
+    report.check(not high_pins, f"no signal pin lies above {top_layer} {high_pins[:5]}")
+    supply_layers = {shape.getTechLayer().getName()
+                     for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")
+                     for pin in bterm.getBPins() for shape in pin.getBoxes()}
+    report.check(supply_layers == {target["supply_layer"]},
+                 f"supply pins lie on {target['supply_layer']} ({sorted(supply_layers)})")
+    # A mirrored lane's supply pins must lie on the same straps of the top's
+    # M8 grid as an unmirrored lane's, so their heights agree modulo the pitch.
+    if arguments.level == "c2c_lane":
+        height = die.yMax() - die.yMin()
+        for net in ("VDD", "VSS"):
+            bterm = block.findBTerm(net)
+            centres = sorted((box.yMin() + box.yMax()) // 2 - die.yMin()
+                             for pin in (bterm.getBPins() if bterm else [])
+                             for box in pin.getBoxes())
+            if not report.check(len(centres) > 1, f"{net} has several M6 pins ({len(centres)})"):
+                continue
+            pitch = min(b - a for a, b in zip(centres, centres[1:]))
+            residues = {centre % pitch for centre in centres}
+            mirrored = {(height - centre) % pitch for centre in centres}
+            report.check(residues == mirrored,
+                         f"{net} pins fall on {net} straps when the lane is mirrored (MX)")
+
+    # SCAN CHAINS
+    check_chains(block, report, target, settings.get("SCAN_SYNC_PATTERN", "*sync_q*"))
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
