@@ -34,7 +34,7 @@ Numbers used throughout
 ========================  ========  ==========================================================
 Symbol                    Value     Meaning
 ========================  ========  ==========================================================
-``TAPS``                  4         interpolator taps
+``TAPS``                  6         interpolator taps, chosen below
 ``R``                     2         row delay reach in pixels
 ``P_MIN``, ``P_MAX``      16, 2048  pitch range in pixels
 ``EPOCH``                 64        cycles per epoch
@@ -232,7 +232,7 @@ head has moved or the ring was flushed is harmless.
   of a new row's first pair is in registers whether that pair is triggered,
   drained or issued while the older row still drains.
 * Far group: one ring of eight words for the output row, headed at the first
-  word of the next pair's 9-pixel window, and flushed when the output row
+  word of the next pair's window of ``2R + TAPS + 1`` pixels, and flushed when the output row
   changes. A new row's first pairs have ``prev_ok`` low, and the ring refills
   in about five cycles.
 
@@ -241,10 +241,10 @@ pointers kept incrementally, never by the write pointer, so input gaps, the
 drain and the overlap of two rows need no special case.
 
 Capacity at ``p = 2048``. The previous-cell window of pair ``j`` spans pixels
-``2j - D - R - TAPS/2`` to ``2j - D + R + TAPS/2``, 9 pixels for any ``P`` in
+``2j - D - R - TAPS/2`` to ``2j - D + R + TAPS/2``, 11 pixels for any ``P`` in
 reach. When pair ``j`` is triggered, the newest pixel is
 ``2j + 2B + 1 = 2j + D + R + TAPS/2 + 1`` or one more. The oldest needed pixel
-is therefore up to ``2D + 2R + TAPS + 2 = 4,106`` pixels behind the newest, ten
+is therefore up to ``2D + 2R + TAPS + 2 = 4,108`` pixels behind the newest, twelve
 more than the 4,096 stored. The far reader fetches its words ahead of need and
 holds them in registers, so each word is read before it is overwritten. A far
 read is usable three cycles after its request, and a write on the same bank
@@ -255,6 +255,18 @@ to three words. The ring therefore holds the window and three more words
 every case, and none or one failed, so three leave one word of margin. At
 ``D`` = 2048 a word enters the window one beat before it is overwritten and
 stays in its slot until its last use four beats later.
+
+Choice of TAPS
+~~~~~~~~~~~~~~
+
+The interpolator's taps are the one parameter that moves the lane's size, and
+the plan allows 2 to 6 after a trial synthesis, with the throughput
+unchanged. The first synthesis of the full lane gave 18,999 cells at
+``TAPS`` = 4 and 22,445 at ``TAPS`` = 6 (the placed lane at 4 held 20,070
+cells). Against the estimate of about 27,000 placed cells per lane, 6 comes
+nearest, and its latency stays within the limit (below), so ``TAPS`` = 6. The
+kernel is Lanczos-3, sampled at the 128 phases and quantized to 8 bits, with
+each row summing to 64.
 
 Pipeline and output latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

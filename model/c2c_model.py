@@ -1,7 +1,7 @@
 from dataclasses import dataclass
 
 # PACKAGE CONSTANTS
-TAPS = 4
+TAPS = 6
 REACH = 2
 L_OUT = 8
 EPOCH = 64

@@ -688,9 +688,9 @@ SCENARIOS = {
 
 def write_coefficients(folder=CASES):
     os.makedirs(folder, exist_ok=True)
-    with open(os.path.join(folder, "coef_taps4.hex"), "w") as handle:
-        handle.write(header("coef_taps4"))
-        for row in coef_table.table(4):
+    with open(os.path.join(folder, f"coef_taps{cm.TAPS}.hex"), "w") as handle:
+        handle.write(header(f"coef_taps{cm.TAPS}"))
+        for row in coef_table.table(cm.TAPS):
             handle.write(hex_line(coef_table.row_word(row), 16))
 
 

@@ -2,7 +2,7 @@
 package c2c_pkg;
 
   // INTERPOLATOR
-  localparam int TAPS = 4;                    // even, 2 to 6
+  localparam int TAPS = 6;                    // even, 2 to 6
   localparam int HALF = TAPS / 2;
   localparam int COEF_W = 8;
   localparam int COEF_BITS = COEF_W * TAPS;

@@ -105,10 +105,10 @@ def test_table_rows(taps):
 def test_coefficient_file_matches_table():
     import os
     from model import gen_vectors
-    path = os.path.join(gen_vectors.CASES, "coef_taps4.hex")
+    path = os.path.join(gen_vectors.CASES, f"coef_taps{cm.TAPS}.hex")
     with open(path) as handle:
         lines = [line.strip() for line in handle if not line.startswith("//")]
-    assert lines == ["%016X" % coef_table.row_word(row) for row in coef_table.table(4)]
+    assert lines == ["%016X" % coef_table.row_word(row) for row in coef_table.table(cm.TAPS)]
 
 
 def test_reversed_row_is_mirrored_phase():
