@@ -1,4 +1,7 @@
 include tools/tools.mk
+-include tools/checks.mk
+include mk/ci.mk
+.DEFAULT_GOAL := all
 
 NUM_CORES ?= 4
 BUILD ?= build

@@ -1,0 +1,65 @@
+Runs
+====
+
+One row per run that decided something. Slacks at SS for setup and FF for
+hold, in ps. Figures from runs on placed lane views, and every figure that
+rests on the SRAMs' typical-only timing, are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - trial synthesis, TAPS 4
+     - 8381b9e
+     - c2c_lane
+     - synthesis
+     - estimate met
+     - 
+     - 
+     - 
+     - 
+     - 18,999
+     - 2026-12-23-trial-synthesis.rst
+   * - trial synthesis, TAPS 6
+     - 8381b9e with TAPS 6
+     - c2c_lane
+     - synthesis
+     - estimate met
+     - 
+     - 
+     - 
+     - 
+     - 22,445
+     - 2026-12-23-trial-synthesis.rst
+   * - first placement, TAPS 4
+     - dd43f94
+     - c2c_lane
+     - placement
+     - +64.5
+     - 0
+     - +2.2
+     - 
+     - 
+     - 20,070
+     - 2026-12-23-first-placement.rst
+   * - first placement, TAPS 4
+     - dd43f94
+     - susak_c2c
+     - placement
+     - -53.4
+     - -842
+     - +9.2
+     - 
+     - 
+     - 10,910
+     - 2026-12-23-first-placement.rst
