@@ -74,6 +74,13 @@ module susak_c2c
   logic [0:0] ring_rst_seen_n;
   logic [0:0] core_rst_seen_n;
 
+  // The assertions wait for the reset port as well as the synchronized
+  // reset, since the registers hold any value before the reset has passed
+  // the synchronizer.
+  logic checks_on;
+
+  assign checks_on = rst_n && core_rst_n[4];
+
   rst_sync #(
     .COPIES (8)
   ) u_rst_sync_core (
@@ -346,6 +353,7 @@ module susak_c2c
   trk_sum u_trk_sum (
     .clk            (clk),
     .rst_n          (core_rst_n[4]),
+    .checks_on      (checks_on),
     .sum_valid      (sum_valid),
     .sum_gen        (sum_gen),
     .sum_lo         (sum_lo),
@@ -388,6 +396,7 @@ module susak_c2c
   trk_coef u_trk_coef (
     .clk           (clk),
     .rst_n         (core_rst_n[5]),
+    .checks_on     (checks_on),
     .cancel        (cancel),
     .update_valid  (update_valid),
     .update_pitch  (update_pitch),
@@ -426,6 +435,7 @@ module susak_c2c
   trk_region u_trk_region (
     .clk              (clk),
     .rst_n            (core_rst_n[6]),
+    .checks_on        (checks_on),
     .select_valid     (pix_rgn_valid),
     .select_id        (pix_rgn_id),
     .ring_pitch_write (ring_pitch_write),
@@ -641,7 +651,7 @@ module susak_c2c
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst_n[4] && copy_load && !copy_region) begin
+    if (checks_on && copy_load && !copy_region) begin
       assert (since_dump + 6'd2 <= 6'(LOOP_LIMIT))
         else $error("update reached the lanes %0d cycles after the dump", since_dump + 6'd2);
     end
@@ -661,7 +671,7 @@ module susak_c2c
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst_n[4] && epoch_line[K_TRK]) begin
+    if (checks_on && epoch_line[K_TRK]) begin
       assert (res_trk_valid)
         else $error("no status pulse after an epoch boundary");
     end

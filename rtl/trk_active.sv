@@ -4,6 +4,7 @@ module trk_active
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                checks_on,   // assertions only, low until the reset port has been seen
   input  logic                bc_load,
   input  logic                bc_epoch,
   input  logic                bc_region,
@@ -174,7 +175,7 @@ module trk_active
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && in_load) begin
+    if (rst_n && checks_on && in_load) begin
       assert (in_region ? (is_region || is_update) : is_update)
         else $error("broadcast load with an unexpected generation");
       assert (!(switch_now && is_update && !in_region))

@@ -4,6 +4,7 @@ module trk_coef
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        checks_on,   // assertions only
   input  logic                        cancel,
   input  logic                        update_valid,
   input  logic [PITCH_W-1:0]          update_pitch,
@@ -208,7 +209,7 @@ module trk_coef
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(update_valid && region_valid))
         else $error("update and region load read the table together");
     end

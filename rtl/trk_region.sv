@@ -4,6 +4,7 @@ module trk_region
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                checks_on,   // assertions only, low until the reset port has been seen
   input  logic                select_valid,
   input  logic [REGION_W-1:0] select_id,
   input  logic                ring_pitch_write,
@@ -59,6 +60,7 @@ module trk_region
   trk_active u_active (
     .clk            (clk),
     .rst_n          (rst_n),
+    .checks_on      (checks_on),
     .bc_load        (bc_load),
     .bc_epoch       (bc_epoch),
     .bc_region      (bc_region),
@@ -216,7 +218,7 @@ module trk_region
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && bc_load && bc_region) begin
+    if (rst_n && checks_on && bc_load && bc_region) begin
       assert (since_start + 5'd2 <= 5'(LEAD - 1))
         else $error("region load reached the lanes too late for its row start");
     end

@@ -4,6 +4,7 @@ module trk_sum
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    checks_on,   // assertions only
   input  logic [3:0]              sum_valid,
   input  logic [3:0][GEN_W-1:0]   sum_gen,
   input  logic [3:0][SUM_W-1:0]   sum_lo,
@@ -134,7 +135,7 @@ module trk_sum
 
   // LANE AGREEMENT
   always_ff @(posedge clk) begin
-    if (rst_n && dump) begin
+    if (rst_n && checks_on && dump) begin
       assert (second_valid == 4'hF)
         else $error("lanes dumped their sums in different cycles");
       assert ((second_gen[1] == second_gen[0]) && (second_gen[2] == second_gen[0]) && (second_gen[3] == second_gen[0]))
