@@ -15,7 +15,8 @@ LANE_SOURCES ?= $(RTL_PACKAGE) $(addprefix rtl/,c2c_icg.sv c2c_sram_256x64.sv c2
   $(sort $(wildcard rtl/lane_*.sv)) rtl/c2c_lane.sv
 FLOW_COMMON := flow/asap7.mk tools/tools.mk $(addprefix flow/scripts/,tapcell.tcl scan_swap.tcl \
   scan_stitch.tcl post_cts.tcl export_place.tcl save_image.tcl)
-LANE_FLOW := $(FLOW_COMMON) flow/c2c_lane/config.mk $(sort $(wildcard flow/scripts/c2c_lane_*.tcl))
+LANE_FLOW := $(FLOW_COMMON) flow/c2c_lane/config.mk \
+  $(addprefix flow/scripts/c2c_lane_,outline.tcl macros.tcl pins.tcl pdn.tcl)
 TOP_FLOW := $(FLOW_COMMON) flow/susak_c2c/config.mk $(sort $(wildcard flow/scripts/susak_c2c_*.tcl))
 
 SRAM_256_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -23,8 +24,8 @@ SRAM_256_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 SRAM_128_LEF := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 SRAM_128_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
-.PHONY: all synth-lane place-lane abstract-lane cts-lane route-lane gds-lane signoff-lane \
-  synth-top place-top cts-top route-top gds-top signoff-top ci-flow check-floorplan \
+.PHONY: all synth-lane place-lane abstract-lane views-lane clock-report-lane cts-lane grt-lane route-lane gds-lane signoff-lane \
+  synth-top place-top cts-top grt-top route-top gds-top pictures-top flat-timing signoff-top ci-flow check-floorplan \
   check-floorplan-top test-check-floorplan clean FORCE
 all: place-lane
 
@@ -96,20 +97,39 @@ place-lane: $(BUILD)/c2c_lane/place.done
 
 # LANE VIEWS
 # Each corner's Liberty is written in a session of its own, from the SDC
-# without driving cells.
-$(BUILD)/c2c_lane/views.sha: $(BUILD)/c2c_lane/place.done FORCE
-	$(call stamp,$(call flow_results,c2c_lane)/$(VIEW_STAGE).odb flow/scripts/write_views.tcl,)
+# without driving cells. The views come from the routed lane, timed with its
+# extracted parasitics, which are written out with its netlist and SDC.
+# VIEW_STAGE=3_place gives views of the placed lane on estimated wires.
+VIEW_STAGE ?= 6_final
+ifeq ($(VIEW_STAGE),6_final)
+VIEW_SOURCE := $(BUILD)/c2c_lane/final/6_final.gds
+VIEW_SPEF := VIEW_SPEF=$(abspath $(BUILD)/c2c_lane/views/c2c_lane.spef)
+else
+VIEW_SOURCE := $(BUILD)/c2c_lane/place.done
+VIEW_SPEF :=
+endif
 
-# Views come from the placed lane until it is routed.
-VIEW_STAGE ?= 3_place
+$(BUILD)/c2c_lane/views.sha: $(VIEW_SOURCE) FORCE
+	$(call stamp,$(call flow_results,c2c_lane)/$(VIEW_STAGE).odb constraints/c2c_lane.sdc \
+	  flow/scripts/write_views.tcl flow/scripts/write_parasitics.tcl,$(VIEW_STAGE))
 
 $(BUILD)/c2c_lane/views/c2c_lane.lef: $(BUILD)/c2c_lane/views.sha
 	mkdir -p $(@D)
-	$(call flow_script,c2c_lane,write_views.tcl,CORNERS=slow VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)))
-	$(call flow_script,c2c_lane,write_views.tcl,CORNERS=fast VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)))
-	$(call flow_script,c2c_lane,write_views.tcl,CORNERS=typical VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)))
+	$(if $(VIEW_SPEF),$(call flow_script,c2c_lane,write_parasitics.tcl,VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D))))
+	$(call flow_script,c2c_lane,write_views.tcl,CORNERS=slow VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)) $(VIEW_SPEF))
+	$(call flow_script,c2c_lane,write_views.tcl,CORNERS=fast VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)) $(VIEW_SPEF))
+	$(call flow_script,c2c_lane,write_views.tcl,CORNERS=typical VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)) $(VIEW_SPEF))
 
 abstract-lane: $(BUILD)/c2c_lane/views/c2c_lane.lef
+views-lane: abstract-lane
+
+# Insertion delay of the registers and of each bank clock pin, per corner,
+# from the routed lane and its extracted parasitics
+$(BUILD)/c2c_lane/clock_report.txt: $(BUILD)/c2c_lane/views/c2c_lane.lef flow/scripts/c2c_lane_clock_report.tcl
+	$(call flow_script,c2c_lane,c2c_lane_clock_report.tcl,REPORT_STAGE=6_final \
+	  REPORT_SPEF=$(abspath $(BUILD)/c2c_lane/views/c2c_lane.spef) REPORT_FILE=$(abspath $@))
+
+clock-report-lane: $(BUILD)/c2c_lane/clock_report.txt
 
 # CI FLOW
 # The lane through placement, held to its constraints, macros and supplies,
@@ -139,17 +159,54 @@ test-check-floorplan:
 check-floorplan-top: $(BUILD)/susak_c2c/place.done
 	$(call check_floorplan,susak_c2c,$(TOP_MACRO_LEFS))
 
-# LANE LATER STAGES
-cts-lane: $(BUILD)/c2c_lane/place.done
+# LANE CLOCK TREE TO GDS
+# Each stage is stamped like placement. A stage that runs first takes away
+# its own results and those of every later stage.
+LANE_RESULTS = $(call flow_results,c2c_lane)
+LANE_STAGE_FLOW := flow/asap7.mk tools/tools.mk flow/c2c_lane/config.mk constraints/c2c_lane.sdc
+lane_picture = $(call flow_script,c2c_lane,save_image.tcl,IMAGE_STAGE=$(1) IMAGE_FILE=$(abspath $(2)) OPENROAD_EXE=$(OPENROAD))
+
+$(BUILD)/c2c_lane/cts.sha: $(BUILD)/c2c_lane/place.done FORCE
+	$(call stamp,$(LANE_RESULTS)/3_place.odb $(LANE_STAGE_FLOW) flow/scripts/post_cts.tcl \
+	  flow/scripts/c2c_lane_pre_cts.tcl flow/scripts/c2c_lane_post_cts.tcl,)
+
+$(BUILD)/c2c_lane/cts.done: $(BUILD)/c2c_lane/cts.sha
+	rm -f $(LANE_RESULTS)/[456]_* $(BUILD)/c2c_lane/grt.done $(BUILD)/c2c_lane/route.done
 	$(call flow,c2c_lane,cts)
+	touch $@
 
-route-lane: cts-lane
+cts-lane: $(BUILD)/c2c_lane/cts.done
+
+$(BUILD)/c2c_lane/grt.sha: $(BUILD)/c2c_lane/cts.done FORCE
+	$(call stamp,$(LANE_RESULTS)/4_cts.odb $(LANE_STAGE_FLOW) $(wildcard flow/scripts/c2c_lane_grt*.tcl),)
+
+$(BUILD)/c2c_lane/grt.done: $(BUILD)/c2c_lane/grt.sha
+	rm -f $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_* $(BUILD)/c2c_lane/route.done
+	$(call flow,c2c_lane,grt)
+	python3 flow/scripts/congestion_map.py --guides $(LANE_RESULTS)/route.guide \
+	  --output $(BUILD)/c2c_lane/c2c_lane_congestion.png
+	touch $@
+
+grt-lane: $(BUILD)/c2c_lane/grt.done
+
+$(BUILD)/c2c_lane/route.sha: $(BUILD)/c2c_lane/grt.done FORCE
+	$(call stamp,$(LANE_RESULTS)/5_1_grt.odb $(LANE_STAGE_FLOW) $(wildcard flow/scripts/c2c_lane_route*.tcl),)
+
+$(BUILD)/c2c_lane/route.done: $(BUILD)/c2c_lane/route.sha
+	rm -f $(LANE_RESULTS)/5_2_* $(LANE_RESULTS)/5_3_* $(LANE_RESULTS)/5_route* $(LANE_RESULTS)/6_*
 	$(call flow,c2c_lane,route)
+	touch $@
 
-gds-lane: route-lane
+route-lane: $(BUILD)/c2c_lane/route.done
+
+$(BUILD)/c2c_lane/final/6_final.gds: $(BUILD)/c2c_lane/route.done
+	rm -f $(LANE_RESULTS)/6_*
 	$(call flow,c2c_lane,finish)
-	mkdir -p $(BUILD)/c2c_lane/final
-	cp $(call flow_results,c2c_lane)/6_final.def $(call flow_results,c2c_lane)/6_final.gds $(BUILD)/c2c_lane/final/
+	mkdir -p $(@D)
+	cp $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds $(@D)/
+	$(call lane_picture,6_final,$(BUILD)/c2c_lane/c2c_lane_final.png)
+
+gds-lane: $(BUILD)/c2c_lane/final/6_final.gds
 
 signoff-lane: gds-lane
 	$(SIGNOFF) run signoff/c2c_lane.toml
@@ -182,17 +239,76 @@ $(BUILD)/susak_c2c/place.done: $(BUILD)/susak_c2c/place.sha
 
 place-top: $(BUILD)/susak_c2c/place.done
 
-# TOP LATER STAGES
-cts-top: $(BUILD)/susak_c2c/place.done
-	$(call flow,susak_c2c,cts)
+# TOP CLOCK TREE TO GDS
+# Stamped like the lane's stages. The lanes' final GDS is merged into the
+# top's, and the routed lanes' views time it.
+include tools/layout.mk
+TOP_RESULTS = $(call flow_results,susak_c2c)
+TOP_STAGE_FLOW := flow/asap7.mk tools/tools.mk flow/susak_c2c/config.mk constraints/susak_c2c.sdc
+top_picture = $(call flow_script,susak_c2c,save_image.tcl,IMAGE_STAGE=$(1) IMAGE_FILE=$(abspath $(2)) $(3) OPENROAD_EXE=$(OPENROAD))
+LANE_GDS ?= $(BUILD)/c2c_lane/final/6_final.gds
 
-route-top: cts-top
+$(BUILD)/susak_c2c/cts.sha: $(BUILD)/susak_c2c/place.done FORCE
+	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_STAGE_FLOW) tools/layout.mk flow/scripts/post_cts.tcl \
+	  flow/scripts/susak_c2c_pre_cts.tcl flow/scripts/susak_c2c_post_cts.tcl flow/scripts/susak_c2c_clock.tcl,)
+
+$(BUILD)/susak_c2c/cts.done: $(BUILD)/susak_c2c/cts.sha
+	rm -f $(TOP_RESULTS)/[456]_* $(BUILD)/susak_c2c/grt.done $(BUILD)/susak_c2c/route.done
+	$(call flow,susak_c2c,cts $(TOP_CTS_TOOL_VARS))
+	touch $@
+
+cts-top: $(BUILD)/susak_c2c/cts.done
+
+$(BUILD)/susak_c2c/grt.sha: $(BUILD)/susak_c2c/cts.done FORCE
+	$(call stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_STAGE_FLOW) flow/scripts/susak_c2c_clock.tcl \
+	  $(wildcard flow/scripts/susak_c2c_grt*.tcl),)
+
+$(BUILD)/susak_c2c/grt.done: $(BUILD)/susak_c2c/grt.sha
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(BUILD)/susak_c2c/route.done
+	$(call flow,susak_c2c,grt)
+	touch $@
+
+grt-top: $(BUILD)/susak_c2c/grt.done
+
+$(BUILD)/susak_c2c/route.sha: $(BUILD)/susak_c2c/grt.done FORCE
+	$(call stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_STAGE_FLOW),)
+
+$(BUILD)/susak_c2c/route.done: $(BUILD)/susak_c2c/route.sha
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
 	$(call flow,susak_c2c,route)
+	touch $@
 
-gds-top: route-top
-	$(call flow,susak_c2c,finish)
-	mkdir -p $(BUILD)/susak_c2c/final
-	cp $(call flow_results,susak_c2c)/6_final.def $(call flow_results,susak_c2c)/6_final.gds $(BUILD)/susak_c2c/final/
+route-top: $(BUILD)/susak_c2c/route.done
+
+$(BUILD)/susak_c2c/final/6_final.gds: $(BUILD)/susak_c2c/route.done $(LANE_GDS)
+	rm -f $(TOP_RESULTS)/6_*
+	$(call flow,susak_c2c,finish LANE_GDS=$(abspath $(LANE_GDS)))
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(@D)/
+
+gds-top: $(BUILD)/susak_c2c/final/6_final.gds
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics, one session for each mode and
+# corner. The lanes' come with their views.
+FLAT_DIR := $(BUILD)/susak_c2c/flat
+FLAT_VARS = FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+  FLAT_LANE_NETLIST=$(BUILD)/c2c_lane/views/c2c_lane.v FLAT_LANE_SPEF=$(BUILD)/c2c_lane/views/c2c_lane.spef \
+  FLAT_REPORT_DIR=$(FLAT_DIR) FLOW_HOME=$(FLOW_HOME)
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+
+$(FLAT_DIR)/%.done: $(BUILD)/susak_c2c/final/6_final.gds scripts/flat_timing.tcl constraints/susak_c2c.sdc
+	mkdir -p $(@D)
+	rm -f $@
+	env $(FLAT_VARS) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
+	touch $@
+
+flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .done,$(FLAT_RUNS)))
+	cat $(FLAT_DIR)/*/summary.txt
+
+pictures-top: $(BUILD)/susak_c2c/final/6_final.gds
+	$(call top_picture,6_final,$(BUILD)/susak_c2c/susak_c2c_final.png)
 
 signoff-top: gds-top
 	$(SIGNOFF) run signoff/susak_c2c.toml

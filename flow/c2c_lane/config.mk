@@ -23,6 +23,10 @@ export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = clk:0 clk:1 clk:2 clk:3
 export SCAN_SYNC_PATTERN = *sync_q*
 
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/c2c_lane_pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/c2c_lane_post_cts.tcl
+
 # ROUTING
 export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H = M4

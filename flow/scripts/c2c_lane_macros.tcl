@@ -32,38 +32,35 @@ set near_banks [lsort -dictionary -index 0 $near_banks]
 set far_banks [lsort -dictionary -index 0 $far_banks]
 
 # ROW ALONG THE NORTH EDGE
-# Each bank has its pin channel on its west side. The near group starts at
-# the west edge and the far group ends at the east edge, so any spare width
-# falls between the groups.
-set channel [expr {round($::env(BANK_CHANNEL) * $dbu)}]
+# Each bank has its pin channel on its west side. The spare width of the core
+# is shared out over the eight channels, so no gap between the groups is wide
+# enough to keep a row and take cells into the bank row.
 set master [[lindex $near_banks 0 1] getMaster]
 set bank_width [$master getWidth]
 set bank_height [$master getHeight]
 set row_y [on_pitch [expr {double([$core yMax] - $bank_height) / $dbu}] down]
 
-set x [expr {[$core xMin] + $channel}]
-foreach bank $near_banks {
-  set inst [lindex $bank 1]
-  set x [on_pitch [expr {double($x) / $dbu}] up]
-  $inst setOrient R0
-  $inst setLocation $x $row_y
-  $inst setPlacementStatus FIRM
-  set x [expr {$x + $bank_width + $channel}]
+set least_channel [expr {round($::env(BANK_CHANNEL) * $dbu)}]
+set bank_count [expr {[llength $near_banks] + [llength $far_banks]}]
+set spare [expr {[$core dx] / $bank_count - $bank_width}]
+set channel [on_pitch [expr {double($spare) / $dbu - 0.048}] down]
+if {$channel < $least_channel} {
+  error "the bank row does not fit the core width with $::env(BANK_CHANNEL) um channels"
 }
-set near_end $x
 
-set x [expr {[$core xMax] - $bank_width}]
-foreach bank [lreverse $far_banks] {
+set x [$core xMin]
+foreach bank [concat $near_banks $far_banks] {
   set inst [lindex $bank 1]
-  set x [on_pitch [expr {double($x) / $dbu}] down]
+  set x [on_pitch [expr {double($x + $channel) / $dbu}] up]
   $inst setOrient R0
   $inst setLocation $x $row_y
   $inst setPlacementStatus FIRM
-  set x [expr {$x - $channel - $bank_width}]
+  set x [expr {$x + $bank_width}]
 }
-if {$x + $bank_width < $near_end - $channel} {
+if {$x > [$core xMax]} {
   error "the bank row does not fit the core width"
 }
+puts [format "bank channels %.3f um" [expr {double($channel) / $dbu}]]
 
 foreach bank [concat $near_banks $far_banks] {
   set inst [lindex $bank 1]

@@ -13,11 +13,19 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
 # CONSTRAINTS WITHOUT DRIVERS
 # write_timing_model counts a port's driving cell into every arc, so the
 # views come from the SDC without set_driving_cell. The source latency is the
-# top's own, so it is taken out as well.
+# top's own, so it is taken out as well. A routed block is timed with its
+# tree and its extracted parasitics.
 set ::env(SDC_NO_DRIVERS) 1
+if {[info exists ::env(VIEW_SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS

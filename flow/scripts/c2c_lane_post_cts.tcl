@@ -1,0 +1,137 @@
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Mid of the early and late arrival of a rising clock at a pin, slow corner
+proc clock_arrival {pin_name} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin_name]}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrives at $pin_name"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# A placed buffer on new nets, which the timer is told of
+proc clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  make_instance $name $master
+  make_net ${name}_net
+  connect_pin $input $name/A
+  connect_pin ${name}_net $name/Y
+  [$block findNet ${name}_net] setSigType CLOCK
+  set buffer [$block findInst $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  return $buffer
+}
+
+# CLOCK GATE
+set sources [lsort -unique [lmap pin $::bank_clock_pins {lindex $pin 1}]]
+if {[llength $sources] != 1} {
+  error "the banks were clocked by several nets: $sources"
+}
+set gate_net [lindex $sources 0]
+set gate ""
+foreach iterm [[$block findNet $gate_net] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set gate [$iterm getInst]
+  }
+}
+lassign [$gate getLocation] gate_x gate_y
+
+# BANK BRANCH
+# The tree below the gate is about 170 ps deep at SS, and a bank's buffer and
+# the wire up its pin channel to the far end of the bank take about 70 ps, so
+# no net of that tree is early enough to feed the banks. They get a branch of
+# their own off the gate's output instead: a buffer beside the gate for each
+# bank group, and a buffer below each bank's pin channel.
+set branches {}
+foreach group {NEAR FAR} {
+  set name "u_linebuf/[string tolower $group]_clock_branch"
+  set offset [expr {$group eq "NEAR" ? -2.0 : 2.0}]
+  set branch [clock_buffer $name BUFx12f_ASAP7_75t_R $gate_net \
+    [expr {$gate_x + round($offset * $dbu)}] $gate_y]
+  dict set branches $group $branch
+}
+
+set buffers {}
+foreach pin $::bank_clock_pins {
+  set bank [$block findInst [lindex $pin 0]]
+  set group [expr {[string match $::env(BANK_NEAR_PATTERN) [$bank getName]] ? "NEAR" : "FAR"}]
+  set branch [dict get $branches $group]
+  set bank_box [$bank getBBox]
+  set buffer [clock_buffer "[$bank getName]_clock_buffer" BUFx12f_ASAP7_75t_R \
+    [[[$branch findITerm Y] getNet] getName] \
+    [expr {[$bank_box xMin] - round(2.0 * $dbu)}] [expr {[$bank_box yMin] - round(4.0 * $dbu)}]]
+  connect_pin [[[$buffer findITerm Y] getNet] getName] [$bank getName]/clk
+  lappend buffers [list $bank $buffer]
+}
+estimate_parasitics -placement
+
+# LEAD
+# The banks are to lead the registers' mean by about 30 ps on the routed
+# lane, which helps the read path into the window registers and the hold
+# checks at the bank inputs. The mean is that of the port budgets, from the
+# constraints' own helper. The estimate puts the banks' long clock wires
+# about 18 ps later, relative to the registers, than extraction after routing
+# does, so the lead aimed at here is 12 ps.
+source /opt/signoff/sdc.tcl
+set lead 12.0
+
+# SIZES
+# The gate is weak, so a larger branch buffer brings the banks earlier but
+# delays every register. The smallest branch size that reaches the lead is
+# kept, and then each bank buffer takes the size whose arrival is nearest
+# the target.
+foreach size {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} {
+  dict for {group branch} $branches {
+    replace_cell [$branch getName] $size
+  }
+  set register_mean [mean_clock_arrival clk slow]
+  set total 0.0
+  foreach pair $buffers {
+    set total [expr {$total + [clock_arrival "[[lindex $pair 0] getName]/clk"]}]
+  }
+  set lead_now [expr {$register_mean - $total / [llength $buffers]}]
+  puts [format "bank branch %s: registers' mean %.1f ps, banks %.1f ps ahead" \
+    $size $register_mean $lead_now]
+  if {$lead_now >= $lead} break
+}
+set target [expr {$register_mean - $lead}]
+
+set sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+  BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+foreach pair $buffers {
+  lassign $pair bank buffer
+  set best_size ""
+  set best_miss 1e12
+  foreach size $sizes {
+    replace_cell [$buffer getName] $size
+    set miss [expr {abs([clock_arrival "[$bank getName]/clk"] - $target)}]
+    if {$miss < $best_miss} {
+      set best_miss $miss
+      set best_size $size
+    }
+  }
+  replace_cell [$buffer getName] $best_size
+}
+estimate_parasitics -placement
+
+# The repair must not resize or rebuffer the branch.
+set register_mean [mean_clock_arrival clk slow]
+puts [format "registers' mean clock arrival with the banks on the tree %.1f ps" $register_mean]
+dict for {group branch} $branches {
+  set_dont_touch [list [$branch getName] [[[$branch findITerm Y] getNet] getName]]
+}
+foreach pair $buffers {
+  lassign $pair bank buffer
+  set_dont_touch [list [$buffer getName] [[[$buffer findITerm Y] getNet] getName]]
+  set arrival [clock_arrival "[$bank getName]/clk"]
+  puts [format "bank %-32s clock %.1f ps, %.1f ps ahead of the registers (%s)" \
+    [$bank getName] $arrival [expr {$register_mean - $arrival}] [[$buffer getMaster] getName]]
+}
+
+# REPAIR
+source [file join [file dirname [info script]] post_cts.tcl]
