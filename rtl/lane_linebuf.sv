@@ -304,8 +304,21 @@ module lane_linebuf
   assign far_hit = &far_word_hit;
 
   // CHECKS
+  // The checks start once a reset has been seen, because the registers hold
+  // any value before it. The flag feeds only assertions, so synthesis drops
+  // it together with its start value.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert ((near_rd & wr_bank) == '0) else $error("near read on the bank being written");
       assert ((far_rd & wr_bank) == '0) else $error("far read on the bank being written");
     end

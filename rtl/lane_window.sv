@@ -311,8 +311,21 @@ module lane_window
   end
 
   // CHECKS
+  // The checks start once a reset has been seen, because the registers hold
+  // any value before it. The flag feeds only assertions, so synthesis drops
+  // it together with its start value.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!issue || near_hit) else $error("pixel tap word missing at issue");
       assert (!(issue && pair_reach && (GAP_W'(pair_delta) + GAP_W'(1) >= gap)) || far_hit) else $error("previous-cell window missing at issue");
     end
