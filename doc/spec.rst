@@ -506,14 +506,23 @@ Clocks, scan and power
 ----------------------
 
 Clock tree. The insertion target at SS is 200 ps from ``clk`` to each lane's
-clock pin and 250 ps inside a lane, so about 450 ps at every lane flop against
-the limit of 600 ps. The top's own flops, stations and SRAMs are delayed to
-the same mean, because the flat skew limit is 100 ps across the core domain.
-SRAM clock pins are taken off the tree builder's macro tree and hung on the
-register tree about 30 ps ahead of the flop mean, which helps the SRAM read
-path and the hold checks at the SRAM inputs at FF. Each partition's
-constraints state the clock latency at its ports, and its port budgets count
+clock pin and about 220 ps inside a lane, so about 425 ps at every lane flop
+against the limit of 600 ps. The top's own flops, stations and SRAMs are
+delayed to the same mean, because the flat skew limit is 100 ps across the
+core domain. Each partition's constraints state the clock latency at its
+ports (200 ps at the lane's pin and 220 ps inside), and its port budgets count
 from the mean register arrival.
+
+SRAM clock pins are taken off the tree builder's macro tree before the tree
+is built. In the lane a bank's clock pin sits at the far end of the bank, up a
+channel with no rows, so hanging it on a register net either made it late or
+slowed every register on that net. The banks are instead fed by a short branch
+off the datapath clock gate's output: one buffer per bank group beside the
+gate and one below each bank, sized so that the banks arrive about 30 ps ahead
+of the register mean. The routed lane has its registers at 224 ps (SS) and
+120 ps (FF) after its pin, with a spread of 27 ps and 23 ps, and its banks
+28 to 38 ps ahead at SS. The early banks help the SRAM read path and the hold
+checks at the SRAM inputs at FF.
 
 Scan. Full scan with SDFH flops. Each lane has four chains on
 ``scan_in[3:0]``, the top has two core chains (16 and 17) and one ``ring_clk``
@@ -532,12 +541,20 @@ the M6 straps counts inside the lane.
 Floorplan
 ---------
 
-* Lane: about 194 x 97 um at 53% utilization. The eight banks sit in one row
-  along the edge away from the band, pins facing west on 5 um channels, with
-  the near group west and the far group east. Logic fills the rest in
-  data-flow order from west to east. Pixels enter on the west edge, results
-  leave on the east edge, and ``clk``, ``rst_n`` and the tracker buses use the
-  middle third of the band-facing edge.
+* Lane: 190.08 x 96.12 um (core 187.92 x 93.96 um, 348 rows) at 53%
+  utilization. The eight banks sit in one row along the edge away from the
+  band, pins facing west, with the near group west and the far group east.
+  The spare width is shared over all eight pin channels (6.72 um each), so
+  no gap between the groups is left for cells to fall into. Logic fills the
+  rest in data-flow order from west to east. Pixels enter on the west edge,
+  results leave on the east edge, and ``clk``, ``rst_n`` and the tracker
+  buses use the middle third of the band-facing edge.
+
+  Derivation: at ``TAPS`` = 6 the routed lane holds 3,962 um2 of standard
+  cells (26,011 cells, hold buffers included) and 5,618 um2 of banks. At 53%
+  that asks for a core of about 18,100 um2, and a 2:1 rectangle of that area
+  is 190 x 95 um. The row count is kept at 4 more than a multiple of 8, so a
+  mirrored lane's pins still land on the top's tracks.
 * Top: lane 0, lane 1, the band, lane 2 and lane 3 from north to south, with
   lanes 2 and 3 mirrored so that their tracker pins face the band. The
   channels between lanes 0 and 1 and between 2 and 3 are at most 12 um and
