@@ -28,19 +28,14 @@ module ring_station
   localparam logic [1:0] MODE_TAKE    = 2'd2;
 
   // INPUT REGISTER
+  // The valid bit is not reset. A reset that forced it low would look like
+  // an idle cycle and arm the station in the middle of a frame.
   logic              word_valid;
   logic [RING_W-1:0] word_data;
 
   always_ff @(posedge ring_clk) begin
-    if (!rst_n) begin
-      word_valid <= 1'b0;
-    end else begin
-      word_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge ring_clk) begin
-    word_data <= in_data;
+    word_valid <= in_valid;
+    word_data  <= in_data;
   end
 
   // FRAME STATE

@@ -8,7 +8,6 @@ module rst_sync #(
 );
 
   logic rst_sync_n;
-  logic rst_root_n;
 
   c2c_sync u_sync (
     .clk (clk),
@@ -17,9 +16,10 @@ module rst_sync #(
   );
 
   // FAN-OUT
+  // Only one register follows the synchronizer, so that a ring reset of the
+  // minimum length of four cycles reaches the station before it ends.
   always_ff @(posedge clk) begin
-    rst_root_n <= rst_sync_n;
-    rst_out_n  <= {COPIES{rst_root_n}};
+    rst_out_n <= {COPIES{rst_sync_n}};
   end
 
 endmodule
