@@ -213,6 +213,6 @@ dump with an older generation                          discarded, ``STATUS[10]``
 ring request while ``rst_n`` is low                    reset error response
 ``rst_n`` while a ring request is open                 reset error response
 ``ring_rst_n`` while a ring request is open            no response, the core abandons the request
-frame during ``ring_rst_n``, or cut by its end          dropped, never half taken
+frame during ``ring_rst_n``, or cut by its end          dropped whole, never half taken, and so is a frame that starts within three ring cycles after ``ring_rst_n`` rises
 parity error                                           ``resK_perr`` on the beat, ``sum_perr`` on the epoch's dump, ``STATUS[9]``
 =====================================================  ==================================================

@@ -493,8 +493,11 @@ sees each reset through a further synchronizer.
   region selects during the reset are dropped.
 * ``ring_rst_n`` alone clears the station and the ring half of the bridge,
   and the core half of the bridge sees it and abandons any request. After the
-  reset the station waits for a cycle with ``ring_in_valid`` low before it
-  takes a frame, so a frame cut by the reset is never half taken.
+  reset the station waits for a cycle with ``ring_in_valid`` low, seen out
+  of reset, before it takes a frame, so a frame cut by the reset is never
+  half taken. The station leaves its reset three ring cycles after
+  ``ring_rst_n`` rises, and a frame that starts in those cycles is dropped
+  whole with no response.
 
 Minimum lengths: ``rst_n`` low for at least 40 ns (40 core cycles and four
 ring cycles, so that the ring half of the bridge sees it), and ``ring_rst_n``
