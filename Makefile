@@ -1,6 +1,7 @@
 include tools/tools.mk
 -include tools/checks.mk
 include mk/ci.mk
+include mk/signoff.mk
 .DEFAULT_GOAL := all
 
 NUM_CORES ?= 4
@@ -209,7 +210,7 @@ $(BUILD)/c2c_lane/final/6_final.gds: $(BUILD)/c2c_lane/route.done
 gds-lane: $(BUILD)/c2c_lane/final/6_final.gds
 
 signoff-lane: gds-lane
-	$(SIGNOFF) run signoff/c2c_lane.toml
+	$(SIGNOFF) run signoff/c2c_lane.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # TOP SYNTHESIS
 # The lanes are hardened blocks, timed by the placed lane's slow view.
@@ -311,7 +312,7 @@ pictures-top: $(BUILD)/susak_c2c/final/6_final.gds
 	$(call top_picture,6_final,$(BUILD)/susak_c2c/susak_c2c_final.png)
 
 signoff-top: gds-top
-	$(SIGNOFF) run signoff/susak_c2c.toml
+	$(SIGNOFF) run signoff/susak_c2c.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/c2c_lane $(BUILD)/susak_c2c

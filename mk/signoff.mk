@@ -1,0 +1,10 @@
+# SIGN-OFF
+# Both levels from the RTL to GDS, the sign-off command on each, and the
+# project's own checks of what it does not measure. Run as make -k signoff so
+# that every step reports even when an earlier one fails.
+.PHONY: signoff own-checks
+
+own-checks: flat-timing scan-lane scan-top xcheck check-cells
+
+signoff: views-lane clock-report-lane signoff-lane gds-top signoff-top own-checks
+	@echo "signoff: every step ran"
