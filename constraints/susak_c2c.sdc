@@ -116,10 +116,14 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[18]}]
 set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[18]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[18]}]
 
-# In the flow, scan_en is a static enable timed at the core period only so
-# that its buffer tree exists, and it gets no budget beyond its own wires.
+# In the flow, scan_en is a static enable timed only so that its buffer tree
+# exists, and it gets no budget beyond its own wires. It changes only while
+# the clocks are stopped, so it is given two core periods, because the lanes'
+# own scan_en trees take most of one.
 if {$scan_en_free} {
   set_input_delay {*}$core_outside 0 [get_ports scan_en]
+  set_multicycle_path -setup 2 -from [get_ports scan_en]
+  set_multicycle_path -hold 1 -from [get_ports scan_en]
 }
 
 # RESETS

@@ -43,13 +43,23 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays above M6 break the deck's cut spacing, so the cuts
-# are spread: 78 nm on the M6 to M8 stacks and 114 nm between M8 and M9.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+# are spread: 78 nm on the M6 to M8 stacks and 114 nm above. M6 and M8 run
+# the same way, and a stack along their whole overlap leaves an M7 pad wider
+# than M7's 640 nm limit across its direction, so those stacks are three cuts
+# wide. M6 is joined to M9 as well, by stacks of the same width where they
+# cross.
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078 -max_columns 3
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114 -max_columns 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # LANE GRID
+# M6 and M8 run the same way, so joining the lanes' M6 pins to the M8 straps
+# above them would fill M7 with via pads along every pin and leave no
+# vertical M7 track over the lanes. The pins are joined to M9 by stacks where
+# the M9 straps cross them, every 21.6 um, three cuts wide so that each
+# stack takes few of the M7 tracks beside the lanes' tracker pins.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells c2c_lane -halo {0 0 0 0}
-add_pdn_connect -grid lanes -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M6 M9} -cut_pitch 0.114 -max_columns 3
 
 # SRAM GRID
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_128x64} \

@@ -12,11 +12,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../asap7.mk
 
 # FLOORPLAN
 # Rows within 3 um of a lane are cut, so the channels between lanes (under
-# 6 um) hold no cells, and each strip is 14 um of rows (the tap rule) beside
-# that halo. The outline derives the channels and the band from the lane.
+# 6 um) hold no cells. Each strip keeps about 15 um of rows beside that halo,
+# since the tap rule removes rows under 14 um and a strip of 17 um lost its
+# rows to rounding. The outline derives the channels and the band from the
+# lane.
 export MACRO_ROWS_HALO_X = 3
 export MACRO_ROWS_HALO_Y = 3
-export STRIP_WIDTH = 17
+export STRIP_WIDTH = 18
 export BAND_LEAST_HEIGHT = 56
 export BANK_CHANNEL = 5
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/susak_c2c_macros.tcl
@@ -25,11 +27,27 @@ export PDN_TCL = $(FLOW_DIR)/scripts/susak_c2c_pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/susak_c2c_strips.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/susak_c2c_place_post.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/susak_c2c_resize.tcl
 export SCAN_CHAINS = clk:16 clk:17 ring_clk:18
 export SCAN_SYNC_PATTERN = *sync_q*
+
+# CLOCK TREE
+# The trunk to the lanes is drawn before the tree builder runs, and the
+# register tree's delay and the SRAM clocks are set after it.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/susak_c2c_pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/susak_c2c_post_cts.tcl
 
 # ROUTING
 # Over the lanes only M7 is free, since their views block M1 to M6.
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/susak_c2c_grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/susak_c2c_grt_post.tcl
+
+# FINISH
+# The routed lanes' GDS is merged in. The SRAMs have no layout.
+export ADDITIONAL_GDS = $(LANE_GDS)
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/susak_c2c_final.tcl
