@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step fails the run on its own.
-CI_CORES ?= 8
+CI_CORES ?= 14
 
 .PHONY: ci vectors model-test signoff-function early-lane early-top
 
@@ -11,8 +11,8 @@ model-test: vectors
 	python3 -m pytest -q model/tests
 
 signoff-function: vectors
-	$(SIGNOFF) run signoff/susak_c2c.toml --only lock,design,bench --out $(BUILD)/signoff/ci_susak_c2c -j $(CI_CORES)
-	$(SIGNOFF) run signoff/c2c_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ci_c2c_lane -j $(CI_CORES)
+	$(SIGNOFF) run signoff/susak_c2c.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_susak_c2c -j $(CI_CORES)
+	$(SIGNOFF) run signoff/c2c_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_c2c_lane -j $(CI_CORES)
 
 early-lane: ci-flow
 	$(SIGNOFF) run signoff/c2c_lane.toml --early $(call flow_results,c2c_lane)/3_place.def --out $(BUILD)/signoff/ci_c2c_lane.early -j $(CI_CORES)
