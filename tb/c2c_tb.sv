@@ -12,7 +12,7 @@ module c2c_tb;
   localparam int BEAT_N = 32768;
   localparam int ROW_N = 64;
   localparam int EXP_N = 256;
-  localparam int VID_N = 1024;
+  localparam int SET_N = 1024;
   localparam int CAND_N = 4;
   localparam int LEAD = 16;
   localparam int QUIET = 12;                  // cycles into a core reset before outputs are judged
@@ -156,8 +156,8 @@ module c2c_tb;
   );
 
   // RUN STATE
-  int cyc = 0;
-  int rcyc = 0;
+  int cycle = 0;
+  int ring_cycle = 0;
   int errors = 0;
   int max_cycles = 100000;
   bit finishing = 1'b0;
@@ -180,7 +180,7 @@ module c2c_tb;
 
   task automatic fail(input string msg);
     errors++;
-    $display("ERROR core cycle %0d ring cycle %0d: %s", cyc, rcyc, msg);
+    $display("ERROR core cycle %0d ring cycle %0d: %s", cycle, ring_cycle, msg);
     if (errors >= 20) begin
       $display("BENCH FAIL %0d errors in test %s", errors, test_name);
       $finish;
@@ -195,7 +195,7 @@ module c2c_tb;
 
   // WATCHDOG
   always @(posedge clk) begin
-    if (cyc > max_cycles && !finishing) begin
+    if (cycle > max_cycles && !finishing) begin
       $display("BENCH FAIL watchdog: %s passed its budget of %0d cycles", test_name, max_cycles);
       $finish;
     end

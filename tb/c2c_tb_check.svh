@@ -24,22 +24,21 @@
   bit outputs_judged = 1'b0;
 
   // INPUT HISTORY
-  bit h_valid [LANES][HIST];
-  bit h_sol [LANES][HIST];
-  bit h_eol [LANES][HIST];
-  logic [23:0] h_data [LANES][HIST];
-  int h_vid [HIST];
-  int h_par [HIST];
+  bit past_valid [LANES][HIST];
+  bit past_sol [LANES][HIST];
+  bit past_eol [LANES][HIST];
+  logic [23:0] past_data [LANES][HIST];
+  int past_set [HIST];
+  int past_parity [HIST];
 
   // ACTIVE VALUES
-  int vid_pitch [VID_N];
-  int vid_region [VID_N];
-  int vid_born [VID_N];
-  logic [COEF_BITS-1:0] vid_coef [VID_N][CAND_N];
-  bit [CAND_N-1:0] vid_mask [VID_N];
-  bit vid_nocheck [VID_N];
-  int vid_next = 0;
-  int cur_vid = 0;
+  int set_pitch [SET_N];
+  int set_born [SET_N];
+  logic [COEF_BITS-1:0] set_coef [SET_N][CAND_N];
+  bit [CAND_N-1:0] set_mask [SET_N];
+  bit set_unchecked [SET_N];
+  int set_next = 0;
+  int set_now = 0;
 
   // ROWS
   bit row_open [LANES];
@@ -53,40 +52,36 @@
   bit row_issued [LANES][ROW_N];
   bit row_tent [LANES][ROW_N];
   bit row_dropped [LANES][ROW_N];
-  bit row_ended [LANES][ROW_N];
   int pix_count [LANES];
   int beat_count [LANES];
   int row_count [LANES];
   logic [11:0] pix_mem [LANES][PIX_N];
-  logic [1:0] pix_par [LANES][PIX_N];
+  logic [1:0] pix_parity [LANES][PIX_N];
   int beat_cyc [LANES][BEAT_N];
 
   // DRAIN
-  bit dr_active [LANES];
-  int dr_row [LANES];
-  int dr_j [LANES];
-  int dr_end [LANES];
-  int dr_cycle [LANES];
-  int dr_vid [LANES];
+  bit drain_active [LANES];
+  int drain_row [LANES];
+  int drain_pair [LANES];
+  int drain_last [LANES];
+  int drain_cycle [LANES];
+  int drain_set [LANES];
 
   // EXPECTED RESULT BEATS
-  int ex_cycle [LANES][EXP_N];
-  int ex_row [LANES][EXP_N];
-  int ex_j [LANES][EXP_N];
-  bit ex_trig [LANES][EXP_N];
-  int ex_vid [LANES][EXP_N];
-  int ex_head [LANES];
-  int ex_tail [LANES];
+  int expect_cycle [LANES][EXP_N];
+  int expect_row [LANES][EXP_N];
+  int expect_pair [LANES][EXP_N];
+  bit expect_triggered [LANES][EXP_N];
+  int expect_set [LANES][EXP_N];
+  int expect_head [LANES];
+  int expect_tail [LANES];
 
   // STATISTICS
   int beats_checked = 0;
   int refs_checked = 0;
-  int lat_max = 0;
-  int lat_checked = 0;
+  int latency_max = 0;
+  int latency_checked = 0;
   int perr_seen = 0;
-  int tp_start = -1;
-  int tp_end = -1;
-  int tp_beats = 0;
   int trk_pulses = 0;
   int steps_checked = 0;
   int steps_taken = 0;
@@ -99,37 +94,36 @@
   bit tracked_known = 1'b1;
   int tracked_pitch = P_RESET_FIX;
   bit trk_on_since_load = 1'b0;
-  bit rec_known = 1'b0;
-  logic [63:0] rec_active = '0;
+  bit recipe_active_known = 1'b0;
+  logic [63:0] recipe_active = '0;
   int trk_idle_mode = 0;                      // 0 unknown, 1 zeros, 2 holds the last pulse
   int last_pulse_region = 0;
   int last_pulse_pitch = 0;
 
   // REGION SELECTS
-  bit sel_pending = 1'b0;
-  int sel_id = 0;
-  int sel_early = 0;
-  int sel_late = 0;
-  int sel_exp_pitch = -1;
-  bit sel_rec_known = 1'b0;
-  logic [63:0] sel_rec = '0;
-  int rl_pulse = -1;
-  bit rl_maybe = 1'b0;
-  int rl_id = 0;
-  int rl_pitch = -1;
-  int rl_read_from = 0;
-  bit rl_rec_known = 1'b0;
-  logic [63:0] rl_rec = '0;
+  bit select_pending = 1'b0;
+  int select_region = 0;
+  int select_early = 0;
+  int select_late = 0;
+  int select_pitch = -1;
+  bit select_recipe_known = 1'b0;
+  logic [63:0] select_recipe = '0;
+  int load_pulse = -1;
+  bit load_maybe = 1'b0;
+  int load_region = 0;
+  int load_pitch = -1;
+  int load_read_from = 0;
+  bit load_recipe_known = 1'b0;
+  logic [63:0] load_recipe = '0;
   int region_loads = 0;
 
   // EPOCH SUMS
-  longint ep_lo [4];
-  longint ep_mid [4];
-  longint ep_hi [4];
-  int ep_count [4];
-  int ep_a [4];
+  longint epoch_lo [4];
+  longint epoch_mid [4];
+  longint epoch_hi [4];
+  int epoch_count [4];
+  int epoch_pitch [4];
   int pred [4];                               // -1 no step, -2 not computed
-  int pulse_pitch_before = 0;
 
   initial begin
     for (int k = 0; k < 128; k++) begin
@@ -148,14 +142,14 @@
     end
     for (int l = 0; l < LANES; l++) begin
       for (int i = 0; i < HIST; i++) begin
-        h_valid[l][i] = 1'b0;
-        h_sol[l][i] = 1'b0;
-        h_eol[l][i] = 1'b0;
-        h_data[l][i] = '0;
+        past_valid[l][i] = 1'b0;
+        past_sol[l][i] = 1'b0;
+        past_eol[l][i] = 1'b0;
+        past_data[l][i] = '0;
       end
       for (int i = 0; i < PIX_N; i++) begin
         pix_mem[l][i] = '0;
-        pix_par[l][i] = 2'd0;
+        pix_parity[l][i] = 2'd0;
       end
       for (int i = 0; i < BEAT_N; i++) begin
         beat_cyc[l][i] = 0;
@@ -170,55 +164,53 @@
         row_issued[l][i] = 1'b0;
         row_tent[l][i] = 1'b0;
         row_dropped[l][i] = 1'b0;
-        row_ended[l][i] = 1'b0;
       end
       for (int i = 0; i < EXP_N; i++) begin
-        ex_cycle[l][i] = 0;
-        ex_row[l][i] = 0;
-        ex_j[l][i] = 0;
-        ex_trig[l][i] = 1'b0;
-        ex_vid[l][i] = 0;
+        expect_cycle[l][i] = 0;
+        expect_row[l][i] = 0;
+        expect_pair[l][i] = 0;
+        expect_triggered[l][i] = 1'b0;
+        expect_set[l][i] = 0;
       end
       row_open[l] = 1'b0;
       row_cur[l] = 0;
       pix_count[l] = 0;
       beat_count[l] = 0;
       row_count[l] = 0;
-      dr_active[l] = 1'b0;
-      dr_row[l] = 0;
-      dr_j[l] = 0;
-      dr_end[l] = 0;
-      dr_cycle[l] = 0;
-      dr_vid[l] = 0;
-      ex_head[l] = 0;
-      ex_tail[l] = 0;
+      drain_active[l] = 1'b0;
+      drain_row[l] = 0;
+      drain_pair[l] = 0;
+      drain_last[l] = 0;
+      drain_cycle[l] = 0;
+      drain_set[l] = 0;
+      expect_head[l] = 0;
+      expect_tail[l] = 0;
     end
     for (int i = 0; i < HIST; i++) begin
-      h_vid[i] = 0;
-      h_par[i] = 0;
+      past_set[i] = 0;
+      past_parity[i] = 0;
     end
-    for (int v = 0; v < VID_N; v++) begin
-      vid_pitch[v] = 0;
-      vid_region[v] = 0;
-      vid_born[v] = 0;
-      vid_mask[v] = '0;
-      vid_nocheck[v] = 1'b1;
+    for (int v = 0; v < SET_N; v++) begin
+      set_pitch[v] = 0;
+      set_born[v] = 0;
+      set_mask[v] = '0;
+      set_unchecked[v] = 1'b1;
       for (int i = 0; i < CAND_N; i++) begin
-        vid_coef[v][i] = '0;
+        set_coef[v][i] = '0;
       end
     end
     for (int i = 0; i < 4; i++) begin
-      ep_lo[i] = 0;
-      ep_mid[i] = 0;
-      ep_hi[i] = 0;
-      ep_count[i] = 0;
-      ep_a[i] = 0;
+      epoch_lo[i] = 0;
+      epoch_mid[i] = 0;
+      epoch_hi[i] = 0;
+      epoch_count[i] = 0;
+      epoch_pitch[i] = 0;
       pred[i] = -2;
     end
   end
 
   // HELPERS
-  function automatic int b_of(input int d);
+  function automatic int beats_of_delay(input int d);
     return (d + REACH + HALF + 1) / 2;
   endfunction
 
@@ -230,7 +222,7 @@
   endfunction
 
   // The highest pitch is taken within 16 to 2048, the lowest within 16 and the highest.
-  function automatic int rec_hi(input logic [63:0] rec);
+  function automatic int recipe_high(input logic [63:0] rec);
     int hi;
     hi = int'(rec[23:12]);
     if (hi < P_MIN) begin
@@ -242,14 +234,14 @@
     return hi;
   endfunction
 
-  function automatic int rec_lo(input logic [63:0] rec);
+  function automatic int recipe_low(input logic [63:0] rec);
     int lo;
     lo = int'(rec[11:0]);
     if (lo < P_MIN) begin
       lo = P_MIN;
     end
-    if (lo > rec_hi(rec)) begin
-      lo = rec_hi(rec);
+    if (lo > recipe_high(rec)) begin
+      lo = recipe_high(rec);
     end
     return lo;
   endfunction
@@ -257,8 +249,8 @@
   function automatic int clamp_pitch(input int pitch, input logic [63:0] rec);
     int lo;
     int hi;
-    lo = rec_lo(rec) << 16;
-    hi = rec_hi(rec) << 16;
+    lo = recipe_low(rec) << 16;
+    hi = recipe_high(rec) << 16;
     if (pitch < lo) begin
       return lo;
     end
@@ -268,63 +260,62 @@
     return pitch;
   endfunction
 
-  function automatic string fix_str(input int pitch);
+  function automatic string fixed_str(input int pitch);
     return $sformatf("%0d+%0d/65536", pitch >>> 16, pitch & 16'hffff);
   endfunction
 
   task automatic disturb();
-    if (cyc > last_disturb) begin
-      last_disturb = cyc;
+    if (cycle > last_disturb) begin
+      last_disturb = cycle;
     end
   endtask
 
   // VALUE SETS
-  task automatic vid_make(input int pitch, input int region, output int vid);
-    vid_next = (vid_next + 1) % VID_N;
-    vid = vid_next;
-    vid_pitch[vid] = pitch;
-    vid_region[vid] = region;
-    vid_born[vid] = cyc;
-    vid_mask[vid] = '0;
-    vid_nocheck[vid] = 1'b0;
+  task automatic set_make(input int pitch, output int vid);
+    set_next = (set_next + 1) % SET_N;
+    vid = set_next;
+    set_pitch[vid] = pitch;
+    set_born[vid] = cycle;
+    set_mask[vid] = '0;
+    set_unchecked[vid] = 1'b0;
   endtask
 
-  task automatic vid_add(input int vid, input logic [COEF_BITS-1:0] row);
+  task automatic set_add(input int vid, input logic [COEF_BITS-1:0] row);
     for (int i = 0; i < CAND_N; i++) begin
-      if (vid_mask[vid][i] && vid_coef[vid][i] == row) begin
+      if (set_mask[vid][i] && set_coef[vid][i] == row) begin
         return;
       end
     end
     for (int i = 0; i < CAND_N; i++) begin
-      if (!vid_mask[vid][i]) begin
-        vid_coef[vid][i] = row;
-        vid_mask[vid][i] = 1'b1;
+      if (!set_mask[vid][i]) begin
+        set_coef[vid][i] = row;
+        set_mask[vid][i] = 1'b1;
         return;
       end
     end
-    vid_nocheck[vid] = 1'b1;
+    set_unchecked[vid] = 1'b1;
   endtask
 
   // Adds the versions of table row k that a read in [from, to] can have seen.
-  task automatic vid_add_table(input int vid, input int k, input int from, input int to);
+  task automatic set_add_table(input int vid, input int k, input int from, input int to);
     if (!coef_known[k]) begin
-      vid_nocheck[vid] = 1'b1;
+      set_unchecked[vid] = 1'b1;
       return;
     end
     if (coef_wr_done[k] < from) begin
-      vid_add(vid, coef_new[k]);
+      set_add(vid, coef_new[k]);
     end else if (coef_wr_start[k] > to) begin
       if (coef_old_known[k]) begin
-        vid_add(vid, coef_old[k]);
+        set_add(vid, coef_old[k]);
       end else begin
-        vid_nocheck[vid] = 1'b1;
+        set_unchecked[vid] = 1'b1;
       end
     end else begin
-      vid_add(vid, coef_new[k]);
+      set_add(vid, coef_new[k]);
       if (coef_old_known[k]) begin
-        vid_add(vid, coef_old[k]);
+        set_add(vid, coef_old[k]);
       end else begin
-        vid_nocheck[vid] = 1'b1;
+        set_unchecked[vid] = 1'b1;
       end
     end
   endtask
@@ -334,17 +325,17 @@
     int v;
     for (int l = 0; l < LANES; l++) begin
       row_open[l] = 1'b0;
-      dr_active[l] = 1'b0;
-      ex_head[l] = ex_tail[l];
+      drain_active[l] = 1'b0;
+      expect_head[l] = expect_tail[l];
       for (int i = 0; i < HIST; i++) begin
-        h_valid[l][i] = 1'b0;
+        past_valid[l][i] = 1'b0;
       end
     end
-    vid_make(P_RESET_FIX, 0, v);
-    vid_add(v, unit_row());
-    cur_vid = v;
+    set_make(P_RESET_FIX, v);
+    set_add(v, unit_row());
+    set_now = v;
     for (int i = 0; i < HIST; i++) begin
-      h_vid[i] = v;
+      past_set[i] = v;
     end
     e0 = -1;
     trk_region = 0;
@@ -353,10 +344,10 @@
     tracked_known = 1'b1;
     tracked_pitch = P_RESET_FIX;
     trk_on_since_load = 1'b0;
-    rec_known = 1'b0;
-    sel_pending = 1'b0;
-    rl_pulse = -1;
-    rl_maybe = 1'b0;
+    recipe_active_known = 1'b0;
+    select_pending = 1'b0;
+    load_pulse = -1;
+    load_maybe = 1'b0;
     ctrl_trk_en = 0;
     ctrl_par_flip = 0;
     for (int i = 0; i < 4; i++) begin
@@ -373,7 +364,7 @@
   task automatic core_step();
     int c;
     int h;
-    c = cyc;
+    c = cycle;
     h = c % HIST;
 
     if (rst_n !== 1'b1) begin
@@ -388,7 +379,7 @@
       core_reset_end = c;
     end
     outputs_judged = core_reset_seen && (c >= core_reset_start + QUIET);
-    if (ctrl_trk_en == 2 || sel_pending) begin
+    if (ctrl_trk_en == 2 || select_pending) begin
       disturb();
     end
     if (ctrl_trk_en != 0) begin
@@ -398,29 +389,22 @@
 
     // SAMPLE
     for (int l = 0; l < LANES; l++) begin
-      h_valid[l][h] = !core_in_reset && (in_valid[l] == 1'b1);
-      h_sol[l][h] = in_sol[l];
-      h_eol[l][h] = in_eol[l];
-      h_data[l][h] = in_data[l];
+      past_valid[l][h] = !core_in_reset && (in_valid[l] == 1'b1);
+      past_sol[l][h] = in_sol[l];
+      past_eol[l][h] = in_eol[l];
+      past_data[l][h] = in_data[l];
     end
-    h_vid[h] = cur_vid;
-    h_par[h] = ctrl_par_flip;
+    past_set[h] = set_now;
+    past_parity[h] = ctrl_par_flip;
     if (!core_in_reset) begin
       sample_region(c);
     end
 
     // CHECK
-    check_unknown(c);
+    check_unknown();
     check_trk(c);
     for (int l = 0; l < LANES; l++) begin
       check_lane(l, c);
-    end
-    if (tp_start >= 0 && c >= tp_start && c < tp_end) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (res_valid[l] == 1'b1) begin
-          tp_beats++;
-        end
-      end
     end
     files_step(c);
 
@@ -429,10 +413,10 @@
       process_cycle(c - 2);
     end
 
-    cyc = c + 1;
+    cycle = c + 1;
   endtask
 
-  task automatic check_unknown(input int c);
+  task automatic check_unknown();
     if (!outputs_judged) begin
       return;
     end
@@ -454,25 +438,25 @@
   task automatic sample_region(input int c);
     bit row_start;
     row_start = (in_valid[1] == 1'b1) && (in_sol[1] == 1'b1);
-    if (row_start && sel_pending) begin
-      if (c >= sel_late + LEAD) begin
-        rl_pulse = c + K_TRK;
-        rl_maybe = 1'b0;
-        rl_id = sel_id;
-        rl_pitch = sel_exp_pitch;
-        rl_read_from = sel_early;
-        rl_rec_known = sel_rec_known;
-        rl_rec = sel_rec;
-        sel_pending = 1'b0;
+    if (row_start && select_pending) begin
+      if (c >= select_late + LEAD) begin
+        load_pulse = c + K_TRK;
+        load_maybe = 1'b0;
+        load_region = select_region;
+        load_pitch = select_pitch;
+        load_read_from = select_early;
+        load_recipe_known = select_recipe_known;
+        load_recipe = select_recipe;
+        select_pending = 1'b0;
         disturb();
-      end else if (c > sel_early) begin
-        rl_pulse = c + K_TRK;
-        rl_maybe = 1'b1;
-        rl_id = sel_id;
-        rl_pitch = sel_exp_pitch;
-        rl_read_from = sel_early;
-        rl_rec_known = sel_rec_known;
-        rl_rec = sel_rec;
+      end else if (c > select_early) begin
+        load_pulse = c + K_TRK;
+        load_maybe = 1'b1;
+        load_region = select_region;
+        load_pitch = select_pitch;
+        load_read_from = select_early;
+        load_recipe_known = select_recipe_known;
+        load_recipe = select_recipe;
         disturb();
       end
     end
@@ -488,16 +472,16 @@
   endtask
 
   task automatic select_begin(input int id, input int early, input int late);
-    sel_pending = 1'b1;
-    sel_id = id;
-    sel_early = early;
-    sel_late = late;
-    sel_rec_known = recipe_known[id];
-    sel_rec = recipe[id];
+    select_pending = 1'b1;
+    select_region = id;
+    select_early = early;
+    select_late = late;
+    select_recipe_known = recipe_known[id];
+    select_recipe = recipe[id];
     if (saved_known[id] && recipe_known[id]) begin
-      sel_exp_pitch = clamp_pitch(saved_pitch[id], recipe[id]);
+      select_pitch = clamp_pitch(saved_pitch[id], recipe[id]);
     end else begin
-      sel_exp_pitch = -1;
+      select_pitch = -1;
     end
     disturb();
   endtask
@@ -523,7 +507,7 @@
       return;
     end
     epoch_due = (e0 >= 0) && (c >= e0 + K_TRK) && ((c - e0 - K_TRK) % EPOCH == 0);
-    rl_due = (c == rl_pulse) && !rl_maybe;
+    rl_due = (c == load_pulse) && !load_maybe;
     pitch = int'(res_trk_pitch);
     region = int'(res_trk_region);
 
@@ -532,57 +516,56 @@
         fail($sformatf("no res_trk_valid at the epoch pulse, epoch reference %0d", e0));
       end
       if (rl_due) begin
-        fail($sformatf("no res_trk_valid %0d cycles after the row start that takes region %0d", K_TRK, rl_id));
-        rl_pulse = -1;
+        fail($sformatf("no res_trk_valid %0d cycles after the row start that takes region %0d", K_TRK, load_region));
+        load_pulse = -1;
       end
-      if (c == rl_pulse && rl_maybe) begin
-        rl_pulse = -1;
+      if (c == load_pulse && load_maybe) begin
+        load_pulse = -1;
       end
       check_trk_idle(region, pitch);
       return;
     end
 
     trk_pulses++;
-    if (e0 < 0 && !rl_due && !(c == rl_pulse)) begin
+    if (e0 < 0 && !rl_due && !(c == load_pulse)) begin
       e0 = c - K_TRK;
       epoch_due = 1'b1;
     end
     is_rl = rl_due;
-    if (c == rl_pulse && rl_maybe) begin
+    if (c == load_pulse && load_maybe) begin
       if (!epoch_due || region != trk_region || pitch != trk_pitch) begin
         is_rl = 1'b1;
-        sel_pending = 1'b0;
+        select_pending = 1'b0;
       end
     end
     if (!epoch_due && !is_rl) begin
-      fail($sformatf("res_trk_valid at no epoch pulse and no region load (region %0d pitch %s)", region, fix_str(pitch)));
+      fail($sformatf("res_trk_valid at no epoch pulse and no region load (region %0d pitch %s)", region, fixed_str(pitch)));
     end
-    pulse_pitch_before = trk_pitch;
 
     if (is_rl) begin
-      rl_pulse = -1;
-      if (region != rl_id) begin
-        fail($sformatf("region load shows region %0d, selected %0d", region, rl_id));
+      load_pulse = -1;
+      if (region != load_region) begin
+        fail($sformatf("region load shows region %0d, selected %0d", region, load_region));
       end
-      if (rl_pitch >= 0 && pitch != rl_pitch) begin
-        fail($sformatf("region %0d loaded pitch %s, expected %s", rl_id, fix_str(pitch), fix_str(rl_pitch)));
+      if (load_pitch >= 0 && pitch != load_pitch) begin
+        fail($sformatf("region %0d loaded pitch %s, expected %s", load_region, fixed_str(pitch), fixed_str(load_pitch)));
       end
-      if (rl_rec_known && pitch != clamp_pitch(pitch, rl_rec)) begin
-        fail($sformatf("region %0d loaded pitch %s outside its recipe range", rl_id, fix_str(pitch)));
+      if (load_recipe_known && pitch != clamp_pitch(pitch, load_recipe)) begin
+        fail($sformatf("region %0d loaded pitch %s outside its recipe range", load_region, fixed_str(pitch)));
       end
-      rec_known = rl_rec_known;
-      rec_active = rl_rec;
+      recipe_active_known = load_recipe_known;
+      recipe_active = load_recipe;
       trk_gen = (trk_gen + 1) % 4;
       region_loads++;
       tracked_known = 1'b1;
       tracked_pitch = pitch;
       trk_on_since_load = (ctrl_trk_en != 0);
-      vid_make(pitch, region, v);
+      set_make(pitch, v);
       k = (pitch >> 9) & 127;
-      vid_add_table(v, k, rl_read_from, c);
-      cur_vid = v;
+      set_add_table(v, k, load_read_from, c);
+      set_now = v;
       for (int i = 0; i <= K_TRK; i++) begin
-        h_vid[(c - i) % HIST] = v;
+        past_set[(c - i) % HIST] = v;
       end
       disturb();
     end else begin
@@ -593,7 +576,7 @@
       expect_pitch = -1;
       if (ctrl_trk_en == 0 && last_trk_on < c - 3 * EPOCH) begin
         expect_pitch = trk_pitch;
-      end else if (ctrl_trk_en == 1 && m >= 2 && last_disturb < e0 + (m - 2) * EPOCH - 2 && rec_known && pred[m % 4] != -2) begin
+      end else if (ctrl_trk_en == 1 && m >= 2 && last_disturb < e0 + (m - 2) * EPOCH - 2 && recipe_active_known && pred[m % 4] != -2) begin
         steps_checked++;
         if (pred[m % 4] == -1) begin
           expect_pitch = trk_pitch;
@@ -603,32 +586,32 @@
         end
       end
       if (verbose) begin
-        $display("pulse %0d epoch %0d: pitch %s expected %s (trk_en %0d, clean %0b, pred %0d)", c, m, fix_str(pitch),
-                 fix_str(expect_pitch), ctrl_trk_en, last_disturb < e0 + (m - 2) * EPOCH - 2, pred[m % 4]);
+        $display("pulse %0d epoch %0d: pitch %s expected %s (trk_en %0d, clean %0b, pred %0d)", c, m, fixed_str(pitch),
+                 fixed_str(expect_pitch), ctrl_trk_en, last_disturb < e0 + (m - 2) * EPOCH - 2, pred[m % 4]);
       end
       if (expect_pitch >= 0 && pitch != expect_pitch) begin
-        fail($sformatf("epoch pulse pitch %s, expected %s (previous %s)", fix_str(pitch), fix_str(expect_pitch), fix_str(trk_pitch)));
+        fail($sformatf("epoch pulse pitch %s, expected %s (previous %s)", fixed_str(pitch), fixed_str(expect_pitch), fixed_str(trk_pitch)));
       end
-      if (rec_known && pitch != clamp_pitch(pitch, rec_active)) begin
-        fail($sformatf("tracked pitch %s outside the recipe range", fix_str(pitch)));
+      if (recipe_active_known && pitch != clamp_pitch(pitch, recipe_active)) begin
+        fail($sformatf("tracked pitch %s outside the recipe range", fixed_str(pitch)));
       end
-      if (pitch != trk_pitch || (ctrl_trk_en != 0 && coef_wr_start[(pitch >> 9) & 127] > vid_born[cur_vid])) begin
-        vid_make(pitch, region, v);
+      if (pitch != trk_pitch || (ctrl_trk_en != 0 && coef_wr_start[(pitch >> 9) & 127] > set_born[set_now])) begin
+        set_make(pitch, v);
         k = (pitch >> 9) & 127;
-        vid_add_table(v, k, c - K_TRK - EPOCH - 24, c);
+        set_add_table(v, k, c - K_TRK - EPOCH - 24, c);
         if (pitch == trk_pitch) begin
           for (int i = 0; i < CAND_N; i++) begin
-            if (vid_mask[cur_vid][i]) begin
-              vid_add(v, vid_coef[cur_vid][i]);
+            if (set_mask[set_now][i]) begin
+              set_add(v, set_coef[set_now][i]);
             end
           end
-          if (vid_nocheck[cur_vid]) begin
-            vid_nocheck[v] = 1'b1;
+          if (set_unchecked[set_now]) begin
+            set_unchecked[v] = 1'b1;
           end
         end
-        cur_vid = v;
+        set_now = v;
         for (int i = 0; i <= K_TRK; i++) begin
-          h_vid[(c - i) % HIST] = v;
+          past_set[(c - i) % HIST] = v;
         end
       end
       if (pitch != trk_pitch) begin
@@ -671,18 +654,18 @@
     int n;
     int v;
     h = c % HIST;
-    v = h_vid[h];
+    v = past_set[h];
     if (e0 >= 0 && c >= e0 && (c - e0) % EPOCH == 0) begin
       n = (c - e0) / EPOCH;
-      ep_lo[n % 4] = 0;
-      ep_mid[n % 4] = 0;
-      ep_hi[n % 4] = 0;
-      ep_count[n % 4] = 0;
-      ep_a[n % 4] = vid_pitch[v];
+      epoch_lo[n % 4] = 0;
+      epoch_mid[n % 4] = 0;
+      epoch_hi[n % 4] = 0;
+      epoch_count[n % 4] = 0;
+      epoch_pitch[n % 4] = set_pitch[v];
       pred[(n + 2) % 4] = -2;
     end
     for (int l = 0; l < LANES; l++) begin
-      process_lane(l, c, v, h_par[h]);
+      process_lane(l, c, v, past_parity[h]);
     end
     if (e0 >= 0 && c >= e0 && (c - e0) % EPOCH == EPOCH - 1) begin
       n = (c - e0) / EPOCH;
@@ -699,8 +682,8 @@
     bit trig_now;
     h = c % HIST;
     trig_now = 1'b0;
-    if (h_valid[l][h]) begin
-      if (h_sol[l][h]) begin
+    if (past_valid[l][h]) begin
+      if (past_sol[l][h]) begin
         if (row_open[l]) begin
           end_row(l, c);
         end
@@ -711,10 +694,10 @@
         slot = id % ROW_N;
         b = row_n[l][slot];
         idx = (row_base[l][slot] + 2 * b) % PIX_N;
-        pix_mem[l][idx] = h_data[l][h][11:0];
-        pix_mem[l][(idx + 1) % PIX_N] = h_data[l][h][23:12];
-        pix_par[l][idx] = (b % 2 == 0) ? par[1:0] : 2'd0;
-        pix_par[l][(idx + 1) % PIX_N] = 2'd0;
+        pix_mem[l][idx] = past_data[l][h][11:0];
+        pix_mem[l][(idx + 1) % PIX_N] = past_data[l][h][23:12];
+        pix_parity[l][idx] = (b % 2 == 0) ? par[1:0] : 2'd0;
+        pix_parity[l][(idx + 1) % PIX_N] = 2'd0;
         beat_cyc[l][(row_bbase[l][slot] + b) % BEAT_N] = c;
         row_n[l][slot] = b + 1;
         row_last_vid[l][slot] = v;
@@ -726,17 +709,17 @@
         end
       end
     end
-    if (dr_active[l] && dr_cycle[l] == c && !trig_now) begin
-      issue(l, dr_row[l], dr_j[l], 1'b0, dr_vid[l], c);
-      dr_j[l] = dr_j[l] + 1;
-      dr_cycle[l] = dr_cycle[l] + 1;
-      if (dr_j[l] > dr_end[l]) begin
-        dr_active[l] = 1'b0;
+    if (drain_active[l] && drain_cycle[l] == c && !trig_now) begin
+      issue(l, drain_row[l], drain_pair[l], 1'b0, drain_set[l], c);
+      drain_pair[l] = drain_pair[l] + 1;
+      drain_cycle[l] = drain_cycle[l] + 1;
+      if (drain_pair[l] > drain_last[l]) begin
+        drain_active[l] = 1'b0;
       end
-    end else if (dr_active[l] && dr_cycle[l] == c) begin
-      dr_active[l] = 1'b0;
+    end else if (drain_active[l] && drain_cycle[l] == c) begin
+      drain_active[l] = 1'b0;
     end
-    if (h_valid[l][h] && row_open[l] && h_eol[l][h]) begin
+    if (past_valid[l][h] && row_open[l] && past_eol[l][h]) begin
       end_row(l, c + 1);
     end
   endtask
@@ -751,14 +734,13 @@
     row_open[l] = 1'b1;
     row_base[l][slot] = pix_count[l];
     row_bbase[l][slot] = beat_count[l];
-    row_d[l][slot] = vid_pitch[v] >>> 16;
-    row_b[l][slot] = b_of(vid_pitch[v] >>> 16);
+    row_d[l][slot] = set_pitch[v] >>> 16;
+    row_b[l][slot] = beats_of_delay(set_pitch[v] >>> 16);
     row_n[l][slot] = 0;
     row_last_vid[l][slot] = v;
     row_issued[l][slot] = 1'b0;
     row_tent[l][slot] = (c < core_reset_end + FIRST_WINDOW);
     row_dropped[l][slot] = 1'b0;
-    row_ended[l][slot] = 1'b0;
   endtask
 
   // Ends the open row. Its undrained pairs are issued one a cycle from cycle start on.
@@ -773,15 +755,14 @@
       ntrig = 0;
     end
     if (ntrig < row_n[l][slot]) begin
-      dr_active[l] = 1'b1;
-      dr_row[l] = id;
-      dr_j[l] = ntrig;
-      dr_end[l] = row_n[l][slot] - 1;
-      dr_cycle[l] = start;
-      dr_vid[l] = row_last_vid[l][slot];
+      drain_active[l] = 1'b1;
+      drain_row[l] = id;
+      drain_pair[l] = ntrig;
+      drain_last[l] = row_n[l][slot] - 1;
+      drain_cycle[l] = start;
+      drain_set[l] = row_last_vid[l][slot];
     end
     row_open[l] = 1'b0;
-    row_ended[l][slot] = 1'b1;
   endtask
 
   function automatic int pix_at(input int l, input int slot, input int m);
@@ -793,7 +774,7 @@
     int t;
     int p;
     int d;
-    int cc;
+    int centre;
     int m;
     int x;
     int n;
@@ -806,23 +787,23 @@
     end
     if (!row_issued[l][slot]) begin
       row_issued[l][slot] = 1'b1;
-      if (dr_active[l] && dr_row[l] != id) begin
-        dr_active[l] = 1'b0;
+      if (drain_active[l] && drain_row[l] != id) begin
+        drain_active[l] = 1'b0;
       end
     end
-    t = ex_tail[l];
-    if ((t + 1) % EXP_N == ex_head[l]) begin
+    t = expect_tail[l];
+    if ((t + 1) % EXP_N == expect_head[l]) begin
       fail("bench expectation queue overflow");
       return;
     end
-    ex_cycle[l][t] = c + L_OUT;
-    ex_row[l][t] = id;
-    ex_j[l][t] = j;
-    ex_trig[l][t] = trig;
-    ex_vid[l][t] = v;
-    ex_tail[l] = (t + 1) % EXP_N;
+    expect_cycle[l][t] = c + L_OUT;
+    expect_row[l][t] = id;
+    expect_pair[l][t] = j;
+    expect_triggered[l][t] = trig;
+    expect_set[l][t] = v;
+    expect_tail[l] = (t + 1) % EXP_N;
 
-    p = vid_pitch[v] >>> 16;
+    p = set_pitch[v] >>> 16;
     d = row_d[l][slot];
     if (!trig || p < d - REACH || p > d + REACH) begin
       return;
@@ -831,15 +812,15 @@
     // CORRELATOR
     if (e0 >= 0 && c >= e0) begin
       n = ((c - e0) / EPOCH) % 4;
-      cc = p + ((vid_pitch[v] >> 15) & 1);
+      centre = p + ((set_pitch[v] >> 15) & 1);
       for (int i = 0; i < 2; i++) begin
         m = 2 * j + i;
         x = pix_at(l, slot, m);
-        ep_lo[n] += longint'(x) * longint'(pix_at(l, slot, m + cc - 1));
-        ep_mid[n] += longint'(x) * longint'(pix_at(l, slot, m + cc));
-        ep_hi[n] += longint'(x) * longint'(pix_at(l, slot, m + cc + 1));
+        epoch_lo[n] += longint'(x) * longint'(pix_at(l, slot, m + centre - 1));
+        epoch_mid[n] += longint'(x) * longint'(pix_at(l, slot, m + centre));
+        epoch_hi[n] += longint'(x) * longint'(pix_at(l, slot, m + centre + 1));
       end
-      ep_count[n] += 2;
+      epoch_count[n] += 2;
     end
 
     // LATENCY ON A GAPLESS STREAM
@@ -850,9 +831,9 @@
         bc = beat_cyc[l][(row_bbase[l][slot] + bi) % BEAT_N];
         if (c - bc == j + row_b[l][slot] - bi) begin
           lat = c + L_OUT - bc;
-          lat_checked++;
-          if (lat > lat_max) begin
-            lat_max = lat;
+          latency_checked++;
+          if (lat > latency_max) begin
+            latency_max = lat;
           end
           if (lat > 11) begin
             fail($sformatf("lane %0d pixel %0d leaves %0d cycles after pixel %0d arrived, over 11", l, m, lat, m + p));
@@ -926,27 +907,27 @@
     if (!outputs_judged) begin
       return;
     end
-    hd = ex_head[l];
-    if (hd != ex_tail[l] && ex_cycle[l][hd] < c) begin
-      fail($sformatf("bench lost an expected beat of lane %0d at cycle %0d", l, ex_cycle[l][hd]));
-      ex_head[l] = (hd + 1) % EXP_N;
+    hd = expect_head[l];
+    if (hd != expect_tail[l] && expect_cycle[l][hd] < c) begin
+      fail($sformatf("bench lost an expected beat of lane %0d at cycle %0d", l, expect_cycle[l][hd]));
+      expect_head[l] = (hd + 1) % EXP_N;
       return;
     end
-    if (hd != ex_tail[l] && ex_cycle[l][hd] == c && row_tent[l][ex_row[l][hd] % ROW_N]) begin
-      slot = ex_row[l][hd] % ROW_N;
+    if (hd != expect_tail[l] && expect_cycle[l][hd] == c && row_tent[l][expect_row[l][hd] % ROW_N]) begin
+      slot = expect_row[l][hd] % ROW_N;
       row_tent[l][slot] = 1'b0;
       if (res_valid[l] != 1'b1) begin
         row_dropped[l][slot] = 1'b1;
-        while (ex_head[l] != ex_tail[l] && ex_row[l][ex_head[l]] == ex_row[l][hd]) begin
-          ex_head[l] = (ex_head[l] + 1) % EXP_N;
+        while (expect_head[l] != expect_tail[l] && expect_row[l][expect_head[l]] == expect_row[l][hd]) begin
+          expect_head[l] = (expect_head[l] + 1) % EXP_N;
         end
-        if (dr_active[l] && dr_row[l] == ex_row[l][hd]) begin
-          dr_active[l] = 1'b0;
+        if (drain_active[l] && drain_row[l] == expect_row[l][hd]) begin
+          drain_active[l] = 1'b0;
         end
-        hd = ex_head[l];
+        hd = expect_head[l];
       end
     end
-    if (hd == ex_tail[l] || ex_cycle[l][hd] != c) begin
+    if (hd == expect_tail[l] || expect_cycle[l][hd] != c) begin
       if (res_valid[l] != 1'b0 || res_sol[l] != 1'b0 || res_eol[l] != 1'b0 || res_perr[l] != 1'b0 ||
           res_prev_ok[l] != 2'b00 || res_next_ok[l] != 2'b00 || res_data[l] != '0) begin
         fail($sformatf("lane %0d: no beat expected, seen valid %0b sol %0b eol %0b perr %0b ok %b/%b data %h",
@@ -956,13 +937,13 @@
     end
 
     // EXPECTED BEAT
-    ex_head[l] = (hd + 1) % EXP_N;
-    id = ex_row[l][hd];
+    expect_head[l] = (hd + 1) % EXP_N;
+    id = expect_row[l][hd];
     slot = id % ROW_N;
-    j = ex_j[l][hd];
-    trig = ex_trig[l][hd];
-    v = ex_vid[l][hd];
-    p = vid_pitch[v] >>> 16;
+    j = expect_pair[l][hd];
+    trig = expect_triggered[l][hd];
+    v = expect_set[l][hd];
+    p = set_pitch[v] >>> 16;
     d = row_d[l][slot];
     inreach = (p >= d - REACH) && (p <= d + REACH);
     for (int i = 0; i < 2; i++) begin
@@ -975,7 +956,7 @@
     exp_perr = 1'b0;
     perr_unknown = 1'b0;
     for (int i = 0; i < 2; i++) begin
-      par_state = int'(pix_par[l][(row_base[l][slot] + 2 * j + i) % PIX_N]);
+      par_state = int'(pix_parity[l][(row_base[l][slot] + 2 * j + i) % PIX_N]);
       if (par_state == 1) begin
         exp_perr = 1'b1;
       end
@@ -984,7 +965,7 @@
       end
       if (pok[i]) begin
         for (int t = 0; t < TAPS; t++) begin
-          par_state = int'(pix_par[l][(row_base[l][slot] + 2 * j + i - p - HALF + t) % PIX_N]);
+          par_state = int'(pix_parity[l][(row_base[l][slot] + 2 * j + i - p - HALF + t) % PIX_N]);
           if (par_state == 1) begin
             exp_perr = 1'b1;
           end
@@ -1030,21 +1011,21 @@
         fail($sformatf("%s: next%0d is %h with next_ok low", where(l, id, j, d, p, trig), i, got_next[i]));
       end
     end
-    if ((pok == 2'b00 && nok == 2'b00) || vid_nocheck[v]) begin
+    if ((pok == 2'b00 && nok == 2'b00) || set_unchecked[v]) begin
       return;
     end
 
     // REFERENCES AGAINST EVERY CANDIDATE ROW
     match = '0;
     for (int k = 0; k < CAND_N; k++) begin
-      if (vid_mask[v][k]) begin
+      if (set_mask[v][k]) begin
         match[k] = 1'b1;
         for (int i = 0; i < 2; i++) begin
           m = 2 * j + i;
-          if (pok[i] && ref_prev(l, slot, m, p, vid_coef[v][k]) != got_prev[i]) begin
+          if (pok[i] && ref_prev(l, slot, m, p, set_coef[v][k]) != got_prev[i]) begin
             match[k] = 1'b0;
           end
-          if (nok[i] && ref_next(l, slot, m, p, vid_coef[v][k]) != got_next[i]) begin
+          if (nok[i] && ref_next(l, slot, m, p, set_coef[v][k]) != got_next[i]) begin
             match[k] = 1'b0;
           end
         end
@@ -1053,20 +1034,20 @@
     refs_checked++;
     if (match == '0) begin
       for (int k = 0; k < CAND_N; k++) begin
-        if (vid_mask[v][k]) begin
+        if (set_mask[v][k]) begin
           for (int i = 0; i < 2; i++) begin
             m = 2 * j + i;
-            pr[i] = pok[i] ? ref_prev(l, slot, m, p, vid_coef[v][k]) : 0;
-            nx[i] = nok[i] ? ref_next(l, slot, m, p, vid_coef[v][k]) : 0;
+            pr[i] = pok[i] ? ref_prev(l, slot, m, p, set_coef[v][k]) : 0;
+            nx[i] = nok[i] ? ref_next(l, slot, m, p, set_coef[v][k]) : 0;
           end
           fail($sformatf("%s: prev %h %h next %h %h, expected prev %h %h next %h %h (row %h, pitch %s)",
                          where(l, id, j, d, p, trig), got_prev[0], got_prev[1], got_next[0], got_next[1],
-                         pr[0], pr[1], nx[0], nx[1], vid_coef[v][k], fix_str(vid_pitch[v])));
+                         pr[0], pr[1], nx[0], nx[1], set_coef[v][k], fixed_str(set_pitch[v])));
           break;
         end
       end
     end else begin
-      vid_mask[v] = vid_mask[v] & match;
+      set_mask[v] = set_mask[v] & match;
     end
   endtask
 
@@ -1085,16 +1066,16 @@
     longint sm;
     longint s0;
     longint sp;
-    longint num;
-    longint den;
-    longint mag;
-    longint nn;
-    longint dd;
+    longint numerator;
+    longint denominator;
+    longint magnitude;
+    longint n_top;
+    longint d_top;
     int a;
-    int cc;
+    int centre;
     int g;
-    int cs;
-    int thr;
+    int curvature;
+    int threshold;
     int s;
     int qm;
     int q;
@@ -1103,50 +1084,50 @@
     int step;
     int slot;
     slot = n % 4;
-    sm = ep_lo[slot];
-    s0 = ep_mid[slot];
-    sp = ep_hi[slot];
-    a = ep_a[slot];
-    if (!rec_known) begin
+    sm = epoch_lo[slot];
+    s0 = epoch_mid[slot];
+    sp = epoch_hi[slot];
+    a = epoch_pitch[slot];
+    if (!recipe_active_known) begin
       return -2;
     end
-    cc = (a >>> 16) + ((a >> 15) & 1);
-    g = int'(rec_active[26:24]);
-    cs = int'(rec_active[31:27]);
-    thr = int'(rec_active[41:32]);
-    if (ep_count[slot] < thr) begin
+    centre = (a >>> 16) + ((a >> 15) & 1);
+    g = int'(recipe_active[26:24]);
+    curvature = int'(recipe_active[31:27]);
+    threshold = int'(recipe_active[41:32]);
+    if (epoch_count[slot] < threshold) begin
       return -1;
     end
-    num = sp - sm;
-    den = 2 * s0 - sm - sp;
-    mag = (num < 0) ? -num : num;
+    numerator = sp - sm;
+    denominator = 2 * s0 - sm - sp;
+    magnitude = (numerator < 0) ? -numerator : numerator;
     if (s0 >= sm && s0 >= sp) begin
-      if (den <= 0 || den < (s0 >>> cs)) begin
+      if (denominator <= 0 || denominator < (s0 >>> curvature)) begin
         return -1;
       end
-      s = lzc36(den);
-      dd = (den << s) >> 24;
-      nn = (mag << s) >> 24;
-      qm = int'((nn * 512) / dd);
+      s = lzc36(denominator);
+      d_top = (denominator << s) >> 24;
+      n_top = (magnitude << s) >> 24;
+      qm = int'((n_top * 512) / d_top);
       if (qm > 511) begin
         qm = 511;
       end
-      q = (num < 0) ? -qm : qm;
-      target = (cc << 16) + q * 64;
+      q = (numerator < 0) ? -qm : qm;
+      target = (centre << 16) + q * 64;
     end else begin
-      if (mag < (s0 >>> cs)) begin
+      if (magnitude < (s0 >>> curvature)) begin
         return -1;
       end
       if (sm > s0 && sm >= sp) begin
-        target = (cc << 16) - 33 * 1024;
+        target = (centre << 16) - 33 * 1024;
       end else begin
-        target = (cc << 16) + 33 * 1024;
+        target = (centre << 16) + 33 * 1024;
       end
     end
     if (verbose) begin
-      $display("epoch %0d sums %0d %0d %0d count %0d A %s target %s", n, sm, s0, sp, ep_count[slot], fix_str(a), fix_str(target));
+      $display("epoch %0d sums %0d %0d %0d count %0d A %s target %s", n, sm, s0, sp, epoch_count[slot], fixed_str(a), fixed_str(target));
     end
     diff = target - a;
     step = diff >>> g;
-    return clamp_pitch(a + step, rec_active);
+    return clamp_pitch(a + step, recipe_active);
   endfunction

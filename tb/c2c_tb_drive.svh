@@ -140,7 +140,7 @@
     while (busy) begin
       @(negedge clk);
       busy = 1'b0;
-      drive_stamp = cyc;
+      drive_stamp = cycle;
       for (int l = 0; l < LANES; l++) begin
         if (sent[l] >= beats || hold[l] > 0) begin
           lane_idle(l);
@@ -182,7 +182,7 @@
     while (busy) begin
       @(negedge clk);
       busy = 1'b0;
-      drive_stamp = cyc;
+      drive_stamp = cycle;
       for (int l = 0; l < LANES; l++) begin
         if (sent[l] >= beats || hold[l] > 0) begin
           lane_idle(l);
@@ -224,7 +224,7 @@
     logic [11:0] p1;
     repeat (beats) begin
       @(negedge clk);
-      drive_stamp = cyc;
+      drive_stamp = cycle;
       for (int l = 0; l < LANES; l++) begin
         next_pixel(l, p0);
         next_pixel(l, p1);
@@ -265,7 +265,7 @@
       return;
     end
     core_idle(1);
-    while (((cyc + 1 - e0) % EPOCH + EPOCH) % EPOCH != offset && guard < 200) begin
+    while (((cycle + 1 - e0) % EPOCH + EPOCH) % EPOCH != offset && guard < 200) begin
       core_idle(1);
       guard++;
     end
@@ -273,7 +273,7 @@
 
   // Cycles that no row driver claims are idle.
   always @(negedge clk) begin
-    if (drive_stamp != cyc) begin
+    if (drive_stamp != cycle) begin
       for (int l = 0; l < LANES; l++) begin
         lane_idle(l);
       end
@@ -339,14 +339,14 @@
   endtask
 
   // CONFIGURATION
-  function automatic logic [63:0] recipe_word(input int lo, input int hi, input int g, input int cs, input int thr);
+  function automatic logic [63:0] recipe_word(input int lo, input int hi, input int g, input int curvature, input int threshold);
     logic [63:0] w;
     w = '0;
     w[11:0] = lo[11:0];
     w[23:12] = hi[11:0];
     w[26:24] = g[2:0];
-    w[31:27] = cs[4:0];
-    w[41:32] = thr[9:0];
+    w[31:27] = curvature[4:0];
+    w[41:32] = threshold[9:0];
     return w;
   endfunction
 
@@ -423,7 +423,7 @@
     end
   endtask
 
-  function automatic int fix(input real pitch);
+  function automatic int to_fixed(input real pitch);
     return int'($floor(pitch * 65536.0 + 0.5));
   endfunction
 

@@ -1,37 +1,37 @@
   // SCENARIO FILES
   localparam int STIM_MAX = 65536;
-  localparam int EXPF_MAX = 65536;
-  localparam int TRKF_MAX = 4096;
+  localparam int LANE_FILE_MAX = 65536;
+  localparam int STATUS_FILE_MAX = 4096;
   localparam int CFG_MAX = 1024;
 
-  logic [159:0] f_stim [STIM_MAX];
-  logic [111:0] f_exp0 [EXPF_MAX];
-  logic [111:0] f_exp1 [EXPF_MAX];
-  logic [111:0] f_exp2 [EXPF_MAX];
-  logic [111:0] f_exp3 [EXPF_MAX];
-  logic [67:0] f_trk [TRKF_MAX];
-  logic [79:0] f_cfg [CFG_MAX];
-  logic [111:0] f_ops [CFG_MAX];
+  logic [159:0] file_stim [STIM_MAX];
+  logic [111:0] file_lane0 [LANE_FILE_MAX];
+  logic [111:0] file_lane1 [LANE_FILE_MAX];
+  logic [111:0] file_lane2 [LANE_FILE_MAX];
+  logic [111:0] file_lane3 [LANE_FILE_MAX];
+  logic [67:0] file_status [STATUS_FILE_MAX];
+  logic [79:0] file_config [CFG_MAX];
+  logic [111:0] file_ringops [CFG_MAX];
 
-  bit scen_active = 1'b0;
-  int scen_t0 = 0;
-  int f_ptr [LANES];
-  int f_trk_ptr = 0;
-  int f_beats = 0;
-  int f_pulses = 0;
+  bit file_active = 1'b0;
+  int file_t0 = 0;
+  int file_next [LANES];
+  int file_status_next = 0;
+  int file_beats = 0;
+  int file_pulses = 0;
 
   initial begin
     for (int l = 0; l < LANES; l++) begin
-      f_ptr[l] = 0;
+      file_next[l] = 0;
     end
   end
 
-  function automatic logic [111:0] f_exp_line(input int l, input int i);
+  function automatic logic [111:0] file_lane_line(input int l, input int i);
     case (l)
-      0: return f_exp0[i];
-      1: return f_exp1[i];
-      2: return f_exp2[i];
-      default: return f_exp3[i];
+      0: return file_lane0[i];
+      1: return file_lane1[i];
+      2: return file_lane2[i];
+      default: return file_lane3[i];
     endcase
   endfunction
 
@@ -50,53 +50,53 @@
     int off;
     logic [111:0] line;
     logic [79:0] seen;
-    if (!scen_active) begin
+    if (!file_active) begin
       return;
     end
-    off = c - scen_t0;
+    off = c - file_t0;
     for (int l = 0; l < LANES; l++) begin
-      line = f_exp_line(l, f_ptr[l]);
+      line = file_lane_line(l, file_next[l]);
       while (line[111:80] != 32'hffffffff && int'(line[111:80]) < off) begin
         fail($sformatf("lane %0d: expected beat at offset %0d of the scenario never came", l, int'(line[111:80])));
-        f_ptr[l]++;
-        line = f_exp_line(l, f_ptr[l]);
+        file_next[l]++;
+        line = file_lane_line(l, file_next[l]);
       end
       seen = {1'b0, res_sol[l], res_eol[l], res_perr[l], res_prev_ok[l], res_next_ok[l], res_data[l]};
       if (line[111:80] != 32'hffffffff && int'(line[111:80]) == off) begin
-        f_beats++;
+        file_beats++;
         if (res_valid[l] != 1'b1) begin
-          fail($sformatf("lane %0d offset %0d: scenario beat %0d missing", l, off, f_ptr[l]));
+          fail($sformatf("lane %0d offset %0d: scenario beat %0d missing", l, off, file_next[l]));
         end else if (seen != line[79:0]) begin
-          fail($sformatf("lane %0d offset %0d beat %0d: seen %h, scenario %h", l, off, f_ptr[l], seen, line[79:0]));
+          fail($sformatf("lane %0d offset %0d beat %0d: seen %h, scenario %h", l, off, file_next[l], seen, line[79:0]));
         end
-        f_ptr[l]++;
+        file_next[l]++;
       end else if (res_valid[l] == 1'b1) begin
         fail($sformatf("lane %0d offset %0d: beat %h not in the scenario", l, off, seen));
       end
     end
     if (res_trk_valid == 1'b1 && off > 0) begin
-      f_pulses++;
-      while (f_trk[f_trk_ptr][67:36] != 32'hffffffff && int'(f_trk[f_trk_ptr][67:36]) < off) begin
-        fail($sformatf("status pulse at scenario offset %0d never came", int'(f_trk[f_trk_ptr][67:36])));
-        f_trk_ptr++;
+      file_pulses++;
+      while (file_status[file_status_next][67:36] != 32'hffffffff && int'(file_status[file_status_next][67:36]) < off) begin
+        fail($sformatf("status pulse at scenario offset %0d never came", int'(file_status[file_status_next][67:36])));
+        file_status_next++;
       end
-      if (f_trk[f_trk_ptr][67:36] == 32'hffffffff) begin
+      if (file_status[file_status_next][67:36] == 32'hffffffff) begin
         // The list may end before the run does.
-      end else if (int'(f_trk[f_trk_ptr][67:36]) != off) begin
+      end else if (int'(file_status[file_status_next][67:36]) != off) begin
         fail($sformatf("status pulse at scenario offset %0d not in the scenario", off));
       end else begin
-        if (f_trk[f_trk_ptr][35:0] != {res_trk_region, res_trk_pitch}) begin
+        if (file_status[file_status_next][35:0] != {res_trk_region, res_trk_pitch}) begin
           fail($sformatf("status pulse at offset %0d: region %0d pitch %s, scenario region %0d pitch %s", off,
-                         res_trk_region, fix_str(int'(res_trk_pitch)), f_trk[f_trk_ptr][35:28],
-                         fix_str(int'(f_trk[f_trk_ptr][27:0]))));
+                         res_trk_region, fixed_str(int'(res_trk_pitch)), file_status[file_status_next][35:28],
+                         fixed_str(int'(file_status[file_status_next][27:0]))));
         end
-        f_trk_ptr++;
+        file_status_next++;
       end
     end
   endtask
 
-  // Runs tests/cases/NAME when its files are there. found is 0 when the scenario is absent.
-  task automatic run_scenario(input string name, output bit found);
+  // Runs the scenario in tests/cases/NAME.
+  task automatic run_scenario(input string name);
     string base;
     int i;
     int t0;
@@ -105,8 +105,7 @@
     int horizon;
     logic [159:0] line;
     base = {"tests/cases/", name, "/"};
-    found = file_exists({base, "stim.hex"});
-    if (!found) begin
+    if (!file_exists({base, "stim.hex"})) begin
       fail($sformatf("scenario %s is missing", name));
       return;
     end
@@ -117,36 +116,36 @@
       return;
     end
     for (int k = 0; k < STIM_MAX; k++) begin
-      f_stim[k] = '1;
+      file_stim[k] = '1;
     end
-    for (int k = 0; k < EXPF_MAX; k++) begin
-      f_exp0[k] = '1;
-      f_exp1[k] = '1;
-      f_exp2[k] = '1;
-      f_exp3[k] = '1;
+    for (int k = 0; k < LANE_FILE_MAX; k++) begin
+      file_lane0[k] = '1;
+      file_lane1[k] = '1;
+      file_lane2[k] = '1;
+      file_lane3[k] = '1;
     end
-    for (int k = 0; k < TRKF_MAX; k++) begin
-      f_trk[k] = '1;
+    for (int k = 0; k < STATUS_FILE_MAX; k++) begin
+      file_status[k] = '1;
     end
     for (int k = 0; k < CFG_MAX; k++) begin
-      f_cfg[k] = '1;
-      f_ops[k] = '1;
+      file_config[k] = '1;
+      file_ringops[k] = '1;
     end
-    $readmemh({base, "config.hex"}, f_cfg);
-    $readmemh({base, "stim.hex"}, f_stim);
-    $readmemh({base, "exp_lane0.hex"}, f_exp0);
-    $readmemh({base, "exp_lane1.hex"}, f_exp1);
-    $readmemh({base, "exp_lane2.hex"}, f_exp2);
-    $readmemh({base, "exp_lane3.hex"}, f_exp3);
-    $readmemh({base, "exp_trk.hex"}, f_trk);
+    $readmemh({base, "config.hex"}, file_config);
+    $readmemh({base, "stim.hex"}, file_stim);
+    $readmemh({base, "exp_lane0.hex"}, file_lane0);
+    $readmemh({base, "exp_lane1.hex"}, file_lane1);
+    $readmemh({base, "exp_lane2.hex"}, file_lane2);
+    $readmemh({base, "exp_lane3.hex"}, file_lane3);
+    $readmemh({base, "exp_trk.hex"}, file_status);
     if (file_exists({base, "ringops.hex"})) begin
-      $readmemh({base, "ringops.hex"}, f_ops);
+      $readmemh({base, "ringops.hex"}, file_ringops);
     end
 
     // CONFIGURATION
     i = 0;
-    while (i < CFG_MAX && f_cfg[i][79:64] != 16'hffff) begin
-      ring_write(int'(f_cfg[i][79:64]), f_cfg[i][63:0]);
+    while (i < CFG_MAX && file_config[i][79:64] != 16'hffff) begin
+      ring_write(int'(file_config[i][79:64]), file_config[i][63:0]);
       i++;
     end
     $display("scenario %s: %0d configuration writes", name, i);
@@ -162,21 +161,21 @@
       fail("no status pulse to align the scenario on");
       return;
     end
-    t0 = cyc - 1;
-    scen_t0 = t0;
+    t0 = cycle - 1;
+    file_t0 = t0;
     for (int l = 0; l < LANES; l++) begin
-      f_ptr[l] = 0;
+      file_next[l] = 0;
     end
-    f_trk_ptr = 0;
-    scen_active = 1'b1;
+    file_status_next = 0;
+    file_active = 1'b1;
 
     // STIMULUS AND RING WRITES DURING IT
     fork
       begin
         i = 0;
-        line = f_stim[0];
+        line = file_stim[0];
         while (i < STIM_MAX && line[123:120] != 4'hf) begin
-          drive_stamp = cyc;
+          drive_stamp = cycle;
           for (int l = 0; l < LANES; l++) begin
             in_valid[l] = line[12 + 28*l + 26];
             in_sol[l] = line[12 + 28*l + 25];
@@ -186,7 +185,7 @@
           in_rgn_valid = line[8];
           in_rgn_id = line[7:0];
           i++;
-          line = f_stim[i];
+          line = file_stim[i];
           @(negedge clk);
         end
         drive_stamp = -1;
@@ -197,34 +196,34 @@
         end
       end
       begin
-        for (int op = 0; op < CFG_MAX && f_ops[op][111:80] != 32'hffffffff; op++) begin
-          while (cyc < scen_t0 + int'(f_ops[op][111:80])) begin
+        for (int op = 0; op < CFG_MAX && file_ringops[op][111:80] != 32'hffffffff; op++) begin
+          while (cycle < file_t0 + int'(file_ringops[op][111:80])) begin
             @(negedge ring_clk);
           end
-          ring_write(int'(f_ops[op][79:64]), f_ops[op][63:0]);
+          ring_write(int'(file_ringops[op][79:64]), file_ringops[op][63:0]);
         end
       end
     join
 
     // DRAIN TO THE LAST LISTED PULSE
     horizon = 0;
-    for (int k = 0; k < TRKF_MAX && f_trk[k][67:36] != 32'hffffffff; k++) begin
-      horizon = int'(f_trk[k][67:36]);
+    for (int k = 0; k < STATUS_FILE_MAX && file_status[k][67:36] != 32'hffffffff; k++) begin
+      horizon = int'(file_status[k][67:36]);
     end
     guard = 0;
-    while (cyc <= scen_t0 + horizon + 1 && guard < 10000) begin
+    while (cycle <= file_t0 + horizon + 1 && guard < 10000) begin
       @(negedge clk);
       guard++;
     end
     for (int l = 0; l < LANES; l++) begin
-      if (f_exp_line(l, f_ptr[l]) != '1) begin
-        fail($sformatf("lane %0d: scenario beats from offset %0d on never came", l, int'(f_exp_line(l, f_ptr[l])[111:80])));
+      if (file_lane_line(l, file_next[l]) != '1) begin
+        fail($sformatf("lane %0d: scenario beats from offset %0d on never came", l, int'(file_lane_line(l, file_next[l])[111:80])));
       end
     end
-    if (f_trk[f_trk_ptr][67:36] != 32'hffffffff) begin
-      fail($sformatf("status pulse at scenario offset %0d never came", int'(f_trk[f_trk_ptr][67:36])));
+    if (file_status[file_status_next][67:36] != 32'hffffffff) begin
+      fail($sformatf("status pulse at scenario offset %0d never came", int'(file_status[file_status_next][67:36])));
     end
-    scen_active = 1'b0;
+    file_active = 1'b0;
     $display("scenario %s: %0d stimulus cycles, %0d result beats and %0d status pulses compared",
-             name, i, f_beats, f_pulses);
+             name, i, file_beats, file_pulses);
   endtask

@@ -20,38 +20,33 @@
   bit ring_in_reset = 1'b0;
   bit ring_reset_seen = 1'b0;
   int ring_reset_start = 0;
-  int ring_reset_end = -1000000;
   int ring_resets = 0;
   bit ring_judged = 1'b0;
-  logic [127:0] rx_words = '0;
-  int rx_len = 0;
-  int rx_start = 0;
-  bit rx_busy = 1'b0;
-  logic [127:0] rq_words [16];
-  int rq_len [16];
-  int rq_start [16];
-  int rq_head = 0;
-  int rq_tail = 0;
-  int fx_cycle [256];
-  logic [15:0] fx_data [256];
-  int fx_head = 0;
-  int fx_tail = 0;
+  logic [127:0] frame_words = '0;
+  int frame_length = 0;
+  bit frame_busy = 1'b0;
+  logic [127:0] response_words [16];
+  int response_length [16];
+  int response_head = 0;
+  int response_tail = 0;
+  int forward_cycle [256];
+  logic [15:0] forward_data [256];
+  int forward_head = 0;
+  int forward_tail = 0;
   bit ring_waiting = 1'b0;
   bit ring_junk = 1'b0;
   int ring_requests = 0;
   int ring_forwarded = 0;
-  int ring_last_status = 0;
   int ring_timeout = RING_TIMEOUT;
 
   initial begin
     for (int i = 0; i < 16; i++) begin
-      rq_words[i] = '0;
-      rq_len[i] = 0;
-      rq_start[i] = 0;
+      response_words[i] = '0;
+      response_length[i] = 0;
     end
     for (int i = 0; i < 256; i++) begin
-      fx_cycle[i] = 0;
-      fx_data[i] = '0;
+      forward_cycle[i] = 0;
+      forward_data[i] = '0;
     end
   end
 
@@ -62,7 +57,7 @@
 
   task automatic ring_step();
     int r;
-    r = rcyc;
+    r = ring_cycle;
     if (ring_rst_n !== 1'b1) begin
       if (!ring_in_reset) begin
         ring_in_reset = 1'b1;
@@ -72,20 +67,19 @@
         if (verbose) begin
           $display("ring %0d: ring_rst_n low", r);
         end
-        rx_busy = 1'b0;
-        rx_len = 0;
-        fx_head = fx_tail;
+        frame_busy = 1'b0;
+        frame_length = 0;
+        forward_head = forward_tail;
       end
     end else if (ring_in_reset) begin
       ring_in_reset = 1'b0;
-      ring_reset_end = r;
       if (verbose) begin
         $display("ring %0d: ring_rst_n high", r);
       end
     end
     ring_judged = ring_reset_seen && (r >= ring_reset_start + RING_QUIET);
     if (verbose && (ring_in_valid == 1'b1 || ring_out_valid == 1'b1)) begin
-      $display("ring %0d core %0d: in %0b %h out %0b %h rst %0b core rst %0b", r, cyc, ring_in_valid, ring_in_data,
+      $display("ring %0d core %0d: in %0b %h out %0b %h rst %0b core rst %0b", r, cycle, ring_in_valid, ring_in_data,
                ring_out_valid, ring_out_data, ring_rst_n, rst_n);
     end
 
@@ -99,53 +93,51 @@
     end
 
     // FORWARDED WORDS
-    if (fx_head != fx_tail && fx_cycle[fx_head] < r) begin
-      fail($sformatf("forwarded ring word %h expected in ring cycle %0d never came", fx_data[fx_head], fx_cycle[fx_head]));
-      fx_head = (fx_head + 1) % 256;
+    if (forward_head != forward_tail && forward_cycle[forward_head] < r) begin
+      fail($sformatf("forwarded ring word %h expected in ring cycle %0d never came", forward_data[forward_head], forward_cycle[forward_head]));
+      forward_head = (forward_head + 1) % 256;
     end
-    if (fx_head != fx_tail && fx_cycle[fx_head] == r) begin
-      if (ring_out_valid != 1'b1 || ring_out_data != fx_data[fx_head]) begin
+    if (forward_head != forward_tail && forward_cycle[forward_head] == r) begin
+      if (ring_out_valid != 1'b1 || ring_out_data != forward_data[forward_head]) begin
         fail($sformatf("forwarded ring word: valid %0b data %h, expected %h two cycles after it arrived",
-                       ring_out_valid, ring_out_data, fx_data[fx_head]));
+                       ring_out_valid, ring_out_data, forward_data[forward_head]));
       end
-      fx_head = (fx_head + 1) % 256;
+      forward_head = (forward_head + 1) % 256;
       ring_forwarded++;
-      if (rx_busy) begin
+      if (frame_busy) begin
         ring_frame_done();
       end
     end else if (ring_judged && ring_out_valid == 1'b1) begin
-      if (!rx_busy) begin
-        rx_busy = 1'b1;
-        rx_len = 0;
-        rx_start = r;
-        rx_words = '0;
+      if (!frame_busy) begin
+        frame_busy = 1'b1;
+        frame_length = 0;
+        frame_words = '0;
       end
-      if (rx_len < 8) begin
-        rx_words[16*rx_len +: 16] = ring_out_data;
+      if (frame_length < 8) begin
+        frame_words[16*frame_length +: 16] = ring_out_data;
       end
-      rx_len++;
+      frame_length++;
     end else begin
-      if (rx_busy) begin
+      if (frame_busy) begin
         ring_frame_done();
       end
     end
-    rcyc = r + 1;
+    ring_cycle = r + 1;
   endtask
 
   task automatic ring_frame_done();
-    rx_busy = 1'b0;
+    frame_busy = 1'b0;
     if (!ring_waiting) begin
-      fail($sformatf("ring frame of %0d words with header %h came when no request was open", rx_len, rx_words[15:0]));
+      fail($sformatf("ring frame of %0d words with header %h came when no request was open", frame_length, frame_words[15:0]));
       return;
     end
-    if ((rq_tail + 1) % 16 == rq_head) begin
+    if ((response_tail + 1) % 16 == response_head) begin
       fail("ring response queue overflow");
       return;
     end
-    rq_words[rq_tail] = rx_words;
-    rq_len[rq_tail] = rx_len;
-    rq_start[rq_tail] = rx_start;
-    rq_tail = (rq_tail + 1) % 16;
+    response_words[response_tail] = frame_words;
+    response_length[response_tail] = frame_length;
+    response_tail = (response_tail + 1) % 16;
   endtask
 
   // FRAME DRIVER
@@ -170,9 +162,9 @@
         if (i == 0 && words[0][11:10] != 2'd2) begin
           w[15:12] = words[0][15:12] - 4'd1;
         end
-        fx_cycle[fx_tail] = rcyc + 2;
-        fx_data[fx_tail] = w;
-        fx_tail = (fx_tail + 1) % 256;
+        forward_cycle[forward_tail] = ring_cycle + 2;
+        forward_data[forward_tail] = w;
+        forward_tail = (forward_tail + 1) % 256;
       end
     end
     @(negedge ring_clk);
@@ -196,16 +188,16 @@
     status = ST_NONE;
     words = '0;
     len = 0;
-    while (rq_head == rq_tail && t < timeout && ring_resets == resets_before) begin
+    while (response_head == response_tail && t < timeout && ring_resets == resets_before) begin
       @(negedge ring_clk);
       t++;
     end
-    if (rq_head == rq_tail) begin
+    if (response_head == response_tail) begin
       return;
     end
-    words = rq_words[rq_head];
-    len = rq_len[rq_head];
-    rq_head = (rq_head + 1) % 16;
+    words = response_words[response_head];
+    len = response_length[response_head];
+    response_head = (response_head + 1) % 16;
     if (words[11:10] != 2'd2 || words[7:0] != 8'h0) begin
       fail($sformatf("ring response header %h is not a response", words[15:0]));
     end
@@ -240,7 +232,6 @@
     ring_wait(ring_timeout, count_before, status, resp, len);
     ring_waiting = 1'b0;
     rdata = resp[79:16];
-    ring_last_status = status;
     if (status == ST_NONE) begin
       return;
     end
@@ -261,9 +252,7 @@
     int k;
     int r;
     int start;
-    bit pitch_select;
-    start = cyc;
-    pitch_select = 1'b0;
+    start = cycle;
     if (addr >= A_COEF && addr < A_COEF + 128) begin
       k = addr - A_COEF;
       coef_old[k] = coef_new[k];
@@ -292,12 +281,12 @@
         r = addr - A_PITCH;
         saved_pitch[r] = int'(data[27:0]);
         saved_known[r] = 1'b1;
-        if (r == trk_region && !core_in_reset && !sel_pending) begin
-          select_begin(r, start, cyc);
+        if (r == trk_region && !core_in_reset && !select_pending) begin
+          select_begin(r, start, cycle);
         end
       end
       if (addr >= A_COEF && addr < A_COEF + 128) begin
-        coef_wr_done[addr - A_COEF] = cyc;
+        coef_wr_done[addr - A_COEF] = cycle;
       end
       if (addr == A_CTRL) begin
         ctrl_trk_en = int'(data[0]);
@@ -313,7 +302,7 @@
       end
       if (addr >= A_COEF && addr < A_COEF + 128) begin
         coef_known[addr - A_COEF] = 1'b0;
-        coef_wr_done[addr - A_COEF] = cyc;
+        coef_wr_done[addr - A_COEF] = cycle;
       end
       if (addr == A_CTRL) begin
         ctrl_trk_en = 0;

@@ -11,16 +11,16 @@
   end
 
   always @(posedge clk) begin
-    if (cyc > 0 && cyc < 65536) begin
-      res_cum[cyc] = res_cum[cyc - 1];
+    if (cycle > 0 && cycle < 65536) begin
+      res_cum[cycle] = res_cum[cycle - 1];
       if (outputs_judged && !core_in_reset) begin
         for (int l = 0; l < LANES; l++) begin
           if (res_valid[l] == 1'b1) begin
-            res_cum[cyc]++;
+            res_cum[cycle]++;
             if (first_res < 0) begin
-              first_res = cyc;
+              first_res = cycle;
             end
-            last_res = cyc;
+            last_res = cycle;
           end
         end
       end
@@ -35,7 +35,7 @@
 
   function automatic bit bench_idle();
     for (int l = 0; l < LANES; l++) begin
-      if (ex_head[l] != ex_tail[l] || dr_active[l] || row_open[l]) begin
+      if (expect_head[l] != expect_tail[l] || drain_active[l] || row_open[l]) begin
         return 1'b0;
       end
     end
@@ -62,7 +62,7 @@
     end
     finishing = 1'b1;
     $display("checked: %0d result beats (%0d with references), %0d status pulses, %0d tracker steps (%0d moved), %0d ring requests, %0d ring words forwarded, largest latency %0d cycles",
-             beats_checked, refs_checked, trk_pulses, steps_checked, steps_taken, ring_requests, ring_forwarded, lat_max);
+             beats_checked, refs_checked, trk_pulses, steps_checked, steps_taken, ring_requests, ring_forwarded, latency_max);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -85,13 +85,12 @@
   endfunction
 
   task automatic test_workload();
-    bit found;
     int from;
     int to;
     real rate;
     max_cycles = 52000;
     start_up();
-    run_scenario("workload", found);
+    run_scenario("workload");
     drain();
     from = first_res + 2 * EPOCH;
     to = last_res - 2 * EPOCH;
@@ -104,16 +103,16 @@
     end
 
     // TRACKING ON AT THE FULL RATE
-    setup_region(R0 + 1, fix(517.3), plain_recipe());
+    setup_region(R0 + 1, to_fixed(517.3), plain_recipe());
     fill_table();
     ring_write(A_CTRL, 64'h1);
     pix_mode = MODE_CELLS;
     cell_pitch = 517.3;
     pulse_select(R0 + 1);
     core_idle(LEAD + 4);
-    from = cyc + 300;
+    from = cycle + 300;
     drive_rows(8, 1100, 0);
-    to = cyc;
+    to = cycle;
     core_idle(1);
     drain();
     rate = rate_between(from, to);
@@ -125,13 +124,12 @@
 
   // PITCH ENDS
   task automatic test_pitch_ends();
-    bit found;
     real pitches [8];
     int pitch;
     int beats;
     max_cycles = 54000;
     start_up();
-    run_scenario("pitch_ends", found);
+    run_scenario("pitch_ends");
     pitches[0] = 16.0;
     pitches[1] = 16.5;
     pitches[2] = 17.0;
@@ -141,15 +139,15 @@
     pitches[6] = 2047.75;
     pitches[7] = 2048.0;
     for (int i = 0; i < 8; i++) begin
-      setup_region(R0 + 20 + i, fix(pitches[i]), plain_recipe());
-      load_phase(fix(pitches[i]), 1'b0);
+      setup_region(R0 + 20 + i, to_fixed(pitches[i]), plain_recipe());
+      load_phase(to_fixed(pitches[i]), 1'b0);
     end
     ring_write(A_CTRL, 64'h0);
     pix_mode = MODE_RANDOM;
     pulse_select(R0 + 20);
     core_idle(LEAD + 2);
     for (int i = 0; i < 8; i++) begin
-      pitch = fix(pitches[i]);
+      pitch = to_fixed(pitches[i]);
       beats = (pitch >>> 16) + 40;
       if (i < 7) begin
         select_after(beats - 24, R0 + 21 + i);
@@ -158,8 +156,8 @@
     end
     core_idle(1);
     drain();
-    $display("FIGURE latency_cycles %0d", lat_max);
-    expect_min(lat_checked, 200, "latencies");
+    $display("FIGURE latency_cycles %0d", latency_max);
+    expect_min(latency_checked, 200, "latencies");
     expect_min(refs_checked, 2000, "beats with references");
   endtask
 
@@ -186,35 +184,41 @@
   endtask
 
   task automatic test_track();
-    bit found;
     logic [63:0] rec;
-    max_cycles = 72000;
+    max_cycles = 86000;
     start_up();
-    run_scenario("track", found);
+    run_scenario("track");
     rec = recipe_word(500, 540, 1, 5, 64);
-    setup_region(R0 + 1, fix(517.3), rec);
-    setup_region(R0 + 2, fix(518.8), rec);
-    setup_region(R0 + 3, fix(517.2), rec);
-    setup_region(R0 + 4, fix(517.3), recipe_word(500, 540, 0, 5, 64));
+    setup_region(R0 + 1, to_fixed(517.3), rec);
+    setup_region(R0 + 2, to_fixed(518.8), rec);
+    setup_region(R0 + 3, to_fixed(517.2), rec);
+    setup_region(R0 + 4, to_fixed(517.3), recipe_word(500, 540, 0, 5, 64));
     fill_table();
     ring_write(A_CTRL, 64'h1);
     track_phase(R0 + 1, 517.3, 0.0, 1, 1400);
     track_phase(R0 + 2, 517.3, 0.0, 1, 1400);
     track_phase(R0 + 3, 517.7, 0.0, 1, 1400);
     track_phase(R0 + 4, 517.3, 0.00025, 1, 1800);
+
+    // Seeds 0.45 px off on either side give Newton steps with large quotients.
+    setup_region(R0 + 5, to_fixed(517.75), recipe_word(500, 540, 0, 5, 64));
+    setup_region(R0 + 6, to_fixed(516.85), recipe_word(500, 540, 0, 5, 64));
+    for (int i = 0; i < 6; i++) begin
+      ring_write(A_PITCH + R0 + 5 + (i % 2), 64'(to_fixed((i % 2 == 0) ? 517.75 - 0.02 * i : 516.85 + 0.02 * i)));
+      track_phase(R0 + 5 + (i % 2), 517.3, 0.0, 1, 560);
+    end
     drain();
     expect_min(steps_checked, 400, "tracker steps");
   endtask
 
   // FLAT FIELD
   task automatic test_flat();
-    bit found;
     int seed;
     int drift;
     max_cycles = 66000;
     start_up();
-    run_scenario("flat", found);
-    seed = fix(517.3);
+    run_scenario("flat");
+    seed = to_fixed(517.3);
     setup_region(R0 + 1, seed, recipe_word(P_MIN, P_MAX, 2, 4, 64));
     fill_table();
     ring_write(A_CTRL, 64'h1);
@@ -232,23 +236,22 @@
     end
     $display("FIGURE flat_drift_px %0.4f", real'(drift) / 65536.0);
     if (drift > 65536 / 4) begin
-      fail($sformatf("flat field moved the pitch from %s to %s", fix_str(seed), fix_str(trk_pitch)));
+      fail($sformatf("flat field moved the pitch from %s to %s", fixed_str(seed), fixed_str(trk_pitch)));
     end
     expect_min(steps_checked, 400, "tracker steps");
   endtask
 
   // SLEW
   task automatic test_slew();
-    bit found;
     logic [63:0] rec;
     max_cycles = 69000;
     start_up();
-    run_scenario("slew", found);
+    run_scenario("slew");
     rec = recipe_word(P_MIN, P_MAX, 0, 5, 32);
-    setup_region(R0 + 1, fix(2045.0), rec);
-    setup_region(R0 + 2, fix(2047.9), rec);
-    setup_region(R0 + 3, fix(16.0), rec);
-    setup_region(R0 + 4, fix(19.4), rec);
+    setup_region(R0 + 1, to_fixed(2045.0), rec);
+    setup_region(R0 + 2, to_fixed(2047.9), rec);
+    setup_region(R0 + 3, to_fixed(16.0), rec);
+    setup_region(R0 + 4, to_fixed(19.4), rec);
     fill_table();
     ring_write(A_CTRL, 64'h1);
     track_phase(R0 + 1, 2047.6, 0.0, 1, 2200);
@@ -261,15 +264,13 @@
 
   // GAPS, ROWS AND DRAINS
   task automatic test_gaps();
-    bit found;
-    int pattern [6];
     max_cycles = 43000;
     start_up();
-    run_scenario("gaps", found);
-    setup_region(R0 + 1, fix(40.0), plain_recipe());
-    setup_region(R0 + 2, fix(63.5), plain_recipe());
-    setup_region(R0 + 3, fix(101.0), plain_recipe());
-    setup_region(R0 + 4, fix(33.25), plain_recipe());
+    run_scenario("gaps");
+    setup_region(R0 + 1, to_fixed(40.0), plain_recipe());
+    setup_region(R0 + 2, to_fixed(63.5), plain_recipe());
+    setup_region(R0 + 3, to_fixed(101.0), plain_recipe());
+    setup_region(R0 + 4, to_fixed(33.25), plain_recipe());
     for (int r = 1; r <= 4; r++) begin
       load_phase(saved_pitch[r], 1'b1);
     end
@@ -297,7 +298,7 @@
     suppress_eol = 1'b0;
     drive_row(60, 0, 1);
     drive_stray(7);
-    core_idle(b_of(40) + 2);
+    core_idle(beats_of_delay(40) + 2);
 
     // DELAY GROWING ROW TO ROW WITH NO GAP
     select_after(20, R0 + 2);
@@ -308,7 +309,7 @@
     drive_row(130, 0, 1);
 
     // DELAY FALLING WITH THE SMALLEST GAP
-    core_idle(b_of(101) - b_of(33));
+    core_idle(beats_of_delay(101) - beats_of_delay(33));
     select_after(40, R0 + 1);
     drive_row(140, 3, 6);
     drive_row(100, 0, 1);
@@ -322,22 +323,20 @@
 
   // REGIONS
   task automatic test_regions();
-    bit found;
-    logic [63:0] data;
     logic [63:0] rec;
     int region;
     max_cycles = 76000;
     start_up();
-    run_scenario("regions", found);
+    run_scenario("regions");
     rec = recipe_word(16, 40, 1, 5, 16);
-    setup_region(R0 + 2, fix(20.3), rec);
-    setup_region(R0 + 3, fix(24.7), rec);
-    setup_region(R0 + 4, fix(24.3), rec);
-    setup_region(R0 + 5, fix(30.0), rec);
-    setup_region(R0 + 6, fix(22.0), rec);
-    setup_region(R0 + 7, fix(18.0), rec);
-    setup_region(R0 + 8, fix(17.0), rec);
-    setup_region(R0 + 9, fix(16.0), rec);
+    setup_region(R0 + 2, to_fixed(20.3), rec);
+    setup_region(R0 + 3, to_fixed(24.7), rec);
+    setup_region(R0 + 4, to_fixed(24.3), rec);
+    setup_region(R0 + 5, to_fixed(30.0), rec);
+    setup_region(R0 + 6, to_fixed(22.0), rec);
+    setup_region(R0 + 7, to_fixed(18.0), rec);
+    setup_region(R0 + 8, to_fixed(17.0), rec);
+    setup_region(R0 + 9, to_fixed(16.0), rec);
     for (int k = 0; k < 128; k += 2) begin
       ring_write(A_COEF + k, kernel_row(k));
     end
@@ -379,16 +378,16 @@
     // RING WRITE TO THE ACTIVE SAVED PITCH, READ BACK AFTER A SWITCH
     switch_region(R0 + 5, 40);
     core_idle(40);
-    ring_write(A_PITCH + R0 + 5, 64'(fix(31.25)));
+    ring_write(A_PITCH + R0 + 5, 64'(to_fixed(31.25)));
     core_idle(LEAD + 4);
     drive_row(50, 0, 1);
     core_idle(30);
-    if (trk_pitch != fix(31.25)) begin
-      fail($sformatf("ring write to the active saved pitch not loaded, pitch %s", fix_str(trk_pitch)));
+    if (trk_pitch != to_fixed(31.25)) begin
+      fail($sformatf("ring write to the active saved pitch not loaded, pitch %s", fixed_str(trk_pitch)));
     end
     switch_region(R0 + 6, 40);
     core_idle(40);
-    ring_expect(A_PITCH + R0 + 5, 64'(fix(31.25)), '1);
+    ring_expect(A_PITCH + R0 + 5, 64'(to_fixed(31.25)), '1);
 
     // THREE REGION LOADS IN ONE EPOCH
     ring_write(A_CTRL, 64'h1);
@@ -407,7 +406,7 @@
     switch_region(R0 + 4, 200);
     drive_row(200, 0, 1);
     core_idle(20);
-    ring_write(A_PITCH + R0 + 4, 64'(fix(25.8)));
+    ring_write(A_PITCH + R0 + 4, 64'(to_fixed(25.8)));
     core_idle(LEAD + 4);
     for (int i = 0; i < 4; i++) begin
       drive_row(200, 0, 1);
@@ -479,7 +478,7 @@
   // STATUS as the bench sees it, with the sticky bits under mask given.
   task automatic expect_status(input logic [63:0] sticky, input logic [63:0] sticky_mask);
     logic [63:0] expected;
-    expected = sticky | 64'(trk_region) | (sel_pending ? 64'h100 : 64'h0);
+    expected = sticky | 64'(trk_region) | (select_pending ? 64'h100 : 64'h0);
     ring_expect(A_STATUS, expected, ~(64'h600 & ~sticky_mask));
   endtask
 
@@ -505,13 +504,12 @@
     logic [63:0] value;
     logic [15:0] words [8];
     int status;
-    int addr;
     int bad [9];
     int s1;
     int s2;
     logic [63:0] d1;
     logic [63:0] d2;
-    max_cycles = 48000;
+    max_cycles = 54000;
     start_up();
     ring_junk = 1'b1;
     junk_idle = 1'b1;
@@ -631,8 +629,8 @@
     ring_expect(A_RECIPE + 10, recipe[10], '1);
 
     // PARITY ERRORS
-    setup_region(1, fix(40.0), plain_recipe());
-    load_phase(fix(40.0), 1'b1);
+    setup_region(1, to_fixed(40.0), plain_recipe());
+    load_phase(to_fixed(40.0), 1'b1);
     switch_region(1, 100);
     ring_write(A_CTRL, 64'h2);
     core_idle(20);
@@ -649,20 +647,20 @@
     expect_min(perr_seen, 100, "parity errors");
 
     // A PARITY ERROR IN ONE LANE ALONE
-    for (int l = 0; l < LANES; l += 3) begin
+    for (int l = 0; l < LANES; l++) begin
       parity_one_lane(l);
     end
 
     // RING AGAINST THE TRACKER
-    setup_region(2, fix(23.5), plain_recipe());
-    setup_region(3, fix(27.0), plain_recipe());
-    load_phase(fix(23.5), 1'b1);
-    load_phase(fix(27.0), 1'b1);
+    setup_region(2, to_fixed(23.5), plain_recipe());
+    setup_region(3, to_fixed(27.0), plain_recipe());
+    load_phase(to_fixed(23.5), 1'b1);
+    load_phase(to_fixed(27.0), 1'b1);
     for (int d = 56; d < 80; d += 3) begin
       ring_collide((d % 2 == 0) ? 2 : 3, d - 40, KIND_READ, A_RECIPE + 10, '0);
       ring_collide((d % 2 == 0) ? 3 : 2, d - 39, KIND_READ, A_PITCH + 10, '0);
       ring_collide((d % 2 == 0) ? 2 : 3, d + 2, KIND_WRITE, A_RECIPE + 4 + (d % 2), plain_recipe());
-      ring_collide((d % 2 == 0) ? 3 : 2, d + 1, KIND_WRITE, A_PITCH + 4 + (d % 2), 64'(fix(30.0)));
+      ring_collide((d % 2 == 0) ? 3 : 2, d + 1, KIND_WRITE, A_PITCH + 4 + (d % 2), 64'(to_fixed(30.0)));
     end
 
     // COEFFICIENT WRITE AGAINST THE READ OF THE SAME ROW
@@ -685,7 +683,6 @@
     int addr;
     int status;
     int cut_status;
-    int resets_before;
     sweep_addr = (sweep_addr + 1) % 64;
     addr = A_PITCH + 128 + sweep_addr;
     old_value = 64'($urandom % (1 << 28));
@@ -694,9 +691,8 @@
     ring_idle(2);
     if (verbose) begin
       $display("sweep %s reset, %s, offset %0d, from ring cycle %0d", core_side ? "core" : "ring",
-               (kind == KIND_WRITE) ? "write" : "read", offset, rcyc);
+               (kind == KIND_WRITE) ? "write" : "read", offset, ring_cycle);
     end
-    resets_before = ring_resets;
     fork
       begin
         ring_request(kind, 0, addr, new_value, status, got);
@@ -757,8 +753,8 @@
     logic [63:0] value;
     max_cycles = 68000;
     start_up();
-    setup_region(1, fix(40.0), plain_recipe());
-    load_phase(fix(40.0), 1'b1);
+    setup_region(1, to_fixed(40.0), plain_recipe());
+    load_phase(to_fixed(40.0), 1'b1);
     ring_write(A_COEF + 0, random_row());
     switch_region(1, 60);
 
@@ -802,7 +798,7 @@
     reset_wait_epoch();
 
     // RING RESET IN MID-TRAFFIC
-    setup_region(1, fix(40.0), plain_recipe());
+    setup_region(1, to_fixed(40.0), plain_recipe());
     switch_region(1, 60);
     fork
       begin
@@ -893,7 +889,7 @@
     reset_wait_epoch();
     ring_idle(4);
     ring_expect(A_RECIPE + 1, recipe[1], '1);
-    setup_region(1, fix(40.0), plain_recipe());
+    setup_region(1, to_fixed(40.0), plain_recipe());
     switch_region(1, 60);
     core_idle(1);
     drain();
@@ -908,7 +904,7 @@
       sweep_point(1'b0, KIND_READ, offset);
     end
     reset_wait_epoch();
-    setup_region(1, fix(40.0), plain_recipe());
+    setup_region(1, to_fixed(40.0), plain_recipe());
     switch_region(1, 60);
     core_idle(1);
     drain();
@@ -916,7 +912,6 @@
 
   // UNKNOWN VALUES AFTER RESET
   task automatic test_xcheck();
-    logic [63:0] data;
     max_cycles = 2000;
     start_up();
     core_idle(40);
