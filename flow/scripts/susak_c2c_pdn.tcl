@@ -37,18 +37,16 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing [expr {$pitch / 2 - 0.544}] \
   -pitch $pitch -offset $offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$pitch / 2 - 1.6}] \
-  -pitch $pitch -offset $offset
+  -pitch $pitch -offset [expr {$offset + $pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The default via arrays above M6 break the deck's cut spacing, so the cuts
-# are spread: 78 nm on the M6 to M8 stacks and 114 nm above. M6 and M8 run
-# the same way, and a stack along their whole overlap leaves an M7 pad wider
-# than M7's 640 nm limit across its direction, so those stacks are three cuts
-# wide. M6 is joined to M9 as well, by stacks of the same width where they
-# cross.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078 -max_columns 3
+# M6 and M8 run the same way, and a via stack along an overlap of the two
+# leaves an M7 pad wider than M7's 640 nm limit across its direction. So the
+# M8 straps lie between the M6 straps, and M6 is joined to M9 by stacks
+# where they cross, three cuts wide. The default via arrays above M6 break
+# the deck's cut spacing, so the cuts are spread to 114 nm.
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114 -max_columns 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
