@@ -510,7 +510,9 @@ Clocks, scan and power
 
 Clock tree. The insertion target at SS is 200 ps from ``clk`` to each lane's
 clock pin and about 220 ps inside a lane, so about 425 ps at every lane flop
-against the limit of 600 ps. The top's own flops, stations and SRAMs are
+against the limit of 600 ps. Flat timing of the routed levels gives register
+means of 401 to 413 ps in the four lanes and 411 ps at the top, and SRAM clock
+pins 35 to 45 ps ahead of them. The top's own flops, stations and SRAMs are
 delayed to the same mean, because the flat skew limit is 100 ps across the
 core domain. Each partition's constraints state the clock latency at its
 ports (200 ps at the lane's pin and 220 ps inside), and its port budgets count
@@ -559,8 +561,36 @@ Floorplan
   is 190 x 95 um. The row count is kept at 4 more than a multiple of 8, so a
   mirrored lane's pins still land on the top's tracks.
 * Top: lane 0, lane 1, the band, lane 2 and lane 3 from north to south, with
-  lanes 2 and 3 mirrored so that their tracker pins face the band. The
-  channels between lanes 0 and 1 and between 2 and 3 are at most 12 um and
-  hold no cells. The band, about 56 um high, holds the tracker, the ring and
-  the three SRAMs. Strips along the west and east edges hold the port buffers.
-  The top routes on M1 to M7, and over the lanes on M7 only.
+  lanes 2 and 3 mirrored so that their tracker pins face the band. As built
+  the die is 230.472 x 456.840 um. The lanes stand a multiple of the 10.8 um
+  supply pitch apart, so the channels between lanes 0 and 1 and between 2 and
+  3 are 1.08 um (limit 12 um) and hold no cells. The band is 65.88 um high and
+  holds the tracker, the ring and the three SRAMs. Strips 18 um wide along the
+  west and east edges hold the port buffers of the lanes beside them, fenced
+  so that the placer keeps them there. A strip of 17 um lost all its rows to
+  the 14 um row rule, which put the result buffers of lanes 0 and 3 in the
+  band, 100 um from their ports. The top routes on M1 to M7, and over the
+  lanes on M7 only.
+* Top grid: M8 and M9 meshes. The lanes' M6 supply pins join M9 by stacks
+  three cuts wide where the M9 straps cross them, every 21.6 um, with VDD at
+  x = 9.0 + 21.6 k um and VSS at x = 19.8 + 21.6 k um in lane coordinates. The
+  lane's own drop analysis is fed at the same points. M8 straps lie between
+  the M6 straps, since stacks along a whole M6 and M8 overlap left no vertical
+  M7 tracks over the lanes and M7 pads wider than the layer allows.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c48f169 with ``TAPS`` = 6. Later changes need a
+reason from a report, a review finding or a failing test.
+
+=========  ================  =============  ==========================================
+Level      Synthesized       Placed, final  Outline
+=========  ================  =============  ==========================================
+c2c_lane   22,432 cells      26,011 cells   190.08 x 96.12 um, 53% (derived above)
+susak_c2c  about 11,000      14,960 cells   230.472 x 456.840 um with four lanes
+=========  ================  =============  ==========================================
+
+The die follows from the lane: four lanes of 96.12 um, two channels of
+1.08 um and the band of 65.88 um give 452.52 um, and with the core margins 456.84
+um. The width is the lane's 190.08 um and two strips of 18 um, with margins.
