@@ -7,7 +7,9 @@ and the requirements added cases S1 to S6. Each finding below was worked as a
 concrete case and fixed in the plan or the specification. The last column
 names the bench run (``+test=NAME`` of the top-level testbench), model test or
 flow check that covers it. Bench runs that are still misses are listed in
-``tb/pending``.
+``tb/pending``. At commit 578d8e2 every bench run passes, on the RTL and on
+both levels' netlists from random start states, so no review test is a
+listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +105,11 @@ flow check that covers it. Bench runs that are still misses are listed in
    * - R13
      - The drop along the lanes' M6 straps was counted at neither level.
      - minor
-     - The lane's sign-off is fed at the top's via-stack positions.
-     - the ir check of each level
+     - The lane's sign-off is fed at the top's via-stack positions, every
+       21.6 um along each M6 pin, and the top's M9 straps land on them in
+       both lane orientations.
+     - the ir check of each level: the lane 0.81% against 1.0%; the top
+       still misses on one rail (open item)
    * - R14
      - A ring write to the active region's saved pitch is overwritten by the
        tracker at the next switch.
