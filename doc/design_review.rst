@@ -162,3 +162,15 @@ listed miss.
      - The floor applies to D when S0 is the largest and to abs(N) when a
        neighbour is.
      - model test and bench ``track``
+   * - S7
+     - Found by the reference model and again in the RTL after the plan was
+       fixed: a half-pixel target towards a larger neighbour sits on the
+       rounding edge of C. With a gain shift above 0 the pitch approaches it
+       and never crosses, so C never moves; a seed of 518.8 against 517.3
+       stops at 518.5.
+     - serious
+     - The target lies 33/64 pixel towards the neighbour, 1/64 beyond the
+       edge and more than the arithmetic shift can leave at a gain shift of 7.
+       A whole pixel was tried in the model and made the pitch hop between lag
+       sets near a half pixel.
+     - model tests from far seeds, bench ``track`` and ``slew``
