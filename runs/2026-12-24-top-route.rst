@@ -49,6 +49,16 @@ lane, passes every check::
 
     SIGNOFF PASS c2c_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+The top's last whole sign-off, after the lane's pass, run with ``--record``::
+
+    PASS  slack        36 of 36 items passed
+    PASS  levels       1 of 1 items passed
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 3.9969 % (at most 2), 28 mV at u_lane3 (115.2, 44.82)
+    SIGNOFF FAIL susak_c2c (not signed off): 27 passed; failed: ir; open: mutants
+
+The drop on VSS is now listed in ``signoff/pending`` with the mutant bar.
+
 .. image:: 2026-12-24-top-final.png
    :width: 300
 
