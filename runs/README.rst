@@ -63,3 +63,36 @@ rests on the SRAMs' typical-only timing, are estimates.
      - 
      - 10,910
      - 2026-12-23-first-placement.rst
+   * - lane to GDS, whole sign-off
+     - 26dda5e
+     - c2c_lane
+     - GDS, sign-off
+     - +30.9
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 26,011
+     - 2026-12-24-lane-route.rst
+   * - lane sign-off at the RTL freeze (SIGNOFF PASS)
+     - b1620f7
+     - c2c_lane
+     - sign-off
+     - +30.9
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 26,011
+     - 2026-12-24-top-route.rst
+   * - top to GDS, flat timing, whole sign-off
+     - b1620f7
+     - susak_c2c
+     - GDS, sign-off
+     - +21.9 flat
+     - 0
+     - +13.2 flat
+     - 0
+     - 0
+     - 14,960
+     - 2026-12-24-top-route.rst
