@@ -82,28 +82,29 @@ names = ["sum_count[0]"]
 reason = "the count of products per lag is always even, since both pixels of a pair count together; the tracker reads bits 7 to 1"
 
 # SUPPLY FEED
-# The top feeds the lane through via stacks where its M9 straps cross the M8
-# straps over the lane's M6 pins: VDD every 21.6 um from 9.0 um and VSS every
-# 21.6 um from 19.8 um, in lane coordinates, with the top's 18 um strips. The
-# positions are the same in R0 and MX.
+# The top feeds the lane through via stacks where its M9 straps cross the
+# lane's M6 pins. The straps run in VDD-VSS pairs, one pair every 10.8 um,
+# centred on the lane's centre line: VDD every 10.8 um from 7.24 um and VSS
+# every 10.8 um from 10.04 um, in lane coordinates. The positions are the
+# same in R0 and MX.
 [power]
 sources.VDD = [
-  ["M6", 9.00, 10.26], ["M6", 30.60, 10.26], ["M6", 52.20, 10.26], ["M6", 73.80, 10.26], ["M6", 95.40, 10.26], ["M6", 117.00, 10.26], ["M6", 138.60, 10.26], ["M6", 160.20, 10.26], ["M6", 181.80, 10.26],
-  ["M6", 9.00, 21.06], ["M6", 30.60, 21.06], ["M6", 52.20, 21.06], ["M6", 73.80, 21.06], ["M6", 95.40, 21.06], ["M6", 117.00, 21.06], ["M6", 138.60, 21.06], ["M6", 160.20, 21.06], ["M6", 181.80, 21.06],
-  ["M6", 9.00, 31.86], ["M6", 30.60, 31.86], ["M6", 52.20, 31.86], ["M6", 73.80, 31.86], ["M6", 95.40, 31.86], ["M6", 117.00, 31.86], ["M6", 138.60, 31.86], ["M6", 160.20, 31.86], ["M6", 181.80, 31.86],
-  ["M6", 9.00, 42.66], ["M6", 30.60, 42.66], ["M6", 52.20, 42.66], ["M6", 73.80, 42.66], ["M6", 95.40, 42.66], ["M6", 117.00, 42.66], ["M6", 138.60, 42.66], ["M6", 160.20, 42.66], ["M6", 181.80, 42.66],
-  ["M6", 9.00, 53.46], ["M6", 30.60, 53.46], ["M6", 52.20, 53.46], ["M6", 73.80, 53.46], ["M6", 95.40, 53.46], ["M6", 117.00, 53.46], ["M6", 138.60, 53.46], ["M6", 160.20, 53.46], ["M6", 181.80, 53.46],
-  ["M6", 9.00, 64.26], ["M6", 30.60, 64.26], ["M6", 52.20, 64.26], ["M6", 73.80, 64.26], ["M6", 95.40, 64.26], ["M6", 117.00, 64.26], ["M6", 138.60, 64.26], ["M6", 160.20, 64.26], ["M6", 181.80, 64.26],
-  ["M6", 9.00, 75.06], ["M6", 30.60, 75.06], ["M6", 52.20, 75.06], ["M6", 73.80, 75.06], ["M6", 95.40, 75.06], ["M6", 117.00, 75.06], ["M6", 138.60, 75.06], ["M6", 160.20, 75.06], ["M6", 181.80, 75.06],
-  ["M6", 9.00, 85.86], ["M6", 30.60, 85.86], ["M6", 52.20, 85.86], ["M6", 73.80, 85.86], ["M6", 95.40, 85.86], ["M6", 117.00, 85.86], ["M6", 138.60, 85.86], ["M6", 160.20, 85.86], ["M6", 181.80, 85.86],
+  ["M6", 7.24, 10.26], ["M6", 18.04, 10.26], ["M6", 28.84, 10.26], ["M6", 39.64, 10.26], ["M6", 50.44, 10.26], ["M6", 61.24, 10.26], ["M6", 72.04, 10.26], ["M6", 82.84, 10.26], ["M6", 93.64, 10.26], ["M6", 104.44, 10.26], ["M6", 115.24, 10.26], ["M6", 126.04, 10.26], ["M6", 136.84, 10.26], ["M6", 147.64, 10.26], ["M6", 158.44, 10.26], ["M6", 169.24, 10.26], ["M6", 180.04, 10.26],
+  ["M6", 7.24, 21.06], ["M6", 18.04, 21.06], ["M6", 28.84, 21.06], ["M6", 39.64, 21.06], ["M6", 50.44, 21.06], ["M6", 61.24, 21.06], ["M6", 72.04, 21.06], ["M6", 82.84, 21.06], ["M6", 93.64, 21.06], ["M6", 104.44, 21.06], ["M6", 115.24, 21.06], ["M6", 126.04, 21.06], ["M6", 136.84, 21.06], ["M6", 147.64, 21.06], ["M6", 158.44, 21.06], ["M6", 169.24, 21.06], ["M6", 180.04, 21.06],
+  ["M6", 7.24, 31.86], ["M6", 18.04, 31.86], ["M6", 28.84, 31.86], ["M6", 39.64, 31.86], ["M6", 50.44, 31.86], ["M6", 61.24, 31.86], ["M6", 72.04, 31.86], ["M6", 82.84, 31.86], ["M6", 93.64, 31.86], ["M6", 104.44, 31.86], ["M6", 115.24, 31.86], ["M6", 126.04, 31.86], ["M6", 136.84, 31.86], ["M6", 147.64, 31.86], ["M6", 158.44, 31.86], ["M6", 169.24, 31.86], ["M6", 180.04, 31.86],
+  ["M6", 7.24, 42.66], ["M6", 18.04, 42.66], ["M6", 28.84, 42.66], ["M6", 39.64, 42.66], ["M6", 50.44, 42.66], ["M6", 61.24, 42.66], ["M6", 72.04, 42.66], ["M6", 82.84, 42.66], ["M6", 93.64, 42.66], ["M6", 104.44, 42.66], ["M6", 115.24, 42.66], ["M6", 126.04, 42.66], ["M6", 136.84, 42.66], ["M6", 147.64, 42.66], ["M6", 158.44, 42.66], ["M6", 169.24, 42.66], ["M6", 180.04, 42.66],
+  ["M6", 7.24, 53.46], ["M6", 18.04, 53.46], ["M6", 28.84, 53.46], ["M6", 39.64, 53.46], ["M6", 50.44, 53.46], ["M6", 61.24, 53.46], ["M6", 72.04, 53.46], ["M6", 82.84, 53.46], ["M6", 93.64, 53.46], ["M6", 104.44, 53.46], ["M6", 115.24, 53.46], ["M6", 126.04, 53.46], ["M6", 136.84, 53.46], ["M6", 147.64, 53.46], ["M6", 158.44, 53.46], ["M6", 169.24, 53.46], ["M6", 180.04, 53.46],
+  ["M6", 7.24, 64.26], ["M6", 18.04, 64.26], ["M6", 28.84, 64.26], ["M6", 39.64, 64.26], ["M6", 50.44, 64.26], ["M6", 61.24, 64.26], ["M6", 72.04, 64.26], ["M6", 82.84, 64.26], ["M6", 93.64, 64.26], ["M6", 104.44, 64.26], ["M6", 115.24, 64.26], ["M6", 126.04, 64.26], ["M6", 136.84, 64.26], ["M6", 147.64, 64.26], ["M6", 158.44, 64.26], ["M6", 169.24, 64.26], ["M6", 180.04, 64.26],
+  ["M6", 7.24, 75.06], ["M6", 18.04, 75.06], ["M6", 28.84, 75.06], ["M6", 39.64, 75.06], ["M6", 50.44, 75.06], ["M6", 61.24, 75.06], ["M6", 72.04, 75.06], ["M6", 82.84, 75.06], ["M6", 93.64, 75.06], ["M6", 104.44, 75.06], ["M6", 115.24, 75.06], ["M6", 126.04, 75.06], ["M6", 136.84, 75.06], ["M6", 147.64, 75.06], ["M6", 158.44, 75.06], ["M6", 169.24, 75.06], ["M6", 180.04, 75.06],
+  ["M6", 7.24, 85.86], ["M6", 18.04, 85.86], ["M6", 28.84, 85.86], ["M6", 39.64, 85.86], ["M6", 50.44, 85.86], ["M6", 61.24, 85.86], ["M6", 72.04, 85.86], ["M6", 82.84, 85.86], ["M6", 93.64, 85.86], ["M6", 104.44, 85.86], ["M6", 115.24, 85.86], ["M6", 126.04, 85.86], ["M6", 136.84, 85.86], ["M6", 147.64, 85.86], ["M6", 158.44, 85.86], ["M6", 169.24, 85.86], ["M6", 180.04, 85.86],
 ]
 sources.VSS = [
-  ["M6", 19.80, 15.66], ["M6", 41.40, 15.66], ["M6", 63.00, 15.66], ["M6", 84.60, 15.66], ["M6", 106.20, 15.66], ["M6", 127.80, 15.66], ["M6", 149.40, 15.66], ["M6", 171.00, 15.66],
-  ["M6", 19.80, 26.46], ["M6", 41.40, 26.46], ["M6", 63.00, 26.46], ["M6", 84.60, 26.46], ["M6", 106.20, 26.46], ["M6", 127.80, 26.46], ["M6", 149.40, 26.46], ["M6", 171.00, 26.46],
-  ["M6", 19.80, 37.26], ["M6", 41.40, 37.26], ["M6", 63.00, 37.26], ["M6", 84.60, 37.26], ["M6", 106.20, 37.26], ["M6", 127.80, 37.26], ["M6", 149.40, 37.26], ["M6", 171.00, 37.26],
-  ["M6", 19.80, 48.06], ["M6", 41.40, 48.06], ["M6", 63.00, 48.06], ["M6", 84.60, 48.06], ["M6", 106.20, 48.06], ["M6", 127.80, 48.06], ["M6", 149.40, 48.06], ["M6", 171.00, 48.06],
-  ["M6", 19.80, 58.86], ["M6", 41.40, 58.86], ["M6", 63.00, 58.86], ["M6", 84.60, 58.86], ["M6", 106.20, 58.86], ["M6", 127.80, 58.86], ["M6", 149.40, 58.86], ["M6", 171.00, 58.86],
-  ["M6", 19.80, 69.66], ["M6", 41.40, 69.66], ["M6", 63.00, 69.66], ["M6", 84.60, 69.66], ["M6", 106.20, 69.66], ["M6", 127.80, 69.66], ["M6", 149.40, 69.66], ["M6", 171.00, 69.66],
-  ["M6", 19.80, 80.46], ["M6", 41.40, 80.46], ["M6", 63.00, 80.46], ["M6", 84.60, 80.46], ["M6", 106.20, 80.46], ["M6", 127.80, 80.46], ["M6", 149.40, 80.46], ["M6", 171.00, 80.46],
-  ["M6", 19.80, 91.26], ["M6", 41.40, 91.26], ["M6", 63.00, 91.26], ["M6", 84.60, 91.26], ["M6", 106.20, 91.26], ["M6", 127.80, 91.26], ["M6", 149.40, 91.26], ["M6", 171.00, 91.26],
+  ["M6", 10.04, 15.66], ["M6", 20.84, 15.66], ["M6", 31.64, 15.66], ["M6", 42.44, 15.66], ["M6", 53.24, 15.66], ["M6", 64.04, 15.66], ["M6", 74.84, 15.66], ["M6", 85.64, 15.66], ["M6", 96.44, 15.66], ["M6", 107.24, 15.66], ["M6", 118.04, 15.66], ["M6", 128.84, 15.66], ["M6", 139.64, 15.66], ["M6", 150.44, 15.66], ["M6", 161.24, 15.66], ["M6", 172.04, 15.66], ["M6", 182.84, 15.66],
+  ["M6", 10.04, 26.46], ["M6", 20.84, 26.46], ["M6", 31.64, 26.46], ["M6", 42.44, 26.46], ["M6", 53.24, 26.46], ["M6", 64.04, 26.46], ["M6", 74.84, 26.46], ["M6", 85.64, 26.46], ["M6", 96.44, 26.46], ["M6", 107.24, 26.46], ["M6", 118.04, 26.46], ["M6", 128.84, 26.46], ["M6", 139.64, 26.46], ["M6", 150.44, 26.46], ["M6", 161.24, 26.46], ["M6", 172.04, 26.46], ["M6", 182.84, 26.46],
+  ["M6", 10.04, 37.26], ["M6", 20.84, 37.26], ["M6", 31.64, 37.26], ["M6", 42.44, 37.26], ["M6", 53.24, 37.26], ["M6", 64.04, 37.26], ["M6", 74.84, 37.26], ["M6", 85.64, 37.26], ["M6", 96.44, 37.26], ["M6", 107.24, 37.26], ["M6", 118.04, 37.26], ["M6", 128.84, 37.26], ["M6", 139.64, 37.26], ["M6", 150.44, 37.26], ["M6", 161.24, 37.26], ["M6", 172.04, 37.26], ["M6", 182.84, 37.26],
+  ["M6", 10.04, 48.06], ["M6", 20.84, 48.06], ["M6", 31.64, 48.06], ["M6", 42.44, 48.06], ["M6", 53.24, 48.06], ["M6", 64.04, 48.06], ["M6", 74.84, 48.06], ["M6", 85.64, 48.06], ["M6", 96.44, 48.06], ["M6", 107.24, 48.06], ["M6", 118.04, 48.06], ["M6", 128.84, 48.06], ["M6", 139.64, 48.06], ["M6", 150.44, 48.06], ["M6", 161.24, 48.06], ["M6", 172.04, 48.06], ["M6", 182.84, 48.06],
+  ["M6", 10.04, 58.86], ["M6", 20.84, 58.86], ["M6", 31.64, 58.86], ["M6", 42.44, 58.86], ["M6", 53.24, 58.86], ["M6", 64.04, 58.86], ["M6", 74.84, 58.86], ["M6", 85.64, 58.86], ["M6", 96.44, 58.86], ["M6", 107.24, 58.86], ["M6", 118.04, 58.86], ["M6", 128.84, 58.86], ["M6", 139.64, 58.86], ["M6", 150.44, 58.86], ["M6", 161.24, 58.86], ["M6", 172.04, 58.86], ["M6", 182.84, 58.86],
+  ["M6", 10.04, 69.66], ["M6", 20.84, 69.66], ["M6", 31.64, 69.66], ["M6", 42.44, 69.66], ["M6", 53.24, 69.66], ["M6", 64.04, 69.66], ["M6", 74.84, 69.66], ["M6", 85.64, 69.66], ["M6", 96.44, 69.66], ["M6", 107.24, 69.66], ["M6", 118.04, 69.66], ["M6", 128.84, 69.66], ["M6", 139.64, 69.66], ["M6", 150.44, 69.66], ["M6", 161.24, 69.66], ["M6", 172.04, 69.66], ["M6", 182.84, 69.66],
+  ["M6", 10.04, 80.46], ["M6", 20.84, 80.46], ["M6", 31.64, 80.46], ["M6", 42.44, 80.46], ["M6", 53.24, 80.46], ["M6", 64.04, 80.46], ["M6", 74.84, 80.46], ["M6", 85.64, 80.46], ["M6", 96.44, 80.46], ["M6", 107.24, 80.46], ["M6", 118.04, 80.46], ["M6", 128.84, 80.46], ["M6", 139.64, 80.46], ["M6", 150.44, 80.46], ["M6", 161.24, 80.46], ["M6", 172.04, 80.46], ["M6", 182.84, 80.46],
+  ["M6", 10.04, 91.26], ["M6", 20.84, 91.26], ["M6", 31.64, 91.26], ["M6", 42.44, 91.26], ["M6", 53.24, 91.26], ["M6", 64.04, 91.26], ["M6", 74.84, 91.26], ["M6", 85.64, 91.26], ["M6", 96.44, 91.26], ["M6", 107.24, 91.26], ["M6", 118.04, 91.26], ["M6", 128.84, 91.26], ["M6", 139.64, 91.26], ["M6", 150.44, 91.26], ["M6", 161.24, 91.26], ["M6", 172.04, 91.26], ["M6", 182.84, 91.26],
 ]
