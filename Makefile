@@ -209,7 +209,7 @@ $(BUILD)/c2c_lane/final/6_final.gds: $(BUILD)/c2c_lane/route.done
 
 gds-lane: $(BUILD)/c2c_lane/final/6_final.gds
 
-signoff-lane: gds-lane
+signoff-lane: gds-lane vectors
 	$(SIGNOFF) run signoff/c2c_lane.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # TOP SYNTHESIS
@@ -311,7 +311,7 @@ flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .done,$(FLAT_RUNS)))
 pictures-top: $(BUILD)/susak_c2c/final/6_final.gds
 	$(call top_picture,6_final,$(BUILD)/susak_c2c/susak_c2c_final.png)
 
-signoff-top: gds-top
+signoff-top: gds-top vectors
 	$(SIGNOFF) run signoff/susak_c2c.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 clean:
