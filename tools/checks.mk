@@ -210,13 +210,13 @@ sim=$$?; tail -n 3 $(1)/sim.log; \
 python3 scripts/sim_verdict.py --log $(1)/sim.log --exit-code $$sim --pass-line 'BENCH PASS'
 endef
 
-xcheck:
+xcheck: vectors
 	rm -rf $(CHECKS)/xcheck
 	mkdir -p $(CHECKS)/xcheck
 	@$(call xcheck_run,$(CHECKS)/xcheck,,)
 
 # Lane 0's res_sol is forced unknown once the reset has ended.
-test-xcheck:
+test-xcheck: vectors
 	rm -rf $(CHECKS)/xcheck_case
 	mkdir -p $(CHECKS)/xcheck_case
 	! ( $(call xcheck_run,$(CHECKS)/xcheck_case,tests/cases/xcheck/force_x.sv,xcheck_force_x) ) \
