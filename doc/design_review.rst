@@ -106,10 +106,10 @@ listed miss.
      - The drop along the lanes' M6 straps was counted at neither level.
      - minor
      - The lane's sign-off is fed at the top's via-stack positions, every
-       21.6 um along each M6 pin, and the top's M9 straps land on them in
-       both lane orientations.
-     - the ir check of each level: the lane 0.81% against 1.0%; the top
-       still misses on one rail (open item)
+       10.8 um along each M6 pin on each net, and the top's M9 straps land on
+       them in both lane orientations. The top's M9 pairs sit over the lanes'
+       pin centres, where the drop analysis feeds each lane's current.
+     - the ir check of each level (figures in the README's table)
    * - R14
      - A ring write to the active region's saved pitch is overwritten by the
        tracker at the next switch.

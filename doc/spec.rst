@@ -571,12 +571,16 @@ Floorplan
   the 14 um row rule, which put the result buffers of lanes 0 and 3 in the
   band, 100 um from their ports. The top routes on M1 to M7, and over the
   lanes on M7 only.
-* Top grid: M8 and M9 meshes. The lanes' M6 supply pins join M9 by stacks
-  three cuts wide where the M9 straps cross them, every 21.6 um, with VDD at
-  x = 9.0 + 21.6 k um and VSS at x = 19.8 + 21.6 k um in lane coordinates. The
-  lane's own drop analysis is fed at the same points. M8 straps lie between
-  the M6 straps, since stacks along a whole M6 and M8 overlap left no vertical
-  M7 tracks over the lanes and M7 pads wider than the layer allows.
+* Top grid: M8 and M9 meshes. M9 runs in VDD and VSS pairs, one pair every
+  10.8 um, with the 1.2 um gap of each pair over the lanes' centre line. The
+  lanes' M6 supply pins join M9 by stacks five cuts wide where the M9 straps
+  cross them, with VDD at x = 7.24 + 10.8 k um and VSS at x = 10.04 + 10.8 k um
+  in lane coordinates. The lane's own drop analysis is fed at the same points.
+  The pairs are placed so because the drop analysis feeds a lane's current
+  into the middle of each supply pin: with evenly spaced straps the VSS stacks
+  lay 10.4 um from that point and VSS dropped 4.0%. M8 straps lie between the
+  M6 straps, since stacks along a whole M6 and M8 overlap left no vertical M7
+  tracks over the lanes and M7 pads wider than the layer allows.
 
 RTL freeze
 ----------
