@@ -797,6 +797,38 @@
     join
     reset_wait_epoch();
 
+    // A REQUEST ENDING AS THE CORE RESET ENDS
+    // The frame and the idle cycle that closes it are presented while rst_n
+    // is low, and rst_n rises 0 to 3 ring cycles after that idle cycle.
+    for (int late = 0; late < 4; late++) begin
+      fork
+        begin
+          @(negedge clk);
+          rst_n = 1'b0;
+          @(negedge ring_in_valid);
+          repeat (late + 1) begin
+            @(posedge ring_clk);
+          end
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+        begin
+          wait (rst_n == 1'b0);
+          repeat (core_reset_min()) begin
+            @(negedge clk);
+          end
+          ring_request(KIND_READ, 0, A_RECIPE + 1, '0, status, got);
+          if (status != ST_RESET) begin
+            fail($sformatf("read ending %0d ring cycles before rst_n rose answered with status %0d, expected the reset error",
+                           late, status));
+          end
+        end
+      join
+      reset_wait_epoch();
+    end
+    ring_idle(5);
+    ring_expect(A_RECIPE + 1, recipe[1], '1);
+
     // RING RESET IN MID-TRAFFIC
     setup_region(1, to_fixed(40.0), plain_recipe());
     switch_region(1, 60);
