@@ -592,7 +592,7 @@ reason from a report, a review finding or a failing test.
 Level      Synthesized       Placed, final  Outline
 =========  ================  =============  ==========================================
 c2c_lane   22,432 cells      26,011 cells   190.08 x 96.12 um, 53% (derived above)
-susak_c2c  about 11,000      14,960 cells   230.472 x 456.840 um with four lanes
+susak_c2c  about 11,000      14,944 cells   230.472 x 456.840 um with four lanes
 =========  ================  =============  ==========================================
 
 The die follows from the lane: four lanes of 96.12 um, two channels of

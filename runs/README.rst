@@ -96,3 +96,25 @@ rests on the SRAMs' typical-only timing, are estimates.
      - 0
      - 14,960
      - 2026-12-24-top-route.rst
+   * - clean build, whole sign-off, paired M9 grid (top: stale open item, mutants 25 of 30)
+     - fafbf6b
+     - both
+     - GDS, sign-off
+     - lane +30.9, top +51.5
+     - 0
+     - lane +15.3, top +14.4
+     - 0
+     - 0
+     - 26,011 and 14,944
+     - 2026-12-24-signoff.rst
+   * - clean build, whole sign-off (SIGNOFF PASS at both levels)
+     - 01174bc
+     - both
+     - GDS, sign-off
+     - lane +30.9, top +51.5; flat +24.6
+     - 0
+     - lane +15.3, top +14.4; flat +15.1
+     - 0
+     - 0
+     - 26,011 and 14,944
+     - 2026-12-24-signoff.rst

@@ -21,16 +21,16 @@ susak_c2c,bench_gpixels_per_s,8
 susak_c2c,bench_latency_cycles,11
 susak_c2c,bench_steady_from_ns,20260
 susak_c2c,bench_steady_to_ns,30243
-susak_c2c,cell_area_um2,2326.66
+susak_c2c,cell_area_um2,2326.17
 susak_c2c,core_area_um2,102338
 susak_c2c,die_area_um2,105289
 susak_c2c,excepted_endpoints,592
 susak_c2c,exceptions,8
-susak_c2c,hold_slack_ns,0.013651
+susak_c2c,hold_slack_ns,0.01435
 susak_c2c,max_delays_ns,11
 susak_c2c,period_ns,1
-susak_c2c,power_mw,159.961
-susak_c2c,setup_slack_ns,0.026709
+susak_c2c,power_mw,160.006
+susak_c2c,setup_slack_ns,0.05146
 susak_c2c,synth_cells,10958
 susak_c2c,timed_endpoints,16264
-susak_c2c,wire_length_um,147047
+susak_c2c,wire_length_um,147210
