@@ -23,3 +23,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 2.0 }
+
+# Outline at the RTL freeze: 3,962 um2 of cells and 5,618 um2 of banks at 53%
+# core utilization, with the lane's core margins.
+[[goal]]
+figure = "die_area_um2"
+max = 18700

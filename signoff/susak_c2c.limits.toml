@@ -57,3 +57,10 @@ macro_mw = { fakeram_256x64 = 2.0, fakeram7_128x64 = 1.0 }
 [[goal]]
 figure = "bench_gpixels_per_s"
 min = 8.0
+
+# Outline at the RTL freeze: four lanes at their outline ceiling
+# (190.08 x 98.4 um), two 1.08 um channels, a 65.88 um band, 18 um port strips
+# and the core margins.
+[[goal]]
+figure = "die_area_um2"
+max = 107400
