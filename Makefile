@@ -111,7 +111,7 @@ VIEW_SPEF :=
 endif
 
 $(BUILD)/c2c_lane/views.sha: $(VIEW_SOURCE) FORCE
-	$(call stamp,$(call flow_results,c2c_lane)/$(VIEW_STAGE).odb constraints/c2c_lane.sdc \
+	$(call stamp,$(call flow_results,c2c_lane)/$(VIEW_STAGE).odb $(VIEW_SOURCE) constraints/c2c_lane.sdc \
 	  flow/scripts/write_views.tcl flow/scripts/write_parasitics.tcl,$(VIEW_STAGE))
 
 $(BUILD)/c2c_lane/views/c2c_lane.lef: $(BUILD)/c2c_lane/views.sha
@@ -120,9 +120,77 @@ $(BUILD)/c2c_lane/views/c2c_lane.lef: $(BUILD)/c2c_lane/views.sha
 	$(call flow_script,c2c_lane,write_views.tcl,CORNERS=slow VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)) $(VIEW_SPEF))
 	$(call flow_script,c2c_lane,write_views.tcl,CORNERS=fast VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)) $(VIEW_SPEF))
 	$(call flow_script,c2c_lane,write_views.tcl,CORNERS=typical VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)) $(VIEW_SPEF))
+	$(if $(VIEW_SPEF),cp $(VIEW_SOURCE) $(@D)/c2c_lane.gds,rm -f $(@D)/c2c_lane.gds)
 
 abstract-lane: $(BUILD)/c2c_lane/views/c2c_lane.lef
 views-lane: abstract-lane
+
+# TOP VIEWS
+# Written as the lane's are, from the routed top with the lanes' views. Its
+# GDS already holds the lanes. The top has no placed-only views, and the
+# chip places it by this abstract, which is read back and held to the pin
+# plan, the supply pins and the blockages.
+.PHONY: views views-top test-check-abstract
+TOP_VIEW_DIR := $(BUILD)/susak_c2c/views
+TOP_VIEW_VARS = VIEW_STAGE=6_final VIEW_DIR=$(abspath $(TOP_VIEW_DIR))
+TOP_VIEW_LIBS = $(foreach corner,slow fast typical,$(BUILD)/c2c_lane/views/c2c_lane_$(corner).lib)
+
+$(BUILD)/susak_c2c/views.sha: $(BUILD)/susak_c2c/final/6_final.gds FORCE
+	$(call stamp,$(call flow_results,susak_c2c)/6_final.odb $< constraints/susak_c2c.sdc \
+	  flow/scripts/write_views.tcl flow/scripts/write_parasitics.tcl $(TOP_VIEW_LIBS),6_final)
+
+$(BUILD)/susak_c2c/views.done: $(BUILD)/susak_c2c/views.sha
+	rm -f $@
+	mkdir -p $(TOP_VIEW_DIR)
+	$(call flow_script,susak_c2c,write_parasitics.tcl,$(TOP_VIEW_VARS))
+	$(call flow_script,susak_c2c,write_views.tcl,CORNERS=slow $(TOP_VIEW_VARS) VIEW_SPEF=$(abspath $(TOP_VIEW_DIR))/susak_c2c.spef)
+	$(call flow_script,susak_c2c,write_views.tcl,CORNERS=fast $(TOP_VIEW_VARS) VIEW_SPEF=$(abspath $(TOP_VIEW_DIR))/susak_c2c.spef)
+	$(call flow_script,susak_c2c,write_views.tcl,CORNERS=typical $(TOP_VIEW_VARS) VIEW_SPEF=$(abspath $(TOP_VIEW_DIR))/susak_c2c.spef)
+	cp $(BUILD)/susak_c2c/final/6_final.gds $(TOP_VIEW_DIR)/susak_c2c.gds
+	touch $@
+
+views-top: $(BUILD)/susak_c2c/views.done
+
+# $(call check_sdc,SDC) fails on a written SDC that still sources a file,
+# names an installed one, calls the sign-off helper or ties a driving cell to
+# one corner's library. The source latency (-source) is a constraint and
+# passes.
+check_sdc = test -s $(1) || { echo "$(1) is missing"; exit 1; }; \
+  if grep -n -E '(^|[;{[])[[:space:]]*source[[:space:]]|/opt/|at_mean_arrival|^set_driving_cell.* -library ' $(1); then \
+    echo "$(1) does not stand on its own"; exit 1; fi
+
+# $(call check_abstract,LEF,NETLIST,DEF,LANE_LEF,LOG) reads the top's abstract
+# into an empty database and holds it to the netlist's ports, and to the
+# band between the lanes placed in the DEF.
+ABSTRACT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+define check_abstract
+openroad -python -exit scripts/check_abstract.py --top susak_c2c --lef $(ABSTRACT_TECH_LEF) --lef $(4) \
+  --abstract $(1) --netlist $(2) --def $(3) > $(5) 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|note):|passed' $(5); test $$status -eq 0
+endef
+
+TOP_FINAL_DEF := $(BUILD)/susak_c2c/final/6_final.def
+LANE_VIEW_LEF := $(BUILD)/c2c_lane/views/c2c_lane.lef
+
+views: views-lane views-top
+	@$(call check_sdc,$(BUILD)/c2c_lane/views/c2c_lane.sdc)
+	@$(call check_sdc,$(TOP_VIEW_DIR)/susak_c2c.sdc)
+	@$(call check_abstract,$(TOP_VIEW_DIR)/susak_c2c.lef,$(TOP_VIEW_DIR)/susak_c2c.v,$(TOP_FINAL_DEF),$(LANE_VIEW_LEF),$(BUILD)/susak_c2c/check_abstract.log)
+
+# The check must fail on an abstract that lost a pin and has VSS on M8, and
+# on one with a pin on the wrong edge, a tracker pin outside the band, a pin
+# on M8 and no M5 blockage. The SDC check must fail on the committed
+# constraints, which use the helper.
+ABSTRACT_CASE := tests/cases/check_abstract
+ABSTRACT_CASE_LOGS := $(BUILD)/check_abstract_case
+
+test-check-abstract:
+	mkdir -p $(ABSTRACT_CASE_LOGS)
+	for case in missing_pin wrong_edge; do \
+	  ! ( $(call check_abstract,$(ABSTRACT_CASE)/$$case.lef,$(ABSTRACT_CASE)/ports.v,$(ABSTRACT_CASE)/susak_c2c.def,$(ABSTRACT_CASE)/c2c_lane.lef,$(ABSTRACT_CASE_LOGS)/$$case.log) ) || exit 1; \
+	  grep '^FAIL:' $(ABSTRACT_CASE_LOGS)/$$case.log | diff - $(ABSTRACT_CASE)/$$case.expected || exit 1; \
+	done
+	! ( $(call check_sdc,constraints/susak_c2c.sdc) )
 
 # Insertion delay of the registers and of each bank clock pin, per corner,
 # from the routed lane and its extracted parasitics

@@ -6,5 +6,5 @@
 
 own-checks: flat-timing scan-lane scan-top xcheck check-cells
 
-signoff: views-lane clock-report-lane signoff-lane gds-top signoff-top own-checks
+signoff: views clock-report-lane signoff-lane gds-top signoff-top own-checks
 	@echo "signoff: every step ran"
