@@ -59,14 +59,15 @@ foreach {near far} {1 0 2 3} {
 }
 
 # LANE PIN ARRIVAL
-# The lanes' budgets assume the clock at their pins about 200 ps after the
-# clk port, so the common trunk is lengthened towards that.
-set stages 0
-while {[lane_pin_mean] < 190.0 && $stages < 12} {
-  delay_stage clk_trunk_centre/A clk_trunk_delay$stages
-  incr stages
+# The trunk is not padded. Its four buffers and the M7 wires over the near
+# lanes bring clk to the lane pins about 198 ps after the port, which the
+# lanes' constraints state as 200 ps. A trunk far off that figure stops here,
+# since the lanes' views and budgets were written for it.
+set pin_mean [lane_pin_mean]
+puts [format "lane pins at %.1f ps" $pin_mean]
+if {abs($pin_mean - 200.0) > 25.0} {
+  error [format "lane pins at %.1f ps, the lanes' constraints assume 200 ps" $pin_mean]
 }
-puts [format "lane pins at %.1f ps after %d trunk stages" [lane_pin_mean] $stages]
 
 # SRAM CLOCKS
 # Each SRAM gets a buffer of its own beside its clock pin, fed by the latest
