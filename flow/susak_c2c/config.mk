@@ -39,6 +39,14 @@ export SCAN_SYNC_PATTERN = *sync_q*
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/susak_c2c_pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/susak_c2c_post_cts.tcl
 
+# Hold repair aims at 15 ps here, not the lane's 20. At the top, flat timing
+# and timing with the lanes' views agree within 1 ps on the partition ports,
+# so the margin only has to cover the step to extracted parasitics, which
+# took 6 to 10 ps off the fast corner's hold. At 20 ps two thirds of the
+# top's hold buffers sat on scan hops and lane sums that met hold without
+# them.
+export HOLD_SLACK_MARGIN = 15
+
 # ROUTING
 # Over the lanes only M7 is free, since their views block M1 to M6.
 export MAX_ROUTING_LAYER = M7
