@@ -69,7 +69,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--hold-pattern", default="hold*",
+    parser.add_argument("--hold-pattern", default="hold[0-9]*",
                         help="instance names that hold repair gives its buffers")
     parser.add_argument("--tree-pattern", default="clkbuf*",
                         help="instance names that the clock tree builder gives its buffers")
@@ -113,7 +113,9 @@ def main():
         logic_count += 1
         if master.getName().endswith("_SL"):
             slvt_count += 1
-        if fnmatch.fnmatchcase(real_name(inst.getName()), arguments.hold_pattern):
+        # Buffers that repair puts inside a module carry its path in front.
+        leaf_name = real_name(inst.getName()).rsplit("/", 1)[-1]
+        if fnmatch.fnmatchcase(leaf_name, arguments.hold_pattern):
             hold_area += area
             hold_count += 1
         if fnmatch.fnmatchcase(real_name(inst.getName()), arguments.tree_pattern):
