@@ -2,6 +2,7 @@ include tools/tools.mk
 -include tools/checks.mk
 include mk/ci.mk
 include mk/signoff.mk
+include mk/reports.mk
 .DEFAULT_GOAL := all
 
 NUM_CORES ?= 4

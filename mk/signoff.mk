@@ -2,9 +2,12 @@
 # Both levels from the RTL to GDS, the sign-off command on each, and the
 # project's own checks of what it does not measure. Run as make -k signoff so
 # that every step reports even when an earlier one fails.
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks reports
 
 own-checks: flat-timing scan-lane scan-top xcheck check-cells
 
-signoff: views clock-report-lane signoff-lane gds-top signoff-top own-checks
+# Reports of the routed design, committed from the release run
+reports: clock-report hold-classes risk-paths
+
+signoff: views clock-report-lane signoff-lane gds-top signoff-top own-checks reports
 	@echo "signoff: every step ran"

@@ -1,0 +1,75 @@
+# TIMING REPORTS
+# Clock insertion, hold buffer classes and risk paths of the routed design,
+# each from flat sessions of both levels that read the final netlists and
+# parasitics as they stand. None of them starts a layout stage. The sessions
+# run two at a time with two threads each.
+.PHONY: clock-report hold-classes risk-paths test-clock-report
+
+# This file is read before the Makefile sets the build folder.
+BUILD ?= build
+REPORT_DIR := $(BUILD)/susak_c2c/reports
+REPORT_SESSIONS := func_slow func_fast shift_slow shift_fast
+report_mode = $(word 1,$(subst _, ,$(1)))
+report_corner = $(word 2,$(subst _, ,$(1)))
+report_sta = sta -no_splash -threads 2 -exit scripts/$(1).tcl
+
+# CLOCK REPORT
+CLOCK_TABLES := $(addprefix $(REPORT_DIR)/clock/,$(addsuffix .tsv,$(REPORT_SESSIONS)))
+
+$(REPORT_DIR)/clock/%.tsv: FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	env $(FLAT_VARS) FLAT_MODE=$(call report_mode,$*) FLAT_CORNER=$(call report_corner,$*) REPORT_FILE=$@ \
+	  $(call report_sta,clock_report) > $(@D)/$*.log 2>&1
+
+clock-report: flat-timing
+	$(MAKE) --no-print-directory -j2 $(CLOCK_TABLES)
+	python3 scripts/clock_report.py --dir $(REPORT_DIR)/clock --output $(REPORT_DIR)/clock_report.txt \
+	  --generator "make clock-report (scripts/clock_report.tcl, scripts/clock_report.py)"
+
+# A top netlist without lane 3 must fail the report, which shows that an
+# empty group is caught.
+CLOCK_CASE := $(REPORT_DIR)/clock_case
+
+test-clock-report:
+	mkdir -p $(CLOCK_CASE)
+	awk '/^ c2c_lane u_lane3 /{skip = 1} !skip{print} skip && /\);$$/{skip = 0}' $(TOP_RESULTS)/6_final.v \
+	  > $(CLOCK_CASE)/susak_c2c.v
+	! grep -q 'c2c_lane u_lane3 ' $(CLOCK_CASE)/susak_c2c.v
+	env $(FLAT_VARS) FLAT_TOP_NETLIST=$(CLOCK_CASE)/susak_c2c.v FLAT_MODE=func FLAT_CORNER=slow \
+	  REPORT_FILE=$(CLOCK_CASE)/func_slow.tsv $(call report_sta,clock_report) > $(CLOCK_CASE)/func_slow.log 2>&1
+	! python3 scripts/clock_report.py --dir $(CLOCK_CASE) --sessions func_slow --output $(CLOCK_CASE)/clock_report.txt \
+	  --generator "make test-clock-report" > $(CLOCK_CASE)/report.log 2>&1
+	grep -F -x -f tests/cases/clock_report/expected.txt $(CLOCK_CASE)/report.log \
+	  | diff - tests/cases/clock_report/expected.txt
+
+# HOLD BUFFER CLASSES
+HOLD_TABLES := $(REPORT_DIR)/hold/buffers_func.tsv $(REPORT_DIR)/hold/buffers_shift.tsv
+
+$(REPORT_DIR)/hold/buffers_%.tsv: FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	env $(FLAT_VARS) FLAT_MODE=$* FLAT_CORNER=fast REPORT_DIR=$(@D) \
+	  $(call report_sta,hold_classes) > $(@D)/$*.log 2>&1
+
+hold-classes: flat-timing
+	$(MAKE) --no-print-directory -j2 $(HOLD_TABLES)
+	python3 scripts/hold_classes.py --dir $(REPORT_DIR)/hold --def $(BUILD)/susak_c2c/final/6_final.def \
+	  --flow-config flow/susak_c2c/config.mk --output $(REPORT_DIR)/hold_classes.txt \
+	  --generator "make hold-classes (scripts/hold_classes.tcl, scripts/hold_classes.py)"
+
+# RISK PATHS
+# Setup at SS and hold at FF, in func mode
+RISK_PATHS := $(REPORT_DIR)/risk/func_slow.txt $(REPORT_DIR)/risk/func_fast.txt
+
+$(REPORT_DIR)/risk/%.txt: FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	env $(FLAT_VARS) FLAT_MODE=$(call report_mode,$*) FLAT_CORNER=$(call report_corner,$*) REPORT_FILE=$@ \
+	  $(call report_sta,risk_paths) > $(@D)/$*.log 2>&1
+
+risk-paths: flat-timing
+	$(MAKE) --no-print-directory -j2 $(RISK_PATHS)
+	python3 scripts/risk_paths.py --setup $(REPORT_DIR)/risk/func_slow.txt --hold $(REPORT_DIR)/risk/func_fast.txt \
+	  --output $(REPORT_DIR)/risk_paths.txt \
+	  --generator "make risk-paths (scripts/risk_paths.tcl, scripts/risk_paths.py)"
