@@ -64,7 +64,7 @@ listed miss.
      - serious
      - Each half of the bridge is reset by its own reset or the other's seen
        through a synchronizer, an open request gets the reset error, and
-       ``rst_n`` lasts at least four ring cycles.
+       ``rst_n`` lasts at least 60 ns (six ring cycles).
      - bench ``resets``
    * - R7
      - A flat noisy field passes the step conditions in one epoch of four, so

@@ -211,8 +211,8 @@ region select while another waits for its row start    the later select replaces
 region select during a Newton step                     the step in flight is cancelled, and no step is taken until the row start
 dump with an older generation                          discarded, ``STATUS[10]`` set
 ring request while ``rst_n`` is low                    reset error response
-``rst_n`` while a ring request is open                 reset error response
+``rst_n`` while a ring request is open                 reset error response, or the request's result if its access was already done
 ``ring_rst_n`` while a ring request is open            no response, the core abandons the request
-frame during ``ring_rst_n``, or cut by its end          dropped whole, never half taken, and so is a frame that starts within three ring cycles after ``ring_rst_n`` rises
+frame during ``ring_rst_n``, or cut by its end          dropped whole, never half taken, and so is a frame that starts in the ring cycle in which ``ring_rst_n`` rises or the next. One that starts two or three ring cycles after it may be dropped (Resets in the specification)
 parity error                                           ``resK_perr`` on the beat, ``sum_perr`` on the epoch's dump, ``STATUS[9]``
 =====================================================  ==================================================

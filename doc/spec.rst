@@ -305,12 +305,41 @@ before a region load took effect. A load presented in the cycle of the
 ``pix_sol`` beat that takes a held region load is judged against the new
 generation.
 
-The datapath branch of the lane clock stops when the lane has nothing left to
-do, and restarts one cycle after a valid beat. It stays open during reset, for
-more than the pipeline depth after the last beat, while a row is draining, and
-until an epoch's sums have been dumped. The port registers, the broadcast
-capture and the sum registers stay on the free branch. In ``shift`` mode
-``scan_en`` holds the gate open.
+The datapath branch of the lane clock (``gclk`` in ``c2c_lane``) stops when
+the lane has nothing left to do. The port registers, the broadcast capture,
+the epoch marker and the sum registers stay on the free branch. Below, edge
+``n`` is the rising edge of ``clk`` that ends cycle ``n``, so a beat presented
+in cycle ``b`` is sampled at edge ``b``. The gate delivers edge ``n`` exactly
+when at least one of these rows covers it:
+
+=================================================  ===========================
+Cause at the lane's ports                          Edges delivered
+=================================================  ===========================
+``rst_n`` low in cycle ``c``                       ``c`` to ``c + 8``
+a beat in cycle ``b`` with ``rst_n`` high          ``b + 1`` to ``b + 9``
+a result beat (``res_valid``) in cycle ``r``       ``r - 7`` to ``r + 1``
+a dump pending after a result beat in cycle ``r``  ``r - 2`` to ``s - 1``
+``scan_en`` high in cycle ``n``                    ``n``
+=================================================  ===========================
+
+A beat therefore restarts a stopped gate at the edge after the one that
+samples it, and a lone beat that issues no pair keeps it open for edges
+``b + 1`` to ``b + 9``. The result beat row matters for drained pairs. A pair
+drained in cycle ``i`` leaves in ``r = i + L_OUT``, so the drain after a
+``pix_eol`` beat in cycle ``t`` keeps the gate open at least to edge
+``t + min(N, B) + 9``. A triggered pair lies within its beat's edges.
+``rst_n`` here is the lane's own port, the core reset as the top's
+synchronizer delivers it.
+
+The sums of a result beat are pending until they are dumped. ``s`` is the
+first cycle at or after ``r - 2`` in which ``sum_valid`` is presented, so the
+last pending edge is the one that raises ``sum_valid``. A result beat in
+cycle ``s + 2`` is still counted in the dump presented in ``s``, so it adds no
+pending edge. A ``pix_sol`` beat in cycle ``t`` at which a held region load
+takes effect is pending in the same way as a result beat in ``t + L_OUT``.
+Since ``sum_valid`` follows every ``bc_epoch`` by six cycles and the tracker
+sends one every 64 cycles, a lane that has carried results normally stops its
+gate after the edge that raises ``sum_valid`` for its last result.
 
 Tracker
 -------
@@ -473,37 +502,110 @@ wins: a ring access waits for the first cycle that the tracker leaves free.
 Resets
 ------
 
-The bridge keeps its two toggles in step without clearing them to zero. Under
-the core reset the core half answers an open request with the reset error,
-and under the ring reset it follows the request toggle, so no old request is
-replayed. The ring half is not cleared by the core reset. A request that
-arrives while the ring domain sees the core reset is answered there with the
-reset error. Clearing the acknowledge toggle instead could let a forced
-acknowledge arrive one ring cycle ahead of the synchronized reset and be taken
-as a completion.
-
 Both resets are asynchronous inputs. Each is synchronized in its own domain by
 ``rst_sync`` and then fanned out through registers, and every register uses a
 synchronous reset, since the scan flops have no reset pin. The other domain
-sees each reset through a further synchronizer.
+sees each reset through a further ``rst_sync``. One reset cycle clears every
+register that a reset must clear, and the lanes' datapath clocks run
+throughout a lane reset.
 
 * ``rst_n`` alone clears the lanes, the tracker and the core half of the
-  bridge. A ring request that is open, or that arrives while the ring domain
-  sees the core reset, is answered with the reset error. Pixel beats and
-  region selects during the reset are dropped.
+  bridge. Pixel beats and region selects during the reset are dropped.
 * ``ring_rst_n`` alone clears the station and the ring half of the bridge,
-  and the core half of the bridge sees it and abandons any request. After the
-  reset the station waits for a cycle with ``ring_in_valid`` low, seen out
-  of reset, before it takes a frame, so a frame cut by the reset is never
-  half taken. The station leaves its reset three ring cycles after
-  ``ring_rst_n`` rises, and a frame that starts in those cycles is dropped
-  whole with no response.
+  and the core half of the bridge abandons any open request with no
+  response. After the reset the station waits for a cycle with
+  ``ring_in_valid`` low, seen out of reset, before it takes a frame, so a
+  frame cut by the reset is never half taken.
+* Together, each reset acts as it does alone. A request that is still open
+  when the ring reset reaches the ring half gets no response.
 
-Minimum lengths: ``rst_n`` low for at least 40 ns (40 core cycles and four
-ring cycles, so that the ring half of the bridge sees it), and ``ring_rst_n``
-low for at least four ring cycles (40 ns). A request that arrives within four
-ring cycles after ``rst_n`` rises may get the reset error. Later requests are
-served.
+The bridge keeps its toggles in step. The ring reset clears the request
+toggle, and the core half sets its acknowledge toggle equal to the request
+toggle for as long as it sees that reset, so the cleared toggle is never
+taken as a new request. The acknowledge toggle is never cleared, because a
+cleared acknowledge could reach the ring half one ring cycle ahead of its
+synchronized reset and be taken as a completion. The ring half is not cleared
+by the core reset. A request that arrives while the ring half sees the core
+reset is answered there with the reset error. Under the core reset the core
+half answers an open request with the reset error, or with its own result if
+its access was already done, and then follows the request toggle. The
+response registers are loaded one core cycle before the acknowledge toggles,
+in reset as in operation. A write answered with the reset error was therefore
+not performed, and one answered as done was.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+==============  =======  ========================================  ======================================
+Reset           Domain   Synchronizer output                       Registers
+==============  =======  ========================================  ======================================
+``rst_n``       core     ``u_rst_sync_core.rst_out_n[3:0]``        ``u_lane0`` to ``u_lane3``
+``rst_n``       core     ``u_rst_sync_core.rst_out_n[4]``          ``u_trk_sum``, ``u_trk_newton``
+``rst_n``       core     ``u_rst_sync_core.rst_out_n[5]``          ``u_trk_coef``
+``rst_n``       core     ``u_rst_sync_core.rst_out_n[6]``          ``u_trk_region``
+``rst_n``       core     ``u_rst_sync_core.rst_out_n[7]``          core half of ``u_ring_bridge``, and the
+                                                                   input of ``u_rst_sync_core_in_ring``
+``rst_n``       ring     ``u_rst_sync_core_in_ring.rst_out_n[0]``  ring half of ``u_ring_bridge``
+                                                                   (``core_rst_seen_n``, error answers)
+``ring_rst_n``  ring     ``u_rst_sync_ring.rst_out_n[0]``          ``u_ring_station``
+``ring_rst_n``  ring     ``u_rst_sync_ring.rst_out_n[1]``          ring half of ``u_ring_bridge``
+``ring_rst_n``  ring     ``u_rst_sync_ring.rst_out_n[2]``          input of ``u_rst_sync_ring_in_core``
+``ring_rst_n``  core     ``u_rst_sync_ring_in_core.rst_out_n[0]``  core half of ``u_ring_bridge``
+                                                                   (``ring_rst_seen_n``, abandon)
+==============  =======  ========================================  ======================================
+
+Each ``rst_sync`` has two synchronizer flops and one fan-out register. A
+change that its first flop takes at edge ``k`` reaches the registers from
+edge ``k + 3``. We allow every synchronizer to take an assertion one cycle
+late and a release one cycle early or late. A low pulse that spans ``n``
+edges of a clock then holds the registers behind it in reset for at least
+``n - 2`` cycles, and a pulse of ``L`` ns spans at least ``floor(L / T)``
+edges of a clock of period ``T``. The exits below include this uncertainty.
+They count cycles of the named clock, with cycle 0 the one in which the port
+rises, and a ring request is placed by the ring cycle of the idle word that
+closes its frame.
+
+Lengths and exits
+~~~~~~~~~~~~~~~~~
+
+=========================  ==========================================  ============================================
+Item                       ``rst_n``                                   ``ring_rst_n``
+=========================  ==========================================  ============================================
+Minimum length             60 ns (60 core cycles, six ring cycles)     four ``ring_clk`` cycles
+Reset at the registers,    58 core cycles, and 3 ring cycles at        2 ring cycles, and 18 core cycles at the
+at the minimum length      the ring half                               core half
+Core outputs at entry      as in operation up to core cycle 3 after    not affected
+                           ``rst_n`` falls (4 if late), reset values
+                           from cycle 4 (5 if late)
+Pixel beats and region     dropped up to core cycle 1, either in       not affected
+selects                    cycles 2 and 3, taken from cycle 4
+                           (nominally from cycle 3)
+Ring requests              reset error up to ring cycle 0, either in   a frame starting up to ring cycle 1 is
+                           ring cycles 1 to 3, served from ring        dropped whole with no response, either in
+                           cycle 4                                     cycles 2 and 3, taken and served from cycle
+                                                                       4 when an idle cycle precedes it (nominally
+                                                                       from cycle 3)
+=========================  ==========================================  ============================================
+
+At entry to the core reset, a request that closes in the ring cycle in which
+``rst_n`` falls, or later, gets the reset error. One that closed in the two
+ring cycles before may still be served.
+
+The core reset's minimum is set by the ring half. Its view of the core reset
+starts up to five ring cycles after ``rst_n`` falls, and the core half leaves
+reset with the pixel ports, two to four core cycles after ``rst_n`` rises.
+With 40 ns the view could start only after the core half had left reset, and
+a request closing in the last two ring cycles of the reset was served.
+Working through every phase of the two clocks, with a late or early take at
+each synchronizer, 46 ns is enough, and 60 ns leaves more than a ring cycle
+of margin.
+
+The ring reset's minimum is set by the core half. The cleared request toggle
+reaches the core half through ``u_req_sync`` about two core cycles after the
+ring half's first reset cycle, and the core half must still see the ring reset
+then, or it takes the toggle as a new request and repeats the last one. Two
+reset cycles at the ring half give a margin of eight core cycles, and one
+cycle, from a pulse of three ring cycles, can lose the race.
 
 Clocks, scan and power
 ----------------------
@@ -598,3 +700,19 @@ susak_c2c  about 11,000      14,944 cells   230.472 x 456.840 um with four lanes
 The die follows from the lane: four lanes of 96.12 um, two channels of
 1.08 um and the band of 65.88 um give 452.52 um, and with the core margins 456.84
 um. The width is the lane's 190.08 um and two strips of 18 um, with margins.
+
+The outline joins the limits at the freeze as goals on the die area:
+
+=========  =============  ===========  ==============================================
+Level      Goal           As built     Derivation
+=========  =============  ===========  ==============================================
+c2c_lane   18,700 um2     18,270 um2   3,962 um2 of cells and 5,618 um2 of banks at
+                                       53% need a core of 18,075 um2. A 2:1 core of
+                                       that area is 190.1 x 95.1 um, and the 1.08 um
+                                       core margins make it 192.3 x 97.2 um.
+susak_c2c  107,400 um2    105,289 um2  four lanes 98.4 um high (the lane goal at
+                                       190.08 um wide), two channels of 1.08 um, the
+                                       band of 65.88 um and 4.32 um of margins give
+                                       465.96 um. The lane, two strips of 18 um and
+                                       the margins give 230.472 um.
+=========  =============  ===========  ==============================================

@@ -199,8 +199,11 @@ module ring_bridge
 
   // ACCESS SEQUENCE
   // Reset of either domain leaves the acknowledge equal to the request,
-  // so the toggles stay in step. Under the core reset an open request is
-  // answered with the reset error. Under the ring reset it is abandoned.
+  // so the toggles stay in step. Under the ring reset an open request is
+  // abandoned. Under the core reset it is answered through the respond
+  // state like any other, with the reset error loaded one cycle before the
+  // acknowledge toggles, so the crossing's rule holds in reset too. An
+  // access already in that state keeps its own response.
   logic is_memory;
   logic is_register;
 
@@ -213,9 +216,15 @@ module ring_bridge
       last_req   <= req_sync;
       ack_toggle <= req_sync;
     end else if (!rst_n) begin
-      state      <= STATE_IDLE;
-      last_req   <= req_sync;
-      ack_toggle <= req_sync;
+      last_req <= req_sync;
+      if (state == STATE_RESPOND) begin
+        ack_toggle <= last_req;
+        state      <= STATE_IDLE;
+      end else if (req_sync != ack_toggle) begin
+        state <= STATE_RESPOND;
+      end else begin
+        state <= STATE_IDLE;
+      end
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -257,8 +266,10 @@ module ring_bridge
   end
 
   // The response is complete one cycle before the acknowledge toggles.
+  // Nothing is loaded while the ring reset is seen, since the request is
+  // then abandoned and its acknowledge is not a response.
   always_ff @(posedge clk) begin
-    if (!rst_n && (req_sync != ack_toggle)) begin
+    if (!rst_n && ring_rst_seen_n && (state != STATE_RESPOND) && (req_sync != ack_toggle)) begin
       core_status <= STATUS_RESET_ERR;
       core_data   <= '0;
     end else if (in_access && (target == TARGET_NONE)) begin
@@ -285,6 +296,68 @@ module ring_bridge
     end else if (in_access && (target == TARGET_CTRL) && core_write) begin
       track_en <= core_wdata[0];
       par_flip <= core_wdata[1];
+    end
+  end
+
+  // CHECKS
+  // The core checks start after both resets have been seen and have ended
+  // in the core half, because the toggles hold any value before that. The
+  // response registers have no reset, so a change is any change of their
+  // four-state value. The flags and copies feed only assertions, so
+  // synthesis drops them with their start values.
+  /* verilator lint_off PROCASSINIT */
+  logic core_reset_seen = 1'b0;
+  logic ring_reset_seen = 1'b0;
+  logic core_checks_armed = 1'b0;
+  logic ring_checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic        ack_before;
+  logic        flight_before;
+  logic [1:0]  status_before;
+  logic [63:0] data_before;
+  logic [80:0] request_before;       // {req_write, req_addr, req_wdata}
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+    if (!ring_rst_seen_n) begin
+      ring_reset_seen <= 1'b1;
+    end
+    if (core_reset_seen && ring_reset_seen && rst_n && ring_rst_seen_n) begin
+      core_checks_armed <= 1'b1;
+    end
+  end
+
+  // The ring half takes the response at the ring edge where ack_seen
+  // catches up with the acknowledge, so it is in flight until then.
+  always_ff @(posedge clk) begin
+    ack_before    <= ack_toggle;
+    flight_before <= (ack_toggle != ack_seen);
+    status_before <= core_status;
+    data_before   <= core_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_checks_armed) begin
+      assert (!((ack_toggle != ack_before) && ({core_status, core_data} !== {status_before, data_before})))
+        else $error("response changed in the cycle the acknowledge toggled");
+      assert (!(flight_before && ({core_status, core_data} !== {status_before, data_before})))
+        else $error("response changed before the ring half took it");
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_checks_armed <= 1'b1;
+    end
+    request_before <= {req_write, req_addr, req_wdata};
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_checks_armed && ring_busy) begin
+      assert ({req_write, req_addr, req_wdata} === request_before)
+        else $error("request changed while its toggle was in flight");
     end
   end
 
