@@ -14,11 +14,11 @@ if {$sdc_mode ni {func shift}} {
 set clk_period [dict get {func 1000 shift 10000} $sdc_mode]
 create_clock -name clk -period $clk_period [get_ports clk]
 
-# The top delivers clk to the lane pin about 180 ps after its own clk port
-# at SS (172 to 180 ps on the routed top, 101 to 105 ps at FF), and the lane
-# tree adds about 220 ps at SS, so the lane registers sit near 400 ps. Before
-# the tree the lane's share is an ideal latency.
-set_clock_latency -source 180 [get_clocks clk]
+# The top delivers clk to the lane pin about 200 ps after its own clk port
+# at SS, and the lane tree adds about 220 ps, so the lane registers sit near
+# 420 ps. The routed trunk gives 172 to 201 ps, depending on the top's
+# placement. Before the tree the lane's share is an ideal latency.
+set_clock_latency -source 200 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 } else {

@@ -61,13 +61,13 @@ foreach {near far} {1 0 2 3} {
 # LANE PIN ARRIVAL
 # The trunk is not padded. Its four buffers and the M7 wires over the near
 # lanes bring clk to the lane pins about 198 ps after the port on this
-# estimate, and 172 to 180 ps once routed, which the lanes' constraints
-# state as 180 ps. A trunk far off that stops here, since the lanes' views
-# and budgets were written for it.
+# estimate, and 172 to 201 ps once routed, which the lanes' constraints state
+# as 200 ps. A trunk far off that stops here, since the lanes' views and
+# budgets were written for it.
 set pin_mean [lane_pin_mean]
 puts [format "lane pins at %.1f ps" $pin_mean]
-if {abs($pin_mean - 190.0) > 30.0} {
-  error [format "lane pins at %.1f ps, the lanes' constraints assume 180 ps" $pin_mean]
+if {abs($pin_mean - 200.0) > 30.0} {
+  error [format "lane pins at %.1f ps, the lanes' constraints assume 200 ps" $pin_mean]
 }
 
 # SRAM CLOCKS
