@@ -138,16 +138,20 @@ foreach pin $::sram_clock_pins {
 }
 
 # REGISTER TREE DELAY
-# The band's registers, and the SRAMs with them, are brought to the mean
-# arrival at the lane registers, which flat skew across the core domain
-# needs.
+# The band's registers, and the SRAMs with them, are brought to 15 ps ahead
+# of the mean arrival at the lane registers at SS, which flat skew across the
+# core domain needs. They lead because the band's path from the trunk's
+# centre shrinks less at FF than the lanes' trees: balanced at SS, the band
+# came 15 ps after the lanes at FF, and the lanes' sums into the band stations
+# took 900 hold buffers. A stage is added while it brings the band nearer.
+set band_lead 15.0
 set lane_registers [expr {[lane_pin_mean] + [lane_latency]}]
-set gap [expr {$lane_registers - [mean_clock_arrival clk slow]}]
+set gap [expr {$lane_registers - $band_lead - [mean_clock_arrival clk slow]}]
 set stages 0
-while {$gap > 10.0 && $stages < 20} {
+while {$gap > 6.0 && $stages < 20} {
   delay_stage clk_trunk_registers/A clk_register_delay$stages
   incr stages
-  set gap [expr {$lane_registers - [mean_clock_arrival clk slow]}]
+  set gap [expr {$lane_registers - $band_lead - [mean_clock_arrival clk slow]}]
 }
 set stages 0
 while {$gap < -10.0 && $stages < 20} {
@@ -155,7 +159,7 @@ while {$gap < -10.0 && $stages < 20} {
   delay_stage clk_trunk_south/A clk_south_delay$stages
   incr stages
   set lane_registers [expr {[lane_pin_mean] + [lane_latency]}]
-  set gap [expr {$lane_registers - [mean_clock_arrival clk slow]}]
+  set gap [expr {$lane_registers - $band_lead - [mean_clock_arrival clk slow]}]
 }
 set register_mean [mean_clock_arrival clk slow]
 puts [format "band registers %.1f ps, lane registers %.1f ps" $register_mean $lane_registers]
