@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include tools/checks.mk
+-include tools/probes.mk
 include mk/ci.mk
 include mk/signoff.mk
 include mk/reports.mk

@@ -15,10 +15,12 @@ module c2c_tb;
   localparam int SET_N = 1024;
   localparam int CAND_N = 4;
   localparam int LEAD = 16;
-  localparam int QUIET = 12;                  // cycles into a core reset before outputs are judged
-  localparam int RING_QUIET = 4;              // ring cycles into a ring reset before ring_out is judged
-  localparam int FIRST_WINDOW = 10;           // cycles after rst_n rises in which a row start may be dropped
-  localparam int RESET_CYCLES = 40;
+  localparam int QUIET = 5;                   // cycles into a core reset before outputs must show reset values
+  localparam int RING_QUIET = 5;              // ring cycles into a ring reset before ring_out is judged
+  localparam int DROP_WINDOW = 2;             // cycles after rst_n rises in which a beat or select is dropped
+  localparam int FIRST_WINDOW = 4;            // cycles after rst_n rises from which they are taken
+  localparam real RESET_NS = 60.0;
+  localparam int RESET_CYCLES = 60;
   localparam int RING_RESET_CYCLES = 4;
   localparam int RING_TIMEOUT = 400;
   localparam int P_RESET_FIX = P_RESET << 16;
@@ -29,7 +31,18 @@ module c2c_tb;
   real ring_phase_ns = 0.0;
   string test_name = "";
   int test_index = 0;
+  int seed = 0;                               // +seed, 0 for the runs that sign-off makes
   bit verbose = 1'b0;
+  bit probes_required = 1'b0;                 // +probes: c2c_tb_probes.sv must be compiled in
+
+  // Read where it is used, because the order of the initial blocks is free
+  function automatic int seed_arg();
+    int value;
+    if (!$value$plusargs("seed=%d", value)) begin
+      value = 0;
+    end
+    return value;
+  endfunction
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -42,9 +55,11 @@ module c2c_tb;
       test_name = "";
     end
     test_index = test_number(test_name);
+    seed = seed_arg();
     verbose = $test$plusargs("verbose");
+    probes_required = $test$plusargs("probes");
     ring_period_ns = 10.0 + 0.002 * real'(test_index + 1);
-    ring_phase_ns = 0.37 + 0.613 * real'(test_index);
+    ring_phase_ns = 0.37 + 0.613 * real'(test_index) + 1.37 * real'(seed % 7);
   end
 
   initial begin
@@ -188,6 +203,7 @@ module c2c_tb;
   endtask
 
   `include "c2c_tb_check.svh"
+  `include "c2c_tb_gate.svh"
   `include "c2c_tb_ring.svh"
   `include "c2c_tb_drive.svh"
   `include "c2c_tb_files.svh"
@@ -203,7 +219,7 @@ module c2c_tb;
 
   // MAIN
   initial begin
-    void'($urandom(32'h5a5a_0000 + test_index));
+    void'($urandom(32'h5a5a_0000 + test_index + 32'h0001_0000 * seed_arg()));
     #(0.05);
     case (test_name)
       "workload":   test_workload();

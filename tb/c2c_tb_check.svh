@@ -22,6 +22,7 @@
   int core_reset_start = 0;
   int core_reset_end = -1000000;
   bit outputs_judged = 1'b0;
+  bit scan_shifted = 1'b0;                    // scan_en was high since the last core reset ended
 
   // INPUT HISTORY
   bit past_valid [LANES][HIST];
@@ -377,8 +378,12 @@
     end else if (core_in_reset) begin
       core_in_reset = 1'b0;
       core_reset_end = c;
+      scan_shifted = 1'b0;
     end
-    outputs_judged = core_reset_seen && (c >= core_reset_start + QUIET);
+    if (scan_en === 1'b1) begin
+      scan_shifted = 1'b1;
+    end
+    outputs_judged = core_reset_seen && (c >= core_reset_start + QUIET) && !scan_shifted;
     if (ctrl_trk_en == 2 || select_pending) begin
       disturb();
     end
@@ -396,7 +401,7 @@
     end
     past_set[h] = set_now;
     past_parity[h] = ctrl_par_flip;
-    if (!core_in_reset) begin
+    if (!core_in_reset && c >= core_reset_end + DROP_WINDOW) begin
       sample_region(c);
     end
 
@@ -407,6 +412,7 @@
       check_lane(l, c);
     end
     files_step(c);
+    gate_step(c);
 
     // PROCESS THE BEATS OF TWO CYCLES AGO
     if (c >= 2) begin
@@ -537,6 +543,11 @@
         is_rl = 1'b1;
         select_pending = 1'b0;
       end
+    end
+    if (is_rl) begin
+      gate_region_load(c - K_TRK, 1'b1);
+    end else if (c == load_pulse && load_maybe) begin
+      gate_region_load(c - K_TRK, 1'b0);
     end
     if (!epoch_due && !is_rl) begin
       fail($sformatf("res_trk_valid at no epoch pulse and no region load (region %0d pitch %s)", region, fixed_str(pitch)));
@@ -739,8 +750,8 @@
     row_n[l][slot] = 0;
     row_last_vid[l][slot] = v;
     row_issued[l][slot] = 1'b0;
-    row_tent[l][slot] = (c < core_reset_end + FIRST_WINDOW);
-    row_dropped[l][slot] = 1'b0;
+    row_tent[l][slot] = (c >= core_reset_end + DROP_WINDOW) && (c < core_reset_end + FIRST_WINDOW);
+    row_dropped[l][slot] = (c < core_reset_end + DROP_WINDOW);
   endtask
 
   // Ends the open row. Its undrained pairs are issued one a cycle from cycle start on.

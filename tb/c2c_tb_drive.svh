@@ -283,18 +283,25 @@
   // RESETS
   function automatic int core_reset_min();
     int n;
-    n = int'($ceil(40.0 / period_ns));
+    n = int'($ceil(RESET_NS / period_ns));
     return (n > RESET_CYCLES) ? n : RESET_CYCLES;
   endfunction
+
+  int rst_fall_ring = 0;                      // ring cycles in which rst_n last fell and rose
+  int rst_rise_ring = 0;
 
   task automatic core_reset_pulse(input int n);
     @(negedge clk);
     rst_n = 1'b0;
+    rst_fall_ring = ring_cycle;
     repeat (n) begin
       @(negedge clk);
     end
     rst_n = 1'b1;
+    rst_rise_ring = ring_cycle;
   endtask
+
+  int ring_rst_rise_ring = 0;
 
   task automatic ring_reset_pulse(input int n);
     @(negedge ring_clk);
@@ -303,6 +310,7 @@
       @(negedge ring_clk);
     end
     ring_rst_n = 1'b1;
+    ring_rst_rise_ring = ring_cycle;
   endtask
 
   task automatic wait_epoch();

@@ -22,6 +22,7 @@
   int ring_reset_start = 0;
   int ring_resets = 0;
   bit ring_judged = 1'b0;
+  bit ring_scan_shifted = 1'b0;
   logic [127:0] frame_words = '0;
   int frame_length = 0;
   bit frame_busy = 1'b0;
@@ -38,6 +39,8 @@
   int ring_requests = 0;
   int ring_forwarded = 0;
   int ring_timeout = RING_TIMEOUT;
+  int frame_start_ring = 0;                   // ring cycles of the header and of the closing idle word
+  int frame_close_ring = 0;                   // of the last frame driven
 
   initial begin
     for (int i = 0; i < 16; i++) begin
@@ -73,11 +76,15 @@
       end
     end else if (ring_in_reset) begin
       ring_in_reset = 1'b0;
+      ring_scan_shifted = 1'b0;
       if (verbose) begin
         $display("ring %0d: ring_rst_n high", r);
       end
     end
-    ring_judged = ring_reset_seen && (r >= ring_reset_start + RING_QUIET);
+    if (scan_en === 1'b1) begin
+      ring_scan_shifted = 1'b1;
+    end
+    ring_judged = ring_reset_seen && (r >= ring_reset_start + RING_QUIET) && !ring_scan_shifted;
     if (verbose && (ring_in_valid == 1'b1 || ring_out_valid == 1'b1)) begin
       $display("ring %0d core %0d: in %0b %h out %0b %h rst %0b core rst %0b", r, cycle, ring_in_valid, ring_in_data,
                ring_out_valid, ring_out_data, ring_rst_n, rst_n);
@@ -157,6 +164,9 @@
       @(negedge ring_clk);
       ring_in_valid = 1'b1;
       ring_in_data = words[i];
+      if (i == 0) begin
+        frame_start_ring = ring_cycle;
+      end
       if (forward) begin
         w = words[i];
         if (i == 0 && words[0][11:10] != 2'd2) begin
@@ -170,6 +180,7 @@
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
     ring_in_data = ring_junk ? 16'($urandom) : 16'h0;
+    frame_close_ring = ring_cycle;
   endtask
 
   task automatic ring_idle(input int n);

@@ -63,6 +63,9 @@
     finishing = 1'b1;
     $display("checked: %0d result beats (%0d with references), %0d status pulses, %0d tracker steps (%0d moved), %0d ring requests, %0d ring words forwarded, largest latency %0d cycles",
              beats_checked, refs_checked, trk_pulses, steps_checked, steps_taken, ring_requests, ring_forwarded, latency_max);
+    if (gate_on) begin
+      $display("clock gates: %0d lane edges judged, %0d delivered, %0d of them under scan_en", gate_judged, gate_delivered, gate_scan_edges);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -676,34 +679,51 @@
   // RESETS
   int sweep_addr = 0;
 
-  task automatic sweep_point(input bit core_side, input int kind, input int offset);
+  // The core reset, the ring reset or both start offset ring cycles and delay
+  // core cycles after the sweep point begins, and the request lead ring cycles
+  // after it.
+  task automatic sweep_point(input bit core_side, input bit ring_side, input int kind, input int lead, input int offset,
+                             input int delay);
     logic [63:0] old_value;
     logic [63:0] new_value;
     logic [63:0] got;
     int addr;
     int status;
     int cut_status;
+    bit inside_core;
+    string what;
     sweep_addr = (sweep_addr + 1) % 64;
     addr = A_PITCH + 128 + sweep_addr;
     old_value = 64'($urandom % (1 << 28));
     new_value = 64'($urandom % (1 << 28));
+    what = $sformatf("%s%s%s reset %0d ring and %0d core cycles after the start of a %s %0d ring cycles later",
+                     core_side ? "core" : "", (core_side && ring_side) ? " and " : "", ring_side ? "ring" : "", offset, delay,
+                     (kind == KIND_WRITE) ? "write" : "read", lead);
     ring_write(addr, old_value);
     ring_idle(2);
     if (verbose) begin
-      $display("sweep %s reset, %s, offset %0d, from ring cycle %0d", core_side ? "core" : "ring",
-               (kind == KIND_WRITE) ? "write" : "read", offset, ring_cycle);
+      $display("sweep: %s, from ring cycle %0d", what, ring_cycle);
     end
     fork
       begin
+        ring_wait_cycles(lead);
         ring_request(kind, 0, addr, new_value, status, got);
       end
       begin
         ring_wait_cycles(offset);
-        if (core_side) begin
-          core_reset_pulse(core_reset_min());
-        end else begin
-          ring_reset_pulse(RING_RESET_CYCLES);
-        end
+        core_wait(delay);
+        fork
+          begin
+            if (core_side) begin
+              core_reset_pulse(core_reset_min());
+            end
+          end
+          begin
+            if (ring_side) begin
+              ring_reset_pulse(RING_RESET_CYCLES);
+            end
+          end
+        join
       end
     join
     wait (rst_n == 1'b1 && ring_rst_n == 1'b1);
@@ -711,32 +731,42 @@
     saved_known[addr - A_PITCH] = 1'b0;
 
     // OUTCOME OF THE CUT TRANSFER
-    if (core_side && status == ST_NONE) begin
-      fail($sformatf("core reset %0d ring cycles into a transfer left it without a response", offset));
+    // A frame closing from the ring cycle in which rst_n falls to the one in
+    // which it rises gets the reset error, or no response where the ring
+    // reset reaches the ring half first. The core reset alone answers every
+    // request.
+    inside_core = core_side && frame_close_ring >= rst_fall_ring && frame_close_ring <= rst_rise_ring;
+    if (core_side && !ring_side && status == ST_NONE) begin
+      fail($sformatf("%s left it without a response", what));
+    end
+    if (inside_core && status != ST_RESET && !(ring_side && status == ST_NONE)) begin
+      fail($sformatf("%s, closing in ring cycle %0d of a reset from %0d to %0d, answered with status %0d", what,
+                     frame_close_ring, rst_fall_ring, rst_rise_ring, status));
     end
     if (status != ST_NONE && status != ST_DONE && !(core_side && status == ST_RESET)) begin
-      fail($sformatf("transfer cut by a reset at ring cycle %0d answered with status %0d", offset, status));
+      fail($sformatf("%s answered with status %0d", what, status));
     end
     if (kind == KIND_READ && status == ST_DONE && got != old_value) begin
-      fail($sformatf("read cut by a reset at ring cycle %0d gave %h, expected %h", offset, got, old_value));
+      fail($sformatf("%s gave %h, expected %h", what, got, old_value));
     end
 
     // NO HALF-TAKEN FRAME AND NO REPLAY
     cut_status = status;
     ring_request(KIND_READ, 0, addr, '0, status, got);
     if (status != ST_DONE && status != ST_DROP) begin
-      fail($sformatf("read after a reset at ring cycle %0d answered with status %0d", offset, status));
+      fail($sformatf("read after the %s answered with status %0d", what, status));
     end
-    if (kind == KIND_WRITE && cut_status == ST_DONE) begin
-      if (got != new_value) begin
-        fail($sformatf("write answered before a reset at ring cycle %0d left %h, expected %h", offset, got, new_value));
-      end
-    end else if (kind == KIND_WRITE) begin
-      if (got != old_value && got != new_value) begin
-        fail($sformatf("write cut by a reset at ring cycle %0d left %h, neither %h nor %h", offset, got, old_value, new_value));
-      end
-    end else if (kind == KIND_READ && got != old_value) begin
-      fail($sformatf("read cut by a reset at ring cycle %0d changed the entry to %h", offset, got));
+    if (kind == KIND_WRITE && cut_status == ST_DONE && got != new_value) begin
+      fail($sformatf("%s answered as done left %h, expected %h", what, got, new_value));
+    end
+    if (kind == KIND_WRITE && cut_status == ST_RESET && got != old_value) begin
+      fail($sformatf("%s answered with the reset error left %h, expected %h", what, got, old_value));
+    end
+    if (kind == KIND_WRITE && cut_status == ST_NONE && got != old_value && got != new_value) begin
+      fail($sformatf("%s left %h, neither %h nor %h", what, got, old_value, new_value));
+    end
+    if (kind == KIND_READ && got != old_value) begin
+      fail($sformatf("%s changed the entry to %h", what, got));
     end
     ring_idle(12);
     ring_expect(addr, got, '1);
@@ -747,13 +777,121 @@
     wait_epoch();
   endtask
 
-  task automatic test_resets();
+  task automatic first_accesses();
     int status;
     logic [63:0] got;
     logic [63:0] value;
-    max_cycles = 68000;
-    start_up();
+
+    // AN ACCESS IN THE FIRST CYCLE AFTER THE CORE RESET
+    // A row and a select presented as rst_n rises are dropped. A read
+    // closing in ring cycles 1 to 3 may get the reset error, and one closing
+    // in ring cycle 4 is served.
+    fork
+      core_reset_pulse(core_reset_min());
+      begin
+        repeat (core_reset_min()) begin
+          @(negedge clk);
+        end
+        fork
+          drive_row(40, 0, 1);
+          begin
+            @(negedge clk);
+            in_rgn_valid = 1'b1;
+            in_rgn_id = 8'd2;
+            @(negedge clk);
+            in_rgn_valid = 1'b0;
+            in_rgn_id = 8'h0;
+          end
+        join
+      end
+      begin
+        wait (rst_n == 1'b0);
+        wait (rst_n == 1'b1);
+        ring_request(KIND_READ, 0, A_RECIPE + 1, '0, status, got);
+        if (status != ST_DONE && status != ST_RESET) begin
+          fail($sformatf("read in the first ring cycle after rst_n answered with status %0d", status));
+        end
+      end
+    join
+    core_idle(1);
+    reset_wait_epoch();
+    drain();
+    core_idle(LEAD);
+    drive_row(40, 0, 1);
+    drain();
+    expect_status(64'h0, 64'h600);
+    fork
+      core_reset_pulse(core_reset_min());
+      begin
+        wait (rst_n == 1'b0);
+        wait (rst_n == 1'b1);
+        @(posedge ring_clk);
+        ring_wait_cycles(1);
+        ring_request(KIND_READ, 0, A_RECIPE + 1, '0, status, got);
+        if (frame_close_ring - rst_rise_ring != 4) begin
+          fail($sformatf("bench placed the read to close in ring cycle %0d after rst_n, not 4", frame_close_ring - rst_rise_ring));
+        end
+        if (status != ST_DONE || got != recipe[1]) begin
+          fail($sformatf("read closing in ring cycle 4 after rst_n answered with status %0d and %h", status, got));
+        end
+      end
+    join
+    reset_wait_epoch();
+
+    // AN ACCESS IN THE FIRST CYCLES AFTER THE RING RESET
+    // Frames starting in ring cycles 0 and 1 are dropped whole, and one
+    // starting in cycle 4 after an idle cycle is served.
+    value = 64'($urandom % (1 << 28));
+    ring_write(A_PITCH + 200, value ^ 64'h1);
+    ring_timeout = 60;
+    for (int start = 0; start < 2; start++) begin
+      fork
+        ring_reset_pulse(RING_RESET_CYCLES);
+        begin
+          ring_wait_cycles(RING_RESET_CYCLES + start);
+          ring_request(KIND_WRITE, 0, A_PITCH + 200, value, status, got);
+        end
+      join
+      if (frame_start_ring - ring_rst_rise_ring != start) begin
+        fail($sformatf("bench placed the write in ring cycle %0d after ring_rst_n, not %0d", frame_start_ring - ring_rst_rise_ring, start));
+      end
+      if (status != ST_NONE) begin
+        fail($sformatf("write in ring cycle %0d after ring_rst_n answered with status %0d", start, status));
+      end
+      ring_idle(4);
+      ring_request(KIND_READ, 0, A_PITCH + 200, '0, status, got);
+      if (status != ST_DONE && status != ST_DROP) begin
+        fail($sformatf("read after a ring reset answered with status %0d", status));
+      end
+      if (got != (value ^ 64'h1)) begin
+        fail($sformatf("write in ring cycle %0d after ring_rst_n left %h, expected %h", start, got, value ^ 64'h1));
+      end
+    end
+    ring_timeout = RING_TIMEOUT;
+    fork
+      ring_reset_pulse(RING_RESET_CYCLES);
+      begin
+        ring_wait_cycles(RING_RESET_CYCLES + 4);
+        ring_request(KIND_WRITE, 0, A_PITCH + 200, value, status, got);
+      end
+    join
+    if (frame_start_ring - ring_rst_rise_ring != 4) begin
+      fail($sformatf("bench placed the write in ring cycle %0d after ring_rst_n, not 4", frame_start_ring - ring_rst_rise_ring));
+    end
+    if (status != ST_DONE && status != ST_DROP) begin
+      fail($sformatf("write four ring cycles after ring_rst_n answered with status %0d", status));
+    end
+    ring_expect(A_PITCH + 200, value, '1);
+    saved_known[200] = 1'b0;
+  endtask
+
+  // Every phase below runs once with clean synchronizers and once skewed.
+  task automatic reset_cases();
+    int status;
+    logic [63:0] got;
+    logic [63:0] value;
     setup_region(1, to_fixed(40.0), plain_recipe());
+    setup_region(2, to_fixed(70.0), plain_recipe());
     load_phase(to_fixed(40.0), 1'b1);
     ring_write(A_COEF + 0, random_row());
     switch_region(1, 60);
@@ -852,89 +990,86 @@
     core_idle(1);
     drain();
 
-    // AN ACCESS IN THE FIRST CYCLE AFTER EACH RESET
+    first_accesses();
+
+    // NO REPLAY AFTER A RING RESET
+    // The ring reset clears the request toggle. Had the core half taken that
+    // as a request, it would repeat the last one, a write to the active saved
+    // pitch here, and the next row start would show a region load. The first
+    // request after a ring reset leaves the toggle set, and the reset starts
+    // in each core cycle of a ring cycle.
+    setup_region(1, to_fixed(40.0), plain_recipe());
+    switch_region(1, 60);
+    for (int delay = 0; delay < 10; delay++) begin
+      ring_reset_pulse(RING_RESET_CYCLES);
+      ring_idle(RING_RESET_CYCLES + 2);
+      ring_write(A_PITCH + trk_region, 64'(to_fixed((delay % 2 == 0) ? 40.0 : 44.0)));
+      core_idle(LEAD + 2);
+      drive_row(20, 0, 1);
+      core_idle(20);
+      ring_wait_cycles(1);
+      core_wait(delay);
+      ring_reset_pulse(RING_RESET_CYCLES);
+      ring_idle(RING_RESET_CYCLES + 2);
+      core_idle(LEAD + 2);
+      drive_row(20, 0, 1);
+      core_idle(20);
+    end
+    drain();
+
+    // BOTH RESETS TOGETHER IN MID-TRAFFIC
+    // Every register shows its reset value afterwards, the sticky parity
+    // error among them.
+    ring_write(A_CTRL, 64'h2);
     fork
-      core_reset_pulse(core_reset_min());
       begin
-        repeat (core_reset_min()) begin
-          @(negedge clk);
+        for (int i = 0; i < 2; i++) begin
+          drive_row(160, 5, 3);
         end
-        drive_row(40, 0, 1);
       end
       begin
-        wait (rst_n == 1'b0);
-        wait (rst_n == 1'b1);
-        ring_request(KIND_READ, 0, A_RECIPE + 1, '0, status, got);
-        if (status != ST_DONE && status != ST_RESET) begin
-          fail($sformatf("read in the first ring cycle after rst_n answered with status %0d", status));
+        core_wait(150);
+        fork
+          core_reset_pulse(core_reset_min());
+          ring_reset_pulse(RING_RESET_CYCLES);
+        join
+      end
+      begin
+        for (int i = 0; i < 3; i++) begin
+          ring_request(KIND_READ, 0, A_RECIPE + 1, '0, status, got);
+          if (status != ST_NONE && status != ST_DONE && status != ST_RESET) begin
+            fail($sformatf("read around both resets answered with status %0d", status));
+          end
+          if (status == ST_DONE && got != recipe[1]) begin
+            fail($sformatf("read around both resets gave %h", got));
+          end
         end
-        ring_idle(5);
-        ring_expect(A_RECIPE + 1, recipe[1], '1);
       end
     join
-    core_idle(1);
     reset_wait_epoch();
     drain();
-    // A frame in the first ring cycle after the ring reset is dropped whole.
-    value = 64'($urandom % (1 << 28));
-    ring_write(A_PITCH + 200, value ^ 64'h1);
-    ring_timeout = 60;
-    fork
-      ring_reset_pulse(RING_RESET_CYCLES);
-      begin
-        ring_wait_cycles(RING_RESET_CYCLES);
-        ring_request(KIND_WRITE, 0, A_PITCH + 200, value, status, got);
-      end
-    join
-    ring_timeout = RING_TIMEOUT;
-    if (status != ST_NONE) begin
-      fail($sformatf("write in the first ring cycle after ring_rst_n answered with status %0d", status));
-    end
     ring_idle(4);
-    ring_request(KIND_READ, 0, A_PITCH + 200, '0, status, got);
-    if (status != ST_DONE && status != ST_DROP) begin
-      fail($sformatf("read after a ring reset answered with status %0d", status));
-    end
-    if (got != (value ^ 64'h1)) begin
-      fail($sformatf("write in the first ring cycle after ring_rst_n left %h, expected %h", got, value ^ 64'h1));
-    end
-
-    // A frame four ring cycles after the ring reset is served.
-    fork
-      ring_reset_pulse(RING_RESET_CYCLES);
-      begin
-        ring_wait_cycles(RING_RESET_CYCLES + 4);
-        ring_request(KIND_WRITE, 0, A_PITCH + 200, value, status, got);
-      end
-    join
-    if (status != ST_DONE && status != ST_DROP) begin
-      fail($sformatf("write four ring cycles after ring_rst_n answered with status %0d", status));
-    end
-    ring_expect(A_PITCH + 200, value, '1);
-    saved_known[200] = 1'b0;
-
-    // BOTH RESETS TOGETHER AT THE MINIMUM LENGTH
-    fork
-      core_reset_pulse(core_reset_min());
-      ring_reset_pulse(RING_RESET_CYCLES);
-    join
-    reset_wait_epoch();
-    ring_idle(4);
+    ring_expect(A_CTRL, 64'h0, '1);
+    expect_status(64'h0, 64'h600);
+    ring_expect(A_TRACK, 64'(P_RESET_FIX), '1);
     ring_expect(A_RECIPE + 1, recipe[1], '1);
     setup_region(1, to_fixed(40.0), plain_recipe());
     switch_region(1, 60);
     core_idle(1);
     drain();
 
-    // EACH RESET IN EACH RING CYCLE OF A TRANSFER
+    // EACH RESET, AND BOTH, IN EACH RING CYCLE OF A TRANSFER
     for (int offset = 0; offset < 16; offset++) begin
-      sweep_point(1'b1, KIND_WRITE, offset);
-      sweep_point(1'b0, KIND_WRITE, offset);
+      sweep_point(1'b1, 1'b0, KIND_WRITE, 0, offset, 0);
+      sweep_point(1'b0, 1'b1, KIND_WRITE, 0, offset, 0);
+      sweep_point(1'b1, 1'b1, KIND_WRITE, 0, offset, 0);
     end
     for (int offset = 0; offset < 14; offset++) begin
-      sweep_point(1'b1, KIND_READ, offset);
-      sweep_point(1'b0, KIND_READ, offset);
+      sweep_point(1'b1, 1'b0, KIND_READ, 0, offset, 0);
+      sweep_point(1'b0, 1'b1, KIND_READ, 0, offset, 0);
+      sweep_point(1'b1, 1'b1, KIND_READ, 0, offset, 0);
     end
+
     reset_wait_epoch();
     setup_region(1, to_fixed(40.0), plain_recipe());
     switch_region(1, 60);
@@ -942,10 +1077,71 @@
     drain();
   endtask
 
+  // The second pass takes every assertion one cycle late and every release
+  // one cycle early at all four synchronizers, which gives the shortest reset
+  // at the registers that the specification allows. The third takes releases
+  // late, which gives the latest exit.
+  task automatic test_resets();
+    max_cycles = 240000;
+    start_up();
+    reset_cases();
+    skew_set(1'b1, 1'b1, 1'b0);
+    reset_cases();
+
+    // READS CLOSING AS THE CORE RESET ENDS, IN EVERY CORE CYCLE OF A RING CYCLE
+    // The ring half sees the core reset late, so with the skew these frames
+    // show whether the minimum length covers the crossing at every phase of
+    // the clocks.
+    for (int delay = 0; delay < 10; delay++) begin
+      for (int lead = core_reset_min() / 10 - 4; lead < core_reset_min() / 10; lead++) begin
+        sweep_point(1'b1, 1'b0, KIND_READ, lead, 0, delay);
+      end
+    end
+    reset_wait_epoch();
+
+    // A late release as well, for the first accesses
+    skew_set(1'b1, 1'b0, 1'b1);
+    setup_region(1, to_fixed(40.0), plain_recipe());
+    switch_region(1, 60);
+    first_accesses();
+    skew_set(1'b0, 1'b0, 1'b0);
+  endtask
+
+  // SCAN ENABLE
+  // scan_en must open every lane clock gate. In a netlist with scan chains it
+  // also shifts every flop, so it is raised only in the cycles between the
+  // fall of rst_n and the lanes' reset: the top's assertions are off there,
+  // and the gate would otherwise be stopped. Both resets run to their
+  // minimum length, and no output is judged until they have ended.
+  task automatic scan_phase();
+    int edges_before;
+    edges_before = gate_scan_edges;
+    core_idle(1);
+    fork
+      core_reset_pulse(core_reset_min());
+      ring_reset_pulse(RING_RESET_CYCLES);
+      begin
+        @(negedge clk);
+        scan_en = 1'b1;
+        repeat (LANE_RESET_LAG) begin
+          @(negedge clk);
+        end
+        scan_en = 1'b0;
+      end
+    join
+    reset_wait_epoch();
+    ring_idle(2);
+    if (gate_on && gate_scan_edges - edges_before != LANES * LANE_RESET_LAG) begin
+      fail($sformatf("%0d lane clock edges judged under scan_en, %0d expected", gate_scan_edges - edges_before,
+                     LANES * LANE_RESET_LAG));
+    end
+  endtask
+
   // UNKNOWN VALUES AFTER RESET
   task automatic test_xcheck();
     max_cycles = 2000;
     start_up();
+    scan_phase();
     core_idle(40);
     expect_status(64'h0, 64'h600);
     ring_expect(A_TRACK, 64'(P_RESET_FIX), '1);
