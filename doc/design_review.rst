@@ -6,7 +6,9 @@ were given only the requirements and the plan. A second reading of the plan
 and the requirements added cases S1 to S6. Each finding below was worked as a
 concrete case and fixed in the plan or the specification. The last column
 names the bench run (``+test=NAME`` of the top-level testbench), model test or
-flow check that covers it. Bench runs that are still misses are listed in
+flow check that covers it. A reading of the signed-off design's constraints,
+clock scripts, run records, testbench and layout pictures added cases C1 to
+C9. Bench runs that are still misses are listed in
 ``tb/pending``. At commit 578d8e2 every bench run passes, on the RTL and on
 both levels' netlists from random start states, so no review test is a
 listed miss.
@@ -174,3 +176,79 @@ listed miss.
        A whole pixel was tried in the model and made the pitch hop between lag
        sets near a half pixel.
      - model tests from far seeds, bench ``track`` and ``slew``
+   * - C1
+     - A lane clock gate that never closes, or never opens in shift, passes
+       every bench run (two surviving mutants of the gate's hold counter and
+       test pin), since no port shows the gated clock.
+     - serious
+     - The specification gives the gate's rule in exact edges. A probe on
+       each lane's gate cell, compiled only into the project's own runs
+       because sign-off's bench must not look inside the design, holds every
+       run to it, and a phase with ``scan_en`` high checks the test pin.
+     - ``make bench-probes``, all ten runs; both mutants caught
+   * - C2
+     - Under the core reset the bridge loaded the reset error and toggled the
+       acknowledge on the same edge, against the rule that qualifies the
+       crossing. A mutant that raised the acknowledge early also passed.
+     - serious
+     - The error goes through the respond state, one cycle before the
+       acknowledge. Assertions in the bridge hold the response stable until
+       the ring half takes it and the request while its toggle is in flight.
+     - the bridge's assertions in every bench run (sign-off's mutant check
+       reads the RTL without them, so it still counts that mutant)
+   * - C3
+     - With a synchronizer resolving one cycle late, a 40 ns ``rst_n`` pulse
+       reached the ring half only after the core half had left reset, and a
+       request closing in the last two ring cycles was served.
+     - serious
+     - ``rst_n`` lasts at least 60 ns. The specification gives each reset's
+       exit times with one cycle of uncertainty at each synchronizer.
+     - ``make bench-probes``, ``resets`` with every reset synchronizer
+       taking assertions one cycle late and releases one cycle early; a
+       40 ns reset fails there
+   * - C4
+     - ``ring_rst_n`` at its minimum of four ring cycles leaves two reset
+       cycles at the ring half when both of its synchronizer edges move.
+     - minor
+     - None needed: two cycles clear the station and the bridge, and the core
+       half still sees the reset eight core cycles after the cleared toggle
+       reaches it. Three ring cycles would not be enough.
+     - ``make bench-probes``, ``resets``; a three-cycle ring reset fails
+       there
+   * - C5
+     - The top held 2,364 hold buffers (7.9%), two thirds of them on scan
+       hops and lane sums that met hold without them, bought by the 20 ps
+       repair margin.
+     - minor
+     - The top's repair aims at 15 ps. Flat and view-based timing agree on
+       the partition ports, so the margin covers only the step to extracted
+       parasitics. The band's registers lead the lanes' by 15 ps at SS, so
+       that they do not trail them at FF.
+     - ``make hold-classes`` and the cell report
+   * - C6
+     - The top's clock step padded the trunk towards 200 ps at the lane pins,
+       a planning figure. It added no stage, and the routed trunk gives 172
+       to 180 ps.
+     - minor
+     - The padding is gone, and the lane's constraints state 180 ps at its
+       pin.
+     - ``make clock-report``
+   * - C7
+     - The requirements' risk paths (SRAM read, first multiply, tracker buses,
+       SRAM inputs at FF, partition ports) were nowhere on record.
+     - minor
+     - A report of the worst path of each class from flat timing.
+     - ``make risk-paths``, the release run's record
+   * - C8
+     - The cell report missed hold buffers that repair put inside a module,
+       and read 7.81% for 7.88%.
+     - minor
+     - Hold buffers are matched by their own name.
+     - ``make check-cells``
+   * - C9
+     - The written SDC tied each driving cell to the slow library, so it did
+       not read at the fast corner, and nothing held it to stand alone.
+     - minor
+     - The library name is dropped, and a check fails a written SDC that
+       sources a file or calls the sign-off helper.
+     - ``make views`` and its bad cases in CI

@@ -610,15 +610,25 @@ cycle, from a pulse of three ring cycles, can lose the race.
 Clocks, scan and power
 ----------------------
 
-Clock tree. The insertion target at SS is 200 ps from ``clk`` to each lane's
-clock pin and about 220 ps inside a lane, so about 425 ps at every lane flop
-against the limit of 600 ps. Flat timing of the routed levels gives register
-means of 401 to 413 ps in the four lanes and 411 ps at the top, and SRAM clock
-pins 35 to 45 ps ahead of them. The top's own flops, stations and SRAMs are
-delayed to the same mean, because the flat skew limit is 100 ps across the
-core domain. Each partition's constraints state the clock latency at its
-ports (200 ps at the lane's pin and 220 ps inside), and its port budgets count
-from the mean register arrival.
+Clock tree. The top draws its own trunk from the ``clk`` port along the band
+to its centre and from there north and south to one driver for each lane pin,
+with the far lanes reached over the near ones on M7. The near lanes' drivers
+are sized to match the far lanes' arrival. The trunk is not padded: the
+routed trunk brings ``clk`` to the lane pins 171 to 179 ps after the port at
+SS (98 to 105 ps at FF), and the lanes' constraints state 200 ps, the
+planning figure, which moves only their insertion figure since their budgets
+count from the mean register arrival. A lane's tree adds about 225 ps at SS,
+so its registers sit at 403 to 414 ps against the limit of 600 ps.
+
+The band's registers hang on a root of their own beside the trunk's centre,
+delayed by buffer stages so that their mean arrival at SS is about 15 ps
+ahead of the lanes'. Balanced at SS, they came about 15 ps after the lanes at
+FF, because their path from the centre shrinks less at FF than the lanes'
+trees, and the lanes' sums into the band stations then needed hold buffers.
+The flat skew across the core domain, SRAM clock pins included, is 54 ps at
+SS and 39 ps at FF against the limit of 100 ps. ``make clock-report`` lists
+every partition and SRAM, and ``doc/clock_report.txt`` holds the release
+run's report.
 
 SRAM clock pins are taken off the tree builder's macro tree before the tree
 is built. In the lane a bank's clock pin sits at the far end of the bank, up a
@@ -688,7 +698,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit c48f169 with ``TAPS`` = 6. Later changes need a
-reason from a report, a review finding or a failing test.
+reason from a report, a review finding or a failing test. One has been made:
+at commit 47b1fab the ring bridge loads the reset error a cycle before its
+acknowledge toggles and carries assertions on its crossing (finding C2 of the
+design review). It changes only ``ring_bridge``.
 
 =========  ================  =============  ==========================================
 Level      Synthesized       Placed, final  Outline
