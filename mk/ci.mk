@@ -20,5 +20,5 @@ early-lane: ci-flow
 early-top: synth-top
 	$(SIGNOFF) run signoff/susak_c2c.toml --early $(BUILD)/susak_c2c/synth/susak_c2c.v --out $(BUILD)/signoff/ci_susak_c2c.early -j $(CI_CORES)
 
-ci: model-test signoff-function bench-probes ci-flow test-check-floorplan test-check-abstract eq-lane test-checks early-lane early-top
+ci: model-test signoff-function bench-probes ci-flow test-check-floorplan test-check-abstract test-budget-report eq-lane test-checks early-lane early-top
 	@echo "ci: every step passed"

@@ -3,7 +3,7 @@
 # each from flat sessions of both levels that read the final netlists and
 # parasitics as they stand. None of them starts a layout stage. The sessions
 # run two at a time with two threads each.
-.PHONY: clock-report hold-classes risk-paths test-clock-report
+.PHONY: clock-report hold-classes risk-paths budget-report test-clock-report test-budget-report
 
 # This file is read before the Makefile sets the build folder.
 BUILD ?= build
@@ -73,3 +73,28 @@ risk-paths: flat-timing
 	python3 scripts/risk_paths.py --setup $(REPORT_DIR)/risk/func_slow.txt --hold $(REPORT_DIR)/risk/func_fast.txt \
 	  --output $(REPORT_DIR)/risk_paths.txt \
 	  --generator "make risk-paths (scripts/risk_paths.tcl, scripts/risk_paths.py)"
+
+# PORT BUDGETS
+# The worst setup and hold slack through each port group of the top and of
+# the lanes, in both modes at SS and FF
+BUDGET_TABLES := $(addprefix $(REPORT_DIR)/budget/,$(addsuffix .tsv,$(REPORT_SESSIONS)))
+
+$(REPORT_DIR)/budget/%.tsv: FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	env $(FLAT_VARS) FLAT_MODE=$(call report_mode,$*) FLAT_CORNER=$(call report_corner,$*) REPORT_FILE=$@ \
+	  $(call report_sta,budget_report) > $(@D)/$*.log 2>&1
+
+budget-report: flat-timing
+	$(MAKE) --no-print-directory -j2 $(BUDGET_TABLES)
+	python3 scripts/budget_report.py --dir $(REPORT_DIR)/budget --output $(REPORT_DIR)/budget_report.txt \
+	  --generator "make budget-report (scripts/budget_report.tcl, scripts/budget_report.py)"
+
+# A session without its table must fail the report.
+test-budget-report:
+	rm -rf $(REPORT_DIR)/budget_case
+	mkdir -p $(REPORT_DIR)/budget_case
+	printf 'level\tgroup\tcheck\tpins\tslack_ps\ntop\tpix\tsetup\t117\tnone\n' > $(REPORT_DIR)/budget_case/func_slow.tsv
+	! python3 scripts/budget_report.py --dir $(REPORT_DIR)/budget_case --output $(REPORT_DIR)/budget_case/report.txt \
+	  --generator "make test-budget-report" 2> $(REPORT_DIR)/budget_case/report.log
+	grep -F 'budget report: func_slow: no path through top pix (setup)' $(REPORT_DIR)/budget_case/report.log

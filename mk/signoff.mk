@@ -7,7 +7,7 @@
 own-checks: flat-timing scan-lane scan-top xcheck bench-probes check-cells
 
 # Reports of the routed design, committed from the release run
-reports: clock-report hold-classes risk-paths
+reports: clock-report hold-classes risk-paths budget-report
 
 signoff: views clock-report-lane signoff-lane gds-top signoff-top own-checks reports
 	@echo "signoff: every step ran"
