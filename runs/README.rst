@@ -118,3 +118,69 @@ rests on the SRAMs' typical-only timing, are estimates.
      - 0
      - 26,011 and 14,944
      - 2026-12-24-signoff.rst
+   * - top hold repair margin 12 ps, trial (2,364 hold buffers at 20 ps)
+     - 47b1fab working tree
+     - susak_c2c
+     - GDS, flat timing
+     - flat +24.6
+     - 0
+     - flat +2.0 (ring input); 1,475 hold buffers
+     - 0
+     - 
+     - 
+     - 2026-12-24-release.rst
+   * - top hold repair margin 15 ps, trial
+     - 47b1fab working tree
+     - susak_c2c
+     - GDS, flat timing
+     - flat +24.6
+     - 0
+     - flat +9.4; 1,752 hold buffers (6.14%)
+     - 0
+     - 
+     - 14,326
+     - 2026-12-24-release.rst
+   * - band registers 15 ps ahead of the lanes at SS, trial
+     - 0417929
+     - susak_c2c
+     - GDS, flat timing
+     - flat +24.6
+     - 0
+     - flat +9.4; 1,397 hold buffers (4.92%)
+     - 0
+     - 
+     - 14,116
+     - 2026-12-24-release.rst
+   * - clean build with --release and --record together: refused; own checks pass
+     - bdf2eff
+     - both
+     - GDS, own checks
+     - flat +24.6
+     - 0
+     - flat +9.4
+     - 0
+     - 
+     - 26,011 and 14,116
+     - 2026-12-24-release.rst
+   * - recording run on that build (SIGNOFF PASS at both levels)
+     - bdf2eff
+     - both
+     - sign-off
+     - lane +30.9, top +50.3
+     - 0
+     - lane +15.3, top +9.5
+     - 0
+     - 0
+     - 26,011 and 14,116
+     - 2026-12-24-release.rst
+   * - release 1.0: clean clone, empty build, --release (SIGNOFF PASS at both levels)
+     - ed92c91
+     - both
+     - GDS, sign-off, own checks
+     - lane +30.9, top +50.3; flat +24.6
+     - 0
+     - lane +15.3, top +9.5; flat +9.4
+     - 0
+     - 0
+     - 26,011 and 14,116
+     - 2026-12-24-release.rst
