@@ -707,8 +707,11 @@ design review). It changes only ``ring_bridge``.
 Level      Synthesized       Placed, final  Outline
 =========  ================  =============  ==========================================
 c2c_lane   22,432 cells      26,011 cells   190.08 x 96.12 um, 53% (derived above)
-susak_c2c  about 11,000      14,944 cells   230.472 x 456.840 um with four lanes
+susak_c2c  10,961 cells      14,116 cells   230.472 x 456.840 um with four lanes
 =========  ================  =============  ==========================================
+
+The cell counts are those of the release 1.0 run at commit ed92c91, which the
+integration notes also name.
 
 The die follows from the lane: four lanes of 96.12 um, two channels of
 1.08 um and the band of 65.88 um give 452.52 um, and with the core margins 456.84

@@ -1,0 +1,207 @@
+Susak-C2C integration notes
+===========================
+
+These notes are for the chip engineer who places the four copies of
+``susak_c2c``, one per sensor quadrant. Each copy takes four pixel lanes from
+its deserializer, sends four result lanes to its receiver, and is loaded and
+read over the register ring. The figures below come from the release run at
+commit ed92c91 (``runs/2026-12-24-release.rst``), unless a line names another run.
+
+Hand-off views
+--------------
+
+``make views`` writes both levels' views from the routed databases, into
+``build/c2c_lane/views`` and ``build/susak_c2c/views``. The chip needs only
+the top's.
+
+==========================  ==============================================================
+File                        Content
+==========================  ==============================================================
+``susak_c2c.gds``           layout, with the four lanes' GDS merged in. The SRAMs are
+                            abstract and have no layout
+``susak_c2c.lef``           abstract: outline, signal pins, supply pins, blockages
+``susak_c2c_slow.lib``      timing model at SS, 0.63 V, 100 C
+``susak_c2c_fast.lib``      timing model at FF
+``susak_c2c_typical.lib``   timing model at TT
+``susak_c2c.v``             routed netlist, with ``c2c_lane`` instances
+``susak_c2c.spef``          the top's extracted parasitics (each lane's are in its own)
+``susak_c2c.sdc``           the constraints as the timer read them, with every budget
+                            written as a figure and no file sourced
+==========================  ==============================================================
+
+Each Liberty file was written in a session with only its corner loaded, from
+constraints without driving cells, so the models carry no driver's delay and
+the fast model has the fast clock to output. The models leave out the two
+bounds between ``clk`` and ``ring_clk``, which the timer does not carry into
+a model.
+
+Outline and pins
+----------------
+
+The block is 230.472 x 456.840 um. In R0 the pixels enter on the west edge
+and the results leave on the east, and from north to south it holds lane 0,
+lane 1, the tracker band (y = 195.48 to 261.36 um), lane 2 and lane 3. A
+copy placed mirrored takes its pins with it, so the deserializer and the
+receiver of that quadrant sit on the mirrored edges.
+
+=====================================  ========  ================================
+Pins                                   Edge      Position
+=====================================  ========  ================================
+``pixK_*``, ``scan_in[4K..4K+3]``      west      in the rows of lane K
+``resK_*``, ``scan_out[4K..4K+3]``     east      in the rows of lane K
+``clk``, ``rst_n``, ``ring_clk``,      west      in the band
+``ring_rst_n``, ``ring_in_*``,
+``pix_rgn_*``, ``scan_en``,
+``scan_in[16..18]``
+``res_trk_*``, ``ring_out_*``,         east      in the band
+``scan_out[16..18]``
+``VDD``, ``VSS``                       top face  21 straps each on M9
+=====================================  ========  ================================
+
+All 551 signal pins are on M4. The abstract blocks M1 to M9 over the whole
+outline, so the chip routes nothing over the block. M8 and M9 carry the
+block's supply mesh. The abstract is read back into an empty database by
+``make views``, which fails on a port without a pin, a pin on the wrong edge
+or above M7, a supply pin off M9 or a layer without a blockage.
+
+Supply
+------
+
+The M9 straps run north to south in VDD and VSS pairs, 1.6 um wide with a
+1.2 um gap inside each pair and a pair every 10.8 um, centred over the lanes'
+middle. The chip's grid must land on every one of the 42 straps. The block
+draws 160 mW at TT on the sustained workload (229 mA at
+0.7 V), with 2 mW assumed for each 256x64 SRAM and 1 mW for the 128x64.
+
+The static drop limit of 3% per rail is shared out between the levels:
+
+==========  =====  ==============  =========================================
+Level       Share  Drop            Fed at
+==========  =====  ==============  =========================================
+lane        1.0%   0.74% (5.2 mV)     the top's via stacks on the lane's M6 pins
+top         2.0%   1.30% (9.1 mV)      the block's own M9 pins, each as a source
+chip        0.0%   not analysed    what is left of 3% falls to the chip's grid
+==========  =====  ==============  =========================================
+
+The top's figure assumes an ideal supply at each of its M9 pins. The drop in
+the chip's grid from its bumps to those straps comes on top, and must stay
+within 3% less the two block figures.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to it. The
+trunk inside the block brings ``clk`` to the four lane pins and to the band's
+register tree. The latencies from the block's ports, as flat timing of both
+levels measured them, are:
+
+=======================================  ==========  ==========
+Sinks                                    SS (ps)     FF (ps)
+=======================================  ==========  ==========
+lane ``clk`` pins                        172 to 179  98 to 105
+registers, lanes and band (mean)         399 to 414  218 to 232
+registers and SRAMs (earliest, latest)   359, 421    194, 238
+``ring_clk`` registers                   123 to 125  65 to 68
+=======================================  ==========  ==========
+
+``doc/clock_report.txt`` lists every partition and every SRAM. The port
+budgets count from the mean register arrival, so the chip must clock the
+deserializer and the result receiver as if the block's ``clk`` pin had that
+mean as its latency. With the deserializer's launch at that time, a pixel may
+take up to 450 ps and must take at least 0 ps to the block's pin. The
+results leave within 600 ps of that time (1.0 ns less the 400 ps budget) and
+hold until at least 0 ps after it. The ring ports are budgeted 5 ns on each
+side of ``ring_clk``'s mean register arrival.
+
+Budgets
+-------
+
+The top's budgets towards the chip, as the locked limits state them and as
+flat timing of the release run met them (``doc/budget_report.txt``, worst
+setup at SS and hold at FF in ps, in ``func`` mode unless marked):
+
+================  =============  ============  ==================  ========================
+Ports             Delay (ns)     Reference     Driver or load      Worst slack (ps)
+================  =============  ============  ==================  ========================
+``pix*``          0 to 0.45 in   ``clk`` mean  BUFx2               +90.8 / +27.6
+``res*``          0 to 0.40 out  ``clk`` mean  10 fF               +221.3 / +60.9
+``ring_in*``      0 to 5.0 in    ring mean     BUFx2               +4794 / +12.7
+``ring_out*``     0 to 5.0 out   ring mean     10 fF               +4636 / +113.0
+``scan_in*``      as ``pix*``    ``clk`` mean  BUFx2               +4836 / +9.4 (shift)
+``scan_out*``     as ``res*``    ``clk`` mean  10 fF               +4697 / +40.2 (shift)
+``rst_n``         1.0 bound      ``clk``       BUFx2               asynchronous
+``ring_rst_n``    10.0 bound     ``ring_clk``  BUFx2               asynchronous
+================  =============  ============  ==================  ========================
+
+Chain 18, on ``ring_clk``, takes the ring ports' budgets instead.
+
+Each lane is built to this budget at its own ports. The slacks are those of
+flat timing through the pins of all four lanes, so they show how the top
+meets it:
+
+================  ==============  ============  ======================  ========================
+Lane ports        Delay (ns)      Reference     Driver or load          Worst slack (ps)
+================  ==============  ============  ======================  ========================
+``pix*``          0 to 0.50 in    ``clk`` mean  BUFx2 (west strip)      +92.4 / +27.6
+``res*``          0 to 0.45 out   ``clk`` mean  10 fF (east strip)      +229.5 / +60.9
+``bc*``           0 to 0.30 in    ``clk`` mean  BUFx4 (band station)    +521.8 / +46.4
+``sum*``          0 to 0.30 out   ``clk`` mean  30 fF (band station)    +584.4 / +32.8
+``rst_n``         0 to 0.30 in    ``clk`` mean  BUFx4                   +283.4 / +51.1
+================  ==============  ============  ======================  ========================
+
+The lane's ``clk`` pin is reached 172 to 179 ps after the top's port at
+SS, which its constraints state as 200 ps, and its tree adds about 224
+ps at SS and about 120 ps at FF to its registers. Its banks are clocked
+about 30 ps ahead of its registers. Each lane's share of the drop is 1.0%,
+with its supply fed at the 136 points a net where the top's stacks land on
+its M6 pins (x = 7.24 + 10.8k um for VDD and 10.04 + 10.8k um for VSS, in
+the lane's coordinates).
+
+Resets
+------
+
+Both resets are asynchronous and active low, and may be asserted and
+released at any time. ``rst_n`` must stay low for at least 60 ns and
+``ring_rst_n`` for at least four ``ring_clk`` cycles. After ``rst_n`` rises,
+pixel beats are taken from the fourth core cycle and ring requests are served
+from the fourth ring cycle. After ``ring_rst_n`` rises, a frame is taken from
+the fourth ring cycle, when an idle cycle precedes it. The specification's
+Resets section gives the cycles in between, which allow for a synchronizer
+that resolves one cycle late or early.
+
+The register ring
+-----------------
+
+The block is one station of a daisy-chained ring on ``ring_clk``. It takes
+requests whose hop count is 0 and forwards all other words two cycles later.
+The chip's ring master keeps one request outstanding on the whole ring. The
+interface document gives the frames, the address map and what happens where
+requests meet. After reset the recipes and the coefficient table hold no
+valid values, so the master writes them before it enables tracking with
+``CTRL``.
+
+Scan
+----
+
+The block has 19 chains: four in each lane (``scan_in[4K..4K+3]``), two on
+``clk`` at the top (16 and 17) and one on ``ring_clk`` (18). Shift runs at
+100 MHz on both clocks, with ``scan_en`` high. ``scan_en`` must change only
+while both clocks are stopped. It holds the lanes' clock gates open. The
+scan flops have only an inverted output, so a chain with an odd number of
+flops inverts. Each lane's chains hold 1,199 or 1,200 flops, the top's core
+chains 1,685 and 1,686, and the ring chain 209.
+
+Estimates and what was not checked
+----------------------------------
+
+* The SRAMs are abstract views with typical timing only. Their paths are
+  timed with a 10% derate, and their power is the assumed 2 mW and 1 mW.
+  Every figure that involves them (SRAM paths, insertion to SRAM clock pins,
+  drop) is an estimate.
+* DRC runs the kit's deck on sampled windows of the top, not the whole
+  layout. LVS traces metal connectivity only, since the kit has no device
+  extraction deck.
+* The chip-level drop between bumps and the block's M9 straps was not
+  analysed.
+* Shift mode is timed with ``scan_en`` held, and capture in ``func`` mode.
+  No ATPG pattern set was generated.
