@@ -8,6 +8,14 @@ include mk/reports.mk
 
 NUM_CORES ?= 4
 BUILD ?= build
+
+# SPEED GRADES
+# One layout serves both grades (doc/spec.rst, Speed grades): it is built at
+# the 1.1 GHz grade's period, and sign-off judges it under each grade's
+# limits. Every synthesis, layout step and own timing run takes the
+# functional period from here; sign-off takes it from the grade files.
+GRADE_PERIOD ?= 909
+export C2C_FUNC_PERIOD := $(GRADE_PERIOD)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SIGNOFF ?= signoff
@@ -75,7 +83,7 @@ endef
 LANE_KEEP := lane_*
 
 $(BUILD)/c2c_lane/synth/inputs.sha: FORCE
-	$(call stamp,$(LANE_SOURCES) constraints/c2c_lane.sdc tools/synth.tcl tools/tools.mk,$(LANE_KEEP))
+	$(call stamp,$(LANE_SOURCES) constraints/c2c_lane.sdc tools/synth.tcl tools/tools.mk,$(LANE_KEEP) $(GRADE_PERIOD))
 
 $(BUILD)/c2c_lane/synth/c2c_lane.v: $(BUILD)/c2c_lane/synth/inputs.sha
 	$(call synthesize,c2c_lane,$(LANE_SOURCES),constraints/c2c_lane.sdc,$@,,$(SRAM_256_LIB),$(SRAM_256_LEF),$(LANE_KEEP))
@@ -86,7 +94,7 @@ synth-lane: $(BUILD)/c2c_lane/synth/c2c_lane.v
 # Outline, floorplan with scan swap, banks, taps and grid, then placement
 # with the chains stitched after the first global placement.
 $(BUILD)/c2c_lane/place.sha: $(BUILD)/c2c_lane/synth/c2c_lane.v FORCE
-	$(call stamp,$< constraints/c2c_lane.sdc $(LANE_FLOW),)
+	$(call stamp,$< constraints/c2c_lane.sdc $(LANE_FLOW),$(GRADE_PERIOD))
 
 $(BUILD)/c2c_lane/place.done: $(BUILD)/c2c_lane/place.sha
 	$(call flow_start,c2c_lane)
@@ -99,6 +107,7 @@ $(BUILD)/c2c_lane/place.done: $(BUILD)/c2c_lane/place.sha
 place-lane: $(BUILD)/c2c_lane/place.done
 
 # LANE VIEWS
+GRADE_SDCS := constraints/grade_1000.sdc constraints/grade_1100.sdc
 # Each corner's Liberty is written in a session of its own, from the SDC
 # without driving cells. The views come from the routed lane, timed with its
 # extracted parasitics, which are written out with its netlist and SDC.
@@ -113,12 +122,16 @@ VIEW_SPEF :=
 endif
 
 $(BUILD)/c2c_lane/views.sha: $(VIEW_SOURCE) FORCE
-	$(call stamp,$(call flow_results,c2c_lane)/$(VIEW_STAGE).odb $(VIEW_SOURCE) constraints/c2c_lane.sdc \
-	  flow/scripts/write_views.tcl flow/scripts/write_parasitics.tcl,$(VIEW_STAGE))
+	$(call stamp,$(call flow_results,c2c_lane)/$(VIEW_STAGE).odb $(VIEW_SOURCE) constraints/c2c_lane.sdc $(GRADE_SDCS) \
+	  flow/scripts/write_views.tcl flow/scripts/write_parasitics.tcl flow/scripts/write_mode_sdc.tcl,$(VIEW_STAGE))
 
 $(BUILD)/c2c_lane/views/c2c_lane.lef: $(BUILD)/c2c_lane/views.sha
 	mkdir -p $(@D)
 	$(if $(VIEW_SPEF),$(call flow_script,c2c_lane,write_parasitics.tcl,VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D))))
+	$(if $(VIEW_SPEF),$(call flow_script,c2c_lane,write_mode_sdc.tcl,VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)) VIEW_GRADE=1000 VIEW_MODE=func))
+	$(if $(VIEW_SPEF),$(call flow_script,c2c_lane,write_mode_sdc.tcl,VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)) VIEW_GRADE=1000 VIEW_MODE=shift))
+	$(if $(VIEW_SPEF),$(call flow_script,c2c_lane,write_mode_sdc.tcl,VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)) VIEW_GRADE=1100 VIEW_MODE=func))
+	$(if $(VIEW_SPEF),$(call flow_script,c2c_lane,write_mode_sdc.tcl,VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)) VIEW_GRADE=1100 VIEW_MODE=shift))
 	$(call flow_script,c2c_lane,write_views.tcl,CORNERS=slow VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)) $(VIEW_SPEF))
 	$(call flow_script,c2c_lane,write_views.tcl,CORNERS=fast VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)) $(VIEW_SPEF))
 	$(call flow_script,c2c_lane,write_views.tcl,CORNERS=typical VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath $(@D)) $(VIEW_SPEF))
@@ -138,13 +151,17 @@ TOP_VIEW_VARS = VIEW_STAGE=6_final VIEW_DIR=$(abspath $(TOP_VIEW_DIR))
 TOP_VIEW_LIBS = $(foreach corner,slow fast typical,$(BUILD)/c2c_lane/views/c2c_lane_$(corner).lib)
 
 $(BUILD)/susak_c2c/views.sha: $(BUILD)/susak_c2c/final/6_final.gds FORCE
-	$(call stamp,$(call flow_results,susak_c2c)/6_final.odb $< constraints/susak_c2c.sdc \
-	  flow/scripts/write_views.tcl flow/scripts/write_parasitics.tcl $(TOP_VIEW_LIBS),6_final)
+	$(call stamp,$(call flow_results,susak_c2c)/6_final.odb $< constraints/susak_c2c.sdc $(GRADE_SDCS) \
+	  flow/scripts/write_views.tcl flow/scripts/write_parasitics.tcl flow/scripts/write_mode_sdc.tcl $(TOP_VIEW_LIBS),6_final)
 
 $(BUILD)/susak_c2c/views.done: $(BUILD)/susak_c2c/views.sha
 	rm -f $@
 	mkdir -p $(TOP_VIEW_DIR)
 	$(call flow_script,susak_c2c,write_parasitics.tcl,$(TOP_VIEW_VARS))
+	$(call flow_script,susak_c2c,write_mode_sdc.tcl,$(TOP_VIEW_VARS) VIEW_GRADE=1000 VIEW_MODE=func)
+	$(call flow_script,susak_c2c,write_mode_sdc.tcl,$(TOP_VIEW_VARS) VIEW_GRADE=1000 VIEW_MODE=shift)
+	$(call flow_script,susak_c2c,write_mode_sdc.tcl,$(TOP_VIEW_VARS) VIEW_GRADE=1100 VIEW_MODE=func)
+	$(call flow_script,susak_c2c,write_mode_sdc.tcl,$(TOP_VIEW_VARS) VIEW_GRADE=1100 VIEW_MODE=shift)
 	$(call flow_script,susak_c2c,write_views.tcl,CORNERS=slow $(TOP_VIEW_VARS) VIEW_SPEF=$(abspath $(TOP_VIEW_DIR))/susak_c2c.spef)
 	$(call flow_script,susak_c2c,write_views.tcl,CORNERS=fast $(TOP_VIEW_VARS) VIEW_SPEF=$(abspath $(TOP_VIEW_DIR))/susak_c2c.spef)
 	$(call flow_script,susak_c2c,write_views.tcl,CORNERS=typical $(TOP_VIEW_VARS) VIEW_SPEF=$(abspath $(TOP_VIEW_DIR))/susak_c2c.spef)
@@ -161,28 +178,35 @@ check_sdc = test -s $(1) || { echo "$(1) is missing"; exit 1; }; \
   if grep -n -E '(^|[;{[])[[:space:]]*source[[:space:]]|/opt/|at_mean_arrival|^set_driving_cell.* -library ' $(1); then \
     echo "$(1) does not stand on its own"; exit 1; fi
 
-# $(call check_abstract,LEF,NETLIST,DEF,LANE_LEF,LOG) reads the top's abstract
-# into an empty database and holds it to the netlist's ports, and to the
-# band between the lanes placed in the DEF.
+# $(call check_abstract,LEF,NETLIST,DEF,LANE_LEF,LOG[,REFERENCE]) reads the
+# top's abstract into an empty database and holds it to the netlist's ports,
+# and to the band between the lanes placed in the DEF. With a reference it
+# must also keep that abstract's outline, pins and M9 straps.
 ABSTRACT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 define check_abstract
 openroad -python -exit scripts/check_abstract.py --top susak_c2c --lef $(ABSTRACT_TECH_LEF) --lef $(4) \
-  --abstract $(1) --netlist $(2) --def $(3) > $(5) 2>&1; \
+  --abstract $(1) --netlist $(2) --def $(3) $(if $(6),--reference $(6)) > $(5) 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|note):|passed' $(5); test $$status -eq 0
 endef
 
 TOP_FINAL_DEF := $(BUILD)/susak_c2c/final/6_final.def
+ABSTRACT_REFERENCE := doc/susak_c2c_1.0_abstract.json
+MODE_SDCS := $(foreach level,c2c_lane susak_c2c,$(foreach grade,1000 1100,$(foreach mode,func shift,\
+  $(BUILD)/$(level)/views/$(level)_$(mode)_$(grade).sdc)))
 LANE_VIEW_LEF := $(BUILD)/c2c_lane/views/c2c_lane.lef
 
 views: views-lane views-top
 	@$(call check_sdc,$(BUILD)/c2c_lane/views/c2c_lane.sdc)
 	@$(call check_sdc,$(TOP_VIEW_DIR)/susak_c2c.sdc)
-	@$(call check_abstract,$(TOP_VIEW_DIR)/susak_c2c.lef,$(TOP_VIEW_DIR)/susak_c2c.v,$(TOP_FINAL_DEF),$(LANE_VIEW_LEF),$(BUILD)/susak_c2c/check_abstract.log)
+	@$(foreach sdc,$(MODE_SDCS),$(call check_sdc,$(sdc));)
+	@$(call check_abstract,$(TOP_VIEW_DIR)/susak_c2c.lef,$(TOP_VIEW_DIR)/susak_c2c.v,$(TOP_FINAL_DEF),$(LANE_VIEW_LEF),$(BUILD)/susak_c2c/check_abstract.log,$(ABSTRACT_REFERENCE))
 
 # The check must fail on an abstract that lost a pin and has VSS on M8, and
 # on one with a pin on the wrong edge, a tracker pin outside the band, a pin
-# on M8 and no M5 blockage. The SDC check must fail on the committed
-# constraints, which use the helper.
+# on M8 and no M5 blockage. Against the reference written from matching.lef,
+# that abstract must pass and moved_pin.lef, with one pin a track higher,
+# must fail. The SDC check must fail on the committed constraints, which use
+# the helper.
 ABSTRACT_CASE := tests/cases/check_abstract
 ABSTRACT_CASE_LOGS := $(BUILD)/check_abstract_case
 
@@ -192,6 +216,9 @@ test-check-abstract:
 	  ! ( $(call check_abstract,$(ABSTRACT_CASE)/$$case.lef,$(ABSTRACT_CASE)/ports.v,$(ABSTRACT_CASE)/susak_c2c.def,$(ABSTRACT_CASE)/c2c_lane.lef,$(ABSTRACT_CASE_LOGS)/$$case.log) ) || exit 1; \
 	  grep '^FAIL:' $(ABSTRACT_CASE_LOGS)/$$case.log | diff - $(ABSTRACT_CASE)/$$case.expected || exit 1; \
 	done
+	$(call check_abstract,$(ABSTRACT_CASE)/matching.lef,$(ABSTRACT_CASE)/ports.v,$(ABSTRACT_CASE)/susak_c2c.def,$(ABSTRACT_CASE)/c2c_lane.lef,$(ABSTRACT_CASE_LOGS)/matching.log,$(ABSTRACT_CASE)/reference.json)
+	! ( $(call check_abstract,$(ABSTRACT_CASE)/moved_pin.lef,$(ABSTRACT_CASE)/ports.v,$(ABSTRACT_CASE)/susak_c2c.def,$(ABSTRACT_CASE)/c2c_lane.lef,$(ABSTRACT_CASE_LOGS)/moved_pin.log,$(ABSTRACT_CASE)/reference.json) )
+	grep '^FAIL:' $(ABSTRACT_CASE_LOGS)/moved_pin.log | diff - $(ABSTRACT_CASE)/moved_pin.expected
 	! ( $(call check_sdc,constraints/susak_c2c.sdc) )
 
 # Insertion delay of the registers and of each bank clock pin, per corner,
@@ -279,7 +306,14 @@ $(BUILD)/c2c_lane/final/6_final.gds: $(BUILD)/c2c_lane/route.done
 
 gds-lane: $(BUILD)/c2c_lane/final/6_final.gds
 
-signoff-lane: gds-lane vectors
+# Each grade's sign-off judges the same layout under its own limits.
+.PHONY: signoff-lane-1100 signoff-lane-1000 signoff-top-1100 signoff-top-1000
+signoff-lane: signoff-lane-1100 signoff-lane-1000
+
+signoff-lane-1100: gds-lane vectors
+	$(SIGNOFF) run signoff/c2c_lane_1100.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+signoff-lane-1000: gds-lane vectors
 	$(SIGNOFF) run signoff/c2c_lane.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # TOP SYNTHESIS
@@ -289,7 +323,7 @@ TOP_MACRO_LIBS := $(SRAM_256_LIB) $(SRAM_128_LIB) $(BUILD)/c2c_lane/views/c2c_la
 TOP_MACRO_LEFS := $(SRAM_256_LEF) $(SRAM_128_LEF) $(BUILD)/c2c_lane/views/c2c_lane.lef
 
 $(BUILD)/susak_c2c/synth/inputs.sha: $(BUILD)/c2c_lane/views/c2c_lane.lef FORCE
-	$(call stamp,$(RTL_SOURCES) constraints/susak_c2c.sdc tools/synth.tcl tools/tools.mk $(TOP_MACRO_LIBS),$(TOP_KEEP))
+	$(call stamp,$(RTL_SOURCES) constraints/susak_c2c.sdc tools/synth.tcl tools/tools.mk $(TOP_MACRO_LIBS),$(TOP_KEEP) $(GRADE_PERIOD))
 
 $(BUILD)/susak_c2c/synth/susak_c2c.v: $(BUILD)/susak_c2c/synth/inputs.sha
 	$(call synthesize,susak_c2c,$(RTL_SOURCES),constraints/susak_c2c.sdc,$@,c2c_lane,$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_KEEP))
@@ -298,7 +332,7 @@ synth-top: $(BUILD)/susak_c2c/synth/susak_c2c.v
 
 # TOP PLACEMENT
 $(BUILD)/susak_c2c/place.sha: $(BUILD)/susak_c2c/synth/susak_c2c.v FORCE
-	$(call stamp,$< constraints/susak_c2c.sdc $(TOP_FLOW) $(BUILD)/c2c_lane/views/*,)
+	$(call stamp,$< constraints/susak_c2c.sdc $(TOP_FLOW) $(BUILD)/c2c_lane/views/*,$(GRADE_PERIOD))
 
 $(BUILD)/susak_c2c/place.done: $(BUILD)/susak_c2c/place.sha
 	$(call flow_start,susak_c2c)
@@ -381,7 +415,12 @@ flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .done,$(FLAT_RUNS)))
 pictures-top: $(BUILD)/susak_c2c/final/6_final.gds
 	$(call top_picture,6_final,$(BUILD)/susak_c2c/susak_c2c_final.png)
 
-signoff-top: gds-top vectors
+signoff-top: signoff-top-1100 signoff-top-1000
+
+signoff-top-1100: gds-top vectors
+	$(SIGNOFF) run signoff/susak_c2c_1100.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+signoff-top-1000: gds-top vectors
 	$(SIGNOFF) run signoff/susak_c2c.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 clean:

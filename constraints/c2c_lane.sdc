@@ -11,7 +11,18 @@ if {$sdc_mode ni {func shift}} {
 }
 
 # CLOCK CLK
-set clk_period [dict get {func 1000 shift 10000} $sdc_mode]
+# The functional period is the speed grade's: 1000 ps for the 1.0 GHz grade,
+# or the period that a grade file read ahead of this one sets (sign-off reads
+# constraints/grade_1100.sdc, 909 ps), or else C2C_FUNC_PERIOD in the
+# environment (synthesis, layout and the own timing runs). Shift runs at
+# 100 MHz in both grades.
+set func_period 1000
+if {[info exists ::c2c_func_period]} {
+  set func_period $::c2c_func_period
+} elseif {[info exists ::env(C2C_FUNC_PERIOD)] && $::env(C2C_FUNC_PERIOD) ne ""} {
+  set func_period $::env(C2C_FUNC_PERIOD)
+}
+set clk_period [dict get [list func $func_period shift 10000] $sdc_mode]
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # The top delivers clk to the lane pin about 200 ps after its own clk port

@@ -12,7 +12,18 @@ if {$sdc_mode ni {func shift}} {
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # CLOCK CLK
-set clk_period [dict get {func 1000 shift 10000} $sdc_mode]
+# The functional period is the speed grade's: 1000 ps for the 1.0 GHz grade,
+# or the period that a grade file read ahead of this one sets (sign-off reads
+# constraints/grade_1100.sdc, 909 ps), or else C2C_FUNC_PERIOD in the
+# environment (synthesis, layout and the own timing runs). Shift runs at
+# 100 MHz in both grades.
+set func_period 1000
+if {[info exists ::c2c_func_period]} {
+  set func_period $::c2c_func_period
+} elseif {[info exists ::env(C2C_FUNC_PERIOD)] && $::env(C2C_FUNC_PERIOD) ne ""} {
+  set func_period $::env(C2C_FUNC_PERIOD)
+}
+set clk_period [dict get [list func $func_period shift 10000] $sdc_mode]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
@@ -40,7 +51,7 @@ if {$tree_built} {
 # The ring bridge passes request and acknowledge toggles through c2c_sync and
 # holds its data stable across, so each crossing only needs a bound of one
 # core period, which keeps the bits of a word within one capture edge.
-set crossing_bound 1000
+set crossing_bound $func_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold has no meaning between asynchronous clocks, and the bound above stays.
@@ -132,7 +143,7 @@ if {$scan_en_free} {
 # one period of the domain that synchronizes them is what is timed.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from $resets

@@ -8,11 +8,11 @@ gds = "build/c2c_lane/final/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/c2c_lane.sdc"]
+sdc = ["constraints/grade_1000.sdc", "constraints/c2c_lane.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/c2c_lane.sdc"]
+sdc = ["constraints/grade_1000.sdc", "constraints/c2c_lane.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

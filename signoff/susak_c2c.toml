@@ -9,11 +9,11 @@ gds = "build/susak_c2c/final/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/susak_c2c.sdc"]
+sdc = ["constraints/grade_1000.sdc", "constraints/susak_c2c.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/susak_c2c.sdc"]
+sdc = ["constraints/grade_1000.sdc", "constraints/susak_c2c.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

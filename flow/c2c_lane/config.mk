@@ -9,6 +9,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../asap7.mk
 # FLOORPLAN
 export CORE_TARGET_UTILIZATION = 53
 export CORE_ASPECT = 2
+# The outline of the RTL freeze (187.92 x 93.96 um of core), which the top's
+# floorplan and both speed grades share. The derived size is still reported.
+export LANE_CORE_SIZE = 187.920 93.960
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/c2c_lane_macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/c2c_lane_pins.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/c2c_lane_pdn.tcl

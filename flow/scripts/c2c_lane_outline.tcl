@@ -74,6 +74,21 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 set width [expr {$site_width * 2 * ceil($width / $site_width / 2.0)}]
 set height [expr {$rows * $row_height}]
+set derived [format "%.3f x %.3f um (%d rows)" $width $height $rows]
+
+# FROZEN OUTLINE
+# A frozen core must hold the row rule above and the bank row.
+if {[info exists ::env(LANE_CORE_SIZE)] && $::env(LANE_CORE_SIZE) ne ""} {
+  lassign $::env(LANE_CORE_SIZE) width height
+  set rows [expr {round($height / $row_height)}]
+  if {abs($rows * $row_height - $height) > 1e-6 || $rows % 8 != 4} {
+    error "LANE_CORE_SIZE: $height um is not 4 more than a multiple of 8 rows"
+  }
+  if {$width < $row_width + 2.0} {
+    error "LANE_CORE_SIZE: $width um is narrower than the bank row"
+  }
+  set taps_area [expr {$rows * (2 + ceil($width / 25.0)) * $tap_area}]
+}
 
 # DIE
 # A margin of four rows and twenty sites holds the pins and end caps.
@@ -93,7 +108,9 @@ puts $report [format "cells            %10.1f um2" $cell_area]
 puts $report [format "scan swap        %10.1f um2 (%d flops)" $scan_area $flops]
 puts $report [format "taps             %10.1f um2" $taps_area]
 puts $report [format "macros           %10.1f um2 (%d)" $macro_area [llength $macros]]
-puts $report [format "utilization      %10.1f %%" [expr {100 * $utilization}]]
+puts $report [format "utilization      %10.1f %% target, %.1f %% in this core" [expr {100 * $utilization}] \
+  [expr {100 * ($cell_area + $scan_area + $macro_area + $taps_area) / ($width * $height)}]]
+puts $report "derived core     $derived"
 puts $report [format "bank row         %10.2f um wide, %.2f um high" $row_width $bank_height]
 puts $report [format "core             %10.3f x %.3f um (%d rows)" $width $height $rows]
 puts $report [format "die              %10.3f x %.3f um" $die_width $die_height]
