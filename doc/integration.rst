@@ -14,26 +14,38 @@ Hand-off views
 ``build/c2c_lane/views`` and ``build/susak_c2c/views``. The chip needs only
 the top's.
 
-==========================  ==============================================================
-File                        Content
-==========================  ==============================================================
-``susak_c2c.gds``           layout, with the four lanes' GDS merged in. The SRAMs are
-                            abstract and have no layout
-``susak_c2c.lef``           abstract: outline, signal pins, supply pins, blockages
-``susak_c2c_slow.lib``      timing model at SS, 0.63 V, 100 C
-``susak_c2c_fast.lib``      timing model at FF
-``susak_c2c_typical.lib``   timing model at TT
-``susak_c2c.v``             routed netlist, with ``c2c_lane`` instances
-``susak_c2c.spef``          the top's extracted parasitics (each lane's are in its own)
-``susak_c2c.sdc``           the constraints as the timer read them, with every budget
-                            written as a figure and no file sourced
-==========================  ==============================================================
+==============================  ==========================================================
+File                            Content
+==============================  ==========================================================
+``susak_c2c.gds``               layout, with the four lanes' GDS merged in. The SRAMs are
+                                abstract and have no layout
+``susak_c2c.lef``               abstract: outline, signal pins, supply pins, blockages
+``susak_c2c_slow.lib``          timing model at SS, 0.63 V, 100 C
+``susak_c2c_fast.lib``          timing model at FF
+``susak_c2c_typical.lib``       timing model at TT
+``susak_c2c.v``                 routed netlist, with ``c2c_lane`` instances
+``susak_c2c.spef``              the top's extracted parasitics (each lane's are in its own)
+``susak_c2c_MODE_GRADE.sdc``    the constraints of one mode (``func`` or ``shift``) and
+                                one grade (``1000`` or ``1100``), as the timer read them,
+                                with every budget written as a figure and no file sourced
+``susak_c2c.sdc``               the constraints that the layout was built with, at 909 ps
+                                and with ``scan_en`` left free for repair
+==============================  ==========================================================
+
+The hand-off SDC comes in both modes for both grades, and the lane's folder
+holds the same four files for ``c2c_lane``. Each is written in a session of
+its own from the routed database and its extracted parasitics, with the
+grade's period and with ``scan_en`` held by case analysis (0 in ``func``, 1 in
+``shift``), as sign-off reads the constraints. The two grades' files of one
+mode differ only in the figures that follow the functional period (Clock and
+reset figures below).
 
 Each Liberty file was written in a session with only its corner loaded, from
 constraints without driving cells, so the models carry no driver's delay and
-the fast model has the fast clock to output. The models leave out the two
-bounds between ``clk`` and ``ring_clk``, which the timer does not carry into
-a model.
+the fast model has the fast clock to output. The models carry the block's
+clock insertion as clock tree arcs, but not the clock figures and bounds of
+the constraints, which the chip's constraints must carry (Clock and reset
+figures, under Clocks).
 
 Outline and pins
 ----------------
@@ -64,6 +76,13 @@ block's supply mesh. The abstract is read back into an empty database by
 ``make views``, which fails on a port without a pin, a pin on the wrong edge
 or above M7, a supply pin off M9 or a layer without a blockage.
 
+Both grades must drop into the same place in the chip, so ``make views`` also
+holds the abstract to release 1.0's, which ``doc/susak_c2c_1.0_abstract.json``
+keeps as written from the abstract of the build at ed92c91. The outline,
+every signal pin's name, edge, layer and rectangle, and the 42 M9 straps must
+be equal, and each difference fails with its own line. The release 1.0
+abstract passes this comparison.
+
 Supply
 ------
 
@@ -90,10 +109,11 @@ within 3% less the two block figures.
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to it. The
-trunk inside the block brings ``clk`` to the four lane pins and to the band's
-register tree. The latencies from the block's ports, as flat timing of both
-levels measured them, are:
+``clk`` runs at 1.0 GHz in the 1.0 GHz grade and at 1.1 GHz (909 ps) in the
+1.1 GHz grade, and ``ring_clk`` at 100 MHz, asynchronous to it. One layout
+serves both grades. The trunk inside the block brings ``clk`` to the four
+lane pins and to the band's register tree. The latencies from the block's
+ports, as flat timing of both levels measured them, are:
 
 =======================================  ==========  ==========
 Sinks                                    SS (ps)     FF (ps)
@@ -109,9 +129,40 @@ budgets count from the mean register arrival, so the chip must clock the
 deserializer and the result receiver as if the block's ``clk`` pin had that
 mean as its latency. With the deserializer's launch at that time, a pixel may
 take up to 450 ps and must take at least 0 ps to the block's pin. The
-results leave within 600 ps of that time (1.0 ns less the 400 ps budget) and
-hold until at least 0 ps after it. The ring ports are budgeted 5 ns on each
-side of ``ring_clk``'s mean register arrival.
+results leave within 600 ps of that time (1.0 ns less the 400 ps budget, or
+509 ps in the 1.1 GHz grade) and hold until at least 0 ps after it. The ring
+ports are budgeted 5 ns on each side of ``ring_clk``'s mean register arrival.
+
+Clock and reset figures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty models leave out these figures of the top's constraints, so the
+chip's constraints must carry them for every copy. A chip that times the
+block from its netlist and SPEF gets them from the mode's SDC instead.
+
+=================================  =============  =============  ========
+Figure                             1.0 GHz grade  1.1 GHz grade  Mode
+=================================  =============  =============  ========
+``clk`` period                     1000 ps        909 ps         ``func``
+``clk`` period                     10 ns          10 ns          ``shift``
+``ring_clk`` period                10 ns          10 ns          both
+setup uncertainty, both clocks     30 ps          30 ps          both
+hold uncertainty, both clocks      10 ps          10 ps          both
+``clk`` latency before the tree    450 ps         450 ps         both
+``ring_clk`` latency before it     200 ps         200 ps         both
+crossing bound, each direction     1000 ps        909 ps         both
+``rst_n`` bound                    1000 ps        909 ps         both
+``ring_rst_n`` bound               10 ns          10 ns          both
+=================================  =============  =============  ========
+
+The latencies before the tree are ideal planning figures for the block's
+registers. Once the chip's tree is built both clocks are propagated, and the
+block's own insertion comes from the models. The crossing bound applies from
+``clk`` to ``ring_clk`` and back, and the reset bounds from each reset port.
+All three are maximum delays that ignore clock latency, and they stay at one
+functional period in ``shift`` mode. Hold is not checked between the two
+clocks or from either reset. Both resets take an input delay of 0 ps against
+their own clock.
 
 Budgets
 -------
@@ -129,7 +180,7 @@ Ports             Delay (ns)     Reference     Driver or load      Worst slack (
 ``ring_out*``     0 to 5.0 out   ring mean     10 fF               +4636 / +113.0
 ``scan_in*``      as ``pix*``    ``clk`` mean  BUFx2               +4836 / +9.4 (shift)
 ``scan_out*``     as ``res*``    ``clk`` mean  10 fF               +4697 / +40.2 (shift)
-``rst_n``         1.0 bound      ``clk``       BUFx2               asynchronous
+``rst_n``         one period     ``clk``       BUFx2               asynchronous
 ``ring_rst_n``    10.0 bound     ``ring_clk``  BUFx2               asynchronous
 ================  =============  ============  ==================  ========================
 

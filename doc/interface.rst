@@ -216,3 +216,61 @@ ring request while ``rst_n`` is low                    reset error response
 frame during ``ring_rst_n``, or cut by its end          dropped whole, never half taken, and so is a frame that starts in the ring cycle in which ``ring_rst_n`` rises or the next. One that starts two or three ring cycles after it may be dropped (Resets in the specification)
 parity error                                           ``resK_perr`` on the beat, ``sum_perr`` on the epoch's dump, ``STATUS[9]``
 =====================================================  ==================================================
+
+Reset entry
+-----------
+
+The specification's Resets section gives each reset's minimum length and the
+cycles from which the ports take traffic again. The outputs at entry are
+given here. Cycles are counted as there: cycle 0 is the cycle of the named
+clock in which the port falls, and a synchronizer may take the fall one cycle
+late.
+
+=========================  ==========================================  ==========================================
+Outputs                    ``rst_n`` falls                             ``ring_rst_n`` falls
+=========================  ==========================================  ==========================================
+``resK_*``, ``res_trk_*``  as in operation up to core cycle 3 (4 if     not affected
+                           late), reset values from core cycle 4 (5
+                           if late)
+``ring_out_valid``         not affected                                as in operation up to ring cycle 3 (4 if
+                                                                       late), low from ring cycle 4 (5 if late)
+                                                                       until the station leaves reset
+``ring_out_data``          not affected                                not reset, and without meaning while
+                                                                       ``ring_out_valid`` is low
+=========================  ==========================================  ==========================================
+
+The reset values are 0 on every result output and on ``res_trk_valid`` and
+``res_trk_region``, and 64.0 on ``res_trk_pitch``. A frame that is leaving
+the station when ``ring_out_valid`` falls is cut there, so a response already
+on its way may still appear whole or with fewer words than its kind. The
+core figure is the specification's row for the core outputs at entry, and
+the ring figure follows from the same count.
+
+Derivation. Between each reset port and its outputs stand only the three
+registers of one ``rst_sync`` (two synchronizer flops and the fan-out
+register):
+
+* The result port registers in each lane's ``lane_output`` are cleared by
+  ``u_rst_sync_core.rst_out_n[K]``, which is the lane's ``rst_n`` pin, and
+  drive ``resK_*`` directly.
+* The status registers in ``u_trk_region`` are cleared by
+  ``u_rst_sync_core.rst_out_n[6]`` and drive ``res_trk_*`` directly.
+* The station's ``out_valid`` register is cleared by
+  ``u_rst_sync_ring.rst_out_n[0]`` and drives ``ring_out_valid``. Its
+  ``out_data`` register has no reset.
+
+All of these registers use a synchronous reset on the clock of their
+``rst_sync``. If the first synchronizer flop takes the fall at edge ``k``, the
+fan-out register is low after edge ``k + 2``, and the output registers are
+cleared at edge ``k + 3``. The first edge after the fall is edge 1, so
+``k`` is 1, or 2 if late. The outputs therefore show operation in cycles 0 to 3
+(0 to 4 if late) and reset values from cycle 4 (5 if late).
+
+The testbench agrees. It samples the outputs at every rising edge of their
+clock, and counts from the first edge at which it sees the reset port low,
+which ends cycle 0. It leaves the core outputs unjudged for five core cycles
+and ``ring_out`` for five ring cycles, so it judges them from cycle 5 on, the
+first cycle in which reset values are certain with a late synchronizer. From
+then on it requires every result output to be 0, ``res_trk_valid`` and
+``ring_out_valid`` low while the reset lasts, and no unknown value on any of
+them.

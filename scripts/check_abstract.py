@@ -1,5 +1,6 @@
 import argparse
 import fnmatch
+import json
 import re
 import sys
 
@@ -98,6 +99,83 @@ def shapes(mterm):
     return [box for mpin in mterm.getMPins() for box in mpin.getGeometry() if box.getTechLayer() is not None]
 
 
+def edge(box, master):
+    if box.xMin() == 0:
+        return "west"
+    if box.xMax() == master.getWidth():
+        return "east"
+    if box.yMin() == 0:
+        return "south"
+    if box.yMax() == master.getHeight():
+        return "north"
+    return "inside"
+
+
+def rectangle(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def text(corners, dbu):
+    return "(" + " ".join(f"{value / dbu:.3f}" for value in corners) + ")"
+
+
+def compare_reference(path, master, mterms, dbu, report):
+    """Outline, signal pins and supply straps against a released abstract."""
+    with open(path) as stream:
+        reference = json.load(stream)
+    print(f"note: reference {path}: {reference['source']}")
+
+    def scaled(values):
+        return tuple(round(value * dbu) for value in values)
+
+    die = scaled(reference["die"])
+    outline = (0, 0, master.getWidth(), master.getHeight())
+    report.check(die == outline, f"the outline {text(outline, dbu)} is the reference's {text(die, dbu)}")
+
+    # SIGNAL PINS
+    signal = {name: mterm for name, mterm in mterms.items() if mterm.getSigType() not in ("POWER", "GROUND")}
+    pins = reference["pins"]
+    differences = 0
+    for name in sorted(set(pins) | set(signal)):
+        if name not in signal:
+            report.check(False, f"pin {name} of the reference is missing")
+            differences += 1
+            continue
+        if name not in pins:
+            report.check(False, f"pin {name} is not in the reference")
+            differences += 1
+            continue
+        boxes = shapes(signal[name])
+        expected = pins[name]
+        found_edge = edge(boxes[0], master) if boxes else "none"
+        if found_edge != expected["edge"]:
+            report.check(False, f"pin {name} is on the {found_edge} edge, the reference's on the {expected['edge']}")
+            differences += 1
+        found = sorted((box.getTechLayer().getName(), rectangle(box)) for box in boxes)
+        wanted = sorted((shape[0], scaled(shape[1:])) for shape in expected["shapes"])
+        if found != wanted:
+            shown = ", ".join(f"{layer} {text(box, dbu)}" for layer, box in found) or "no shape"
+            kept = ", ".join(f"{layer} {text(box, dbu)}" for layer, box in wanted)
+            report.check(False, f"pin {name} lies at {shown}, the reference's at {kept}")
+            differences += 1
+    if not differences:
+        report.check(True, f"the {len(pins)} signal pins have the reference's names, edges, layers and shapes")
+
+    # SUPPLY STRAPS
+    layer = reference["supply_layer"]
+    for net, straps in sorted(reference["supplies"].items()):
+        mterm = mterms.get(net)
+        boxes = shapes(mterm) if mterm is not None else []
+        found = {rectangle(box) for box in boxes if box.getTechLayer().getName() == layer}
+        wanted = {scaled(strap) for strap in straps}
+        for box in sorted(wanted - found):
+            report.check(False, f"{net} strap {text(box, dbu)} on {layer} of the reference is missing")
+        for box in sorted(found - wanted):
+            report.check(False, f"{net} strap {text(box, dbu)} on {layer} is not in the reference")
+        if found == wanted:
+            report.check(True, f"{net} has the reference's {len(wanted)} straps on {layer}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -105,6 +183,7 @@ def main():
     parser.add_argument("--abstract", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--reference", help="released abstract, as written by write_abstract_reference.py")
     arguments = parser.parse_args(sys.argv[1:])
 
     # EMPTY DATABASE WITH THE ABSTRACT
@@ -211,6 +290,12 @@ def main():
     for layer in sorted(blocked, key=lambda name: (not name.startswith("M"), name)):
         if layer.startswith("M"):
             print(f"note: blockages on {layer} add up to {100.0 * blocked[layer] / outline:.0f}% of the outline")
+
+    # RELEASED ABSTRACT
+    # A drop-in grade keeps the outline, every pin and the supply straps of
+    # the release, so any difference from its abstract fails.
+    if arguments.reference:
+        compare_reference(arguments.reference, master, mterms, dbu, report)
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

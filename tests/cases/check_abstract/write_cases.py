@@ -43,7 +43,7 @@ def supply_pin(name, use, lefts, layer):
     return lines + ["    END", f"  END {name}"]
 
 
-def abstract(removed=(), moved=None, raised=None, shifted=None, supply_layers=None, blocked=range(1, 10)):
+def abstract(removed=(), moved=None, raised=None, shifted=None, slid=None, supply_layers=None, blocked=range(1, 10)):
     lines = [
         "# Written by write_cases.py in this folder.",
         "VERSION 5.8 ;",
@@ -65,6 +65,8 @@ def abstract(removed=(), moved=None, raised=None, shifted=None, supply_layers=No
             side = "east" if side == "west" else "west"
         if name == shifted:
             y = 300.0
+        if name == slid:
+            y += 0.864
         layer = "M8" if name == raised else "M4"
         lines += signal_pin(name, direction, side, y, layer)
     for name, use, lefts in SUPPLIES:
@@ -78,6 +80,11 @@ def abstract(removed=(), moved=None, raised=None, shifted=None, supply_layers=No
 
 # A pin removed and VSS moved off M9
 (FOLDER / "missing_pin.lef").write_text(abstract(removed={"res0_valid"}, supply_layers={"VSS": "M8"}))
+
+# The abstract that reference.json was written from, and the same with a
+# ring pin one track higher, still on its edge and in the band
+(FOLDER / "matching.lef").write_text(abstract())
+(FOLDER / "moved_pin.lef").write_text(abstract(slid="ring_in_valid"))
 
 # A pixel pin on the east edge, a tracker pin beside lane 1, a ring pin on
 # M8 and no M5 blockage
