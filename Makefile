@@ -4,6 +4,7 @@ include tools/tools.mk
 include mk/ci.mk
 include mk/signoff.mk
 include mk/reports.mk
+include mk/whatif.mk
 .DEFAULT_GOAL := all
 
 NUM_CORES ?= 4
