@@ -25,11 +25,11 @@ if {[info exists ::c2c_func_period]} {
 set clk_period [dict get [list func $func_period shift 10000] $sdc_mode]
 create_clock -name clk -period $clk_period [get_ports clk]
 
-# The top delivers clk to the lane pin about 200 ps after its own clk port
-# at SS, and the lane tree adds about 220 ps, so the lane registers sit near
-# 420 ps. The routed trunk gives 172 to 201 ps, depending on the top's
-# placement. Before the tree the lane's share is an ideal latency.
-set_clock_latency -source 200 [get_clocks clk]
+# The routed top delivers clk to the lane pin 175 to 184 ps after its own clk
+# port at SS, and the lane tree adds about 225 ps. The clock report holds each
+# lane's arrival to this figure within 10 ps. Before the tree the lane's
+# share is an ideal latency.
+set_clock_latency -source 177 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 } else {

@@ -25,10 +25,12 @@ $(REPORT_DIR)/clock/%.tsv: FORCE
 clock-report: flat-timing
 	$(MAKE) --no-print-directory -j2 $(CLOCK_TABLES)
 	python3 scripts/clock_report.py --dir $(REPORT_DIR)/clock --output $(REPORT_DIR)/clock_report.txt \
+	  --lane-sdc constraints/c2c_lane.sdc \
 	  --generator "make clock-report (scripts/clock_report.tcl, scripts/clock_report.py)"
 
 # A top netlist without lane 3 must fail the report, which shows that an
-# empty group is caught.
+# empty group is caught, and so must the routed sessions held to a lane
+# latency 30 ps off the one its constraints state.
 CLOCK_CASE := $(REPORT_DIR)/clock_case
 
 test-clock-report:
@@ -39,9 +41,14 @@ test-clock-report:
 	env $(FLAT_VARS) FLAT_TOP_NETLIST=$(CLOCK_CASE)/susak_c2c.v FLAT_MODE=func FLAT_CORNER=slow \
 	  REPORT_FILE=$(CLOCK_CASE)/func_slow.tsv $(call report_sta,clock_report) > $(CLOCK_CASE)/func_slow.log 2>&1
 	! python3 scripts/clock_report.py --dir $(CLOCK_CASE) --sessions func_slow --output $(CLOCK_CASE)/clock_report.txt \
-	  --generator "make test-clock-report" > $(CLOCK_CASE)/report.log 2>&1
+	  --lane-sdc constraints/c2c_lane.sdc --generator "make test-clock-report" > $(CLOCK_CASE)/report.log 2>&1
 	grep -F -x -f tests/cases/clock_report/expected.txt $(CLOCK_CASE)/report.log \
 	  | diff - tests/cases/clock_report/expected.txt
+	awk '$$1 == "set_clock_latency" && $$2 == "-source" {$$3 += 30} {print}' constraints/c2c_lane.sdc > $(CLOCK_CASE)/c2c_lane.sdc
+	! cmp -s constraints/c2c_lane.sdc $(CLOCK_CASE)/c2c_lane.sdc
+	! python3 scripts/clock_report.py --dir $(REPORT_DIR)/clock --sessions func_slow --output $(CLOCK_CASE)/stated.txt \
+	  --lane-sdc $(CLOCK_CASE)/c2c_lane.sdc --generator "make test-clock-report" > $(CLOCK_CASE)/stated.log 2>&1
+	grep -c "the lane's constraints state" $(CLOCK_CASE)/stated.log | grep -qx 4
 
 # HOLD BUFFER CLASSES
 HOLD_TABLES := $(REPORT_DIR)/hold/buffers_func.tsv $(REPORT_DIR)/hold/buffers_shift.tsv

@@ -2,6 +2,7 @@ import argparse
 import os
 import csv
 import math
+import re
 import sys
 
 from timing_report import ReportError, commit_name, table
@@ -13,6 +14,27 @@ SRAMS_PER_LANE = 8
 TOP_SRAMS = 3
 MAX_INSERTION = 600.0
 MAX_SKEW = 100.0
+LATENCY_TOLERANCE = 10.0
+
+
+def stated_latency(path):
+    """The source latency that the lane's constraints state for clk, in ps."""
+    with open(path) as stream:
+        found = re.findall(r"^set_clock_latency -source ([0-9.]+) \[get_clocks clk\]", stream.read(), re.M)
+    if len(found) != 1:
+        raise ReportError(f"{path}: expected one source latency of clk, found {len(found)}")
+    return float(found[0])
+
+
+def check_stated(name, lane_pins, stated):
+    """Each lane pin's arrival, on the side of the lane's first cells, against the stated latency."""
+    problems = []
+    for lane in LANES:
+        inside = max(p["late"] for p in lane_pins if p["partition"] == lane and p["kind"] == "load")
+        if abs(inside - stated) > LATENCY_TOLERANCE:
+            problems.append(f"{name}: {lane}/clk at {inside:.1f} ps, the lane's constraints state {stated:.1f} ps "
+                            f"(tolerance {LATENCY_TOLERANCE:.0f} ps)")
+    return problems
 
 
 def read_session(path):
@@ -83,6 +105,7 @@ def main():
     parser.add_argument("--generator", required=True, help="make target and scripts that made the report")
     parser.add_argument("--sessions", nargs="+", default=[f"{mode}_{corner}" for mode, corner in SESSIONS],
                         choices=[f"{mode}_{corner}" for mode, corner in SESSIONS])
+    parser.add_argument("--lane-sdc", required=True, help="the lane's constraints, whose source latency is held to the SS arrival")
     arguments = parser.parse_args()
     # A failed run leaves no report behind that could pass for a new one.
     if os.path.exists(arguments.output):
@@ -91,6 +114,10 @@ def main():
 
     sessions = {}
     problems = []
+    try:
+        stated = stated_latency(arguments.lane_sdc)
+    except OSError as error:
+        raise ReportError(str(error))
     for mode, corner in chosen:
         name = f"{mode}_{corner}"
         path = f"{arguments.dir}/{name}.tsv"
@@ -101,6 +128,8 @@ def main():
             continue
         groups = groups_of(sinks)
         problems += check_session(name, sinks, lane_pins, groups)
+        if corner == "slow" and not problems:
+            problems += check_stated(name, lane_pins, stated)
         sessions[(mode, corner)] = (sinks, lane_pins, groups)
     if problems:
         for problem in problems:
@@ -165,6 +194,9 @@ def main():
     drivers = sorted({p["pin"] for p in sessions[chosen[0]][1] if p["kind"] == "driver"})
     lines.append("")
     lines.append("Drivers: " + ", ".join(drivers))
+    lines.append("")
+    lines.append(f"The lane's constraints state {stated:.1f} ps at SS. Every lane's arrival inside the lane")
+    lines.append(f"lies within {LATENCY_TOLERANCE:.0f} ps of it at SS, or the report fails.")
     lines.append("")
 
     # SRAMS

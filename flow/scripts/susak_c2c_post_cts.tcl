@@ -60,10 +60,10 @@ foreach {near far} {1 0 2 3} {
 
 # LANE PIN ARRIVAL
 # The trunk is not padded. Its four buffers and the M7 wires over the near
-# lanes bring clk to the lane pins about 198 ps after the port on this
-# estimate, and 172 to 201 ps once routed, which the lanes' constraints state
-# as 200 ps. A trunk far off that stops here, since the lanes' views and
-# budgets were written for it.
+# lanes bring clk to the lane pins about 200 ps after the port on this
+# estimate, and 175 to 184 ps once routed, which the lanes' constraints state
+# as 177 ps and the clock report holds. A trunk far off that stops here,
+# since the lanes' views and budgets were written for it.
 set pin_mean [lane_pin_mean]
 puts [format "lane pins at %.1f ps" $pin_mean]
 if {abs($pin_mean - 200.0) > 30.0} {
