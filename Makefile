@@ -25,11 +25,12 @@ RTL_PACKAGE := rtl/c2c_pkg.sv
 RTL_SOURCES ?= $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.sv)))
 LANE_SOURCES ?= $(RTL_PACKAGE) $(addprefix rtl/,c2c_icg.sv c2c_sram_256x64.sv c2c_sync.sv) \
   $(sort $(wildcard rtl/lane_*.sv)) rtl/c2c_lane.sv
-FLOW_COMMON := flow/asap7.mk tools/tools.mk $(addprefix flow/scripts/,tapcell.tcl scan_swap.tcl \
-  scan_stitch.tcl post_cts.tcl export_place.tcl save_image.tcl)
-LANE_FLOW := $(FLOW_COMMON) flow/c2c_lane/config.mk \
+FLOW_COMMON := flow/asap7.mk tools/tools.mk scripts/pin_plan.py $(addprefix flow/scripts/,tapcell.tcl scan_swap.tcl \
+  scan_stitch.tcl post_cts.tcl export_place.tcl save_image.tcl place_pin_plan.tcl)
+LANE_FLOW := $(FLOW_COMMON) flow/c2c_lane/config.mk doc/c2c_lane_1.0_abstract.json \
   $(addprefix flow/scripts/c2c_lane_,outline.tcl macros.tcl pins.tcl pdn.tcl)
-TOP_FLOW := $(FLOW_COMMON) flow/susak_c2c/config.mk $(sort $(wildcard flow/scripts/susak_c2c_*.tcl))
+TOP_FLOW := $(FLOW_COMMON) flow/susak_c2c/config.mk doc/susak_c2c_1.0_abstract.json \
+  $(sort $(wildcard flow/scripts/susak_c2c_*.tcl))
 
 SRAM_256_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_256_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -412,6 +413,20 @@ $(FLAT_DIR)/%.done: $(BUILD)/susak_c2c/final/6_final.gds scripts/flat_timing.tcl
 
 flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .done,$(FLAT_RUNS)))
 	cat $(FLAT_DIR)/*/summary.txt
+
+# The same layout at the 1.0 GHz grade's period
+FLAT_1000_DIR := $(BUILD)/susak_c2c/flat_1000
+
+$(FLAT_1000_DIR)/%.done: $(BUILD)/susak_c2c/final/6_final.gds scripts/flat_timing.tcl constraints/susak_c2c.sdc
+	mkdir -p $(@D)
+	rm -f $@
+	env $(FLAT_VARS) FLAT_REPORT_DIR=$(FLAT_1000_DIR) C2C_FUNC_PERIOD=1000 FLAT_MODE=$(word 1,$(subst _, ,$*)) \
+	  FLAT_CORNER=$(word 2,$(subst _, ,$*)) sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_1000_DIR)/$*.log 2>&1
+	touch $@
+
+.PHONY: flat-timing-1000
+flat-timing-1000: $(addprefix $(FLAT_1000_DIR)/,$(addsuffix .done,$(FLAT_RUNS)))
+	cat $(FLAT_1000_DIR)/*/summary.txt
 
 pictures-top: $(BUILD)/susak_c2c/final/6_final.gds
 	$(call top_picture,6_final,$(BUILD)/susak_c2c/susak_c2c_final.png)

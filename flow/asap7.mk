@@ -33,6 +33,8 @@ export SCAN_EN_FREE = 1
 # The outline is derived from the netlist before the floorplan.
 -include $(OUTLINE_MK)
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PIN_PLAN_TCL = $(FLOW_DIR)/scripts/place_pin_plan.tcl
+export PIN_PLAN_SCRIPT = $(REPO_DIR)/scripts/pin_plan.py
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -6,7 +6,6 @@ import sys
 
 import openroad
 
-SUPPLY_LAYER = "M9"
 
 
 def edge(box, width, height):
@@ -32,6 +31,7 @@ def main():
     parser.add_argument("--abstract", required=True)
     parser.add_argument("--source", required=True, help="build and commit that wrote the abstract")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--supply-layer", default="M9", help="layer of the supply pins that are compared")
     arguments = parser.parse_args(sys.argv[1:])
 
     tech = openroad.Tech()
@@ -54,7 +54,7 @@ def main():
         name = mterm.getName().replace("\\", "")
         boxes = [box for mpin in mterm.getMPins() for box in mpin.getGeometry() if box.getTechLayer() is not None]
         if mterm.getSigType() in ("POWER", "GROUND"):
-            straps = [microns(box, dbu) for box in boxes if box.getTechLayer().getName() == SUPPLY_LAYER]
+            straps = [microns(box, dbu) for box in boxes if box.getTechLayer().getName() == arguments.supply_layer]
             supplies[name] = sorted(straps)
             continue
         if not boxes:
@@ -63,7 +63,7 @@ def main():
         shapes = sorted([box.getTechLayer().getName()] + microns(box, dbu) for box in boxes)
         pins[name] = {"edge": edge(boxes[0], width, height), "shapes": shapes}
     if not pins or sorted(supplies) != ["VDD", "VSS"] or not all(supplies.values()):
-        print(f"error: {arguments.abstract} lacks signal pins or {SUPPLY_LAYER} straps of VDD and VSS")
+        print(f"error: {arguments.abstract} lacks signal pins or {arguments.supply_layer} straps of VDD and VSS")
         return 1
 
     # REFERENCE
@@ -79,7 +79,7 @@ def main():
         "top": arguments.top,
         "units": "um",
         "die": [0.0, 0.0, round(width / dbu, 4), round(height / dbu, 4)],
-        "supply_layer": SUPPLY_LAYER,
+        "supply_layer": arguments.supply_layer,
     }
     lines = ["{"]
     lines += [f"  {json.dumps(key)}: {json.dumps(value)}," for key, value in header.items()]

@@ -14,6 +14,8 @@ export CORE_ASPECT = 2
 export LANE_CORE_SIZE = 187.920 93.960
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/c2c_lane_macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/c2c_lane_pins.tcl
+# Release 1.0's pins, which both speed grades keep
+export PIN_PLAN = $(REPO_DIR)/doc/c2c_lane_1.0_abstract.json
 export PDN_TCL = $(FLOW_DIR)/scripts/c2c_lane_pdn.tcl
 
 # Line banks: one row along the north edge, pins west, on 5 um channels

@@ -1,3 +1,11 @@
+# FROZEN PIN PLAN
+# Both speed grades keep release 1.0's pins. Without PIN_PLAN the pins are
+# placed by the rules below, which made that plan.
+if {[info exists ::env(PIN_PLAN)] && $::env(PIN_PLAN) ne ""} {
+  source $::env(PIN_PLAN_TCL)
+  return
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -23,6 +23,8 @@ export BAND_LEAST_HEIGHT = 56
 export BANK_CHANNEL = 5
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/susak_c2c_macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/susak_c2c_pins.tcl
+# Release 1.0's pins, which both speed grades keep
+export PIN_PLAN = $(REPO_DIR)/doc/susak_c2c_1.0_abstract.json
 export PDN_TCL = $(FLOW_DIR)/scripts/susak_c2c_pdn.tcl
 
 # PLACEMENT
