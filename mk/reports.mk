@@ -83,19 +83,28 @@ risk-paths: flat-timing
 
 # PORT BUDGETS
 # The worst setup and hold slack through each port group of the top and of
-# the lanes, in both modes at SS and FF
-BUDGET_TABLES := $(addprefix $(REPORT_DIR)/budget/,$(addsuffix .tsv,$(REPORT_SESSIONS)))
+# the lanes, in both modes at SS and FF, at each grade's functional period
+GRADE_PERIODS := 909 1000
+BUDGET_TABLES := $(foreach period,$(GRADE_PERIODS),\
+  $(addprefix $(REPORT_DIR)/budget_$(period)/,$(addsuffix .tsv,$(REPORT_SESSIONS))))
 
-$(REPORT_DIR)/budget/%.tsv: FORCE
+$(REPORT_DIR)/budget_%.tsv: FORCE
 	mkdir -p $(@D)
 	rm -f $@
-	env $(FLAT_VARS) FLAT_MODE=$(call report_mode,$*) FLAT_CORNER=$(call report_corner,$*) REPORT_FILE=$@ \
-	  $(call report_sta,budget_report) > $(@D)/$*.log 2>&1
+	env $(FLAT_VARS) C2C_FUNC_PERIOD=$(subst budget_,,$(notdir $(@D))) FLAT_MODE=$(call report_mode,$(notdir $*)) \
+	  FLAT_CORNER=$(call report_corner,$(notdir $*)) REPORT_FILE=$@ $(call report_sta,budget_report) > $(basename $@).log 2>&1
 
 budget-report: flat-timing
 	$(MAKE) --no-print-directory -j2 $(BUDGET_TABLES)
-	python3 scripts/budget_report.py --dir $(REPORT_DIR)/budget --output $(REPORT_DIR)/budget_report.txt \
-	  --generator "make budget-report (scripts/budget_report.tcl, scripts/budget_report.py)"
+	rm -f $(REPORT_DIR)/budget_report.txt
+	for period in $(GRADE_PERIODS); do \
+	  python3 scripts/budget_report.py --dir $(REPORT_DIR)/budget_$$period --output $(REPORT_DIR)/budget_$$period.txt \
+	    --generator "make budget-report (scripts/budget_report.tcl, scripts/budget_report.py)" > /dev/null || exit 1; \
+	done
+	{ echo "1.1 GHz grade, clk at 909 ps in func mode"; echo; cat $(REPORT_DIR)/budget_909.txt; echo; \
+	  echo "1.0 GHz grade, clk at 1000 ps in func mode"; echo; cat $(REPORT_DIR)/budget_1000.txt; } \
+	  > $(REPORT_DIR)/budget_report.txt
+	cat $(REPORT_DIR)/budget_report.txt
 
 # A session without its table must fail the report.
 test-budget-report:

@@ -4,7 +4,7 @@
 # that every step reports even when an earlier one fails.
 .PHONY: signoff own-checks reports
 
-own-checks: flat-timing scan-lane scan-top xcheck bench-probes check-cells
+own-checks: flat-timing flat-timing-1000 scan-lane scan-top xcheck bench-probes check-cells
 
 # Reports of the routed design, committed from the release run
 reports: clock-report hold-classes risk-paths budget-report

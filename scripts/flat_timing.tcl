@@ -62,6 +62,7 @@ proc total {check} {
 
 set failed {}
 set summary [open $report_dir/summary.txt w]
+puts $summary [format "%-5s %-5s clk   period %.1f ps" $mode $corner [get_property [get_clocks clk] period]]
 foreach check {max min} {
   set name [dict get {max setup min hold} $check]
   set slack [worst $check]
