@@ -614,11 +614,11 @@ Clock tree. The top draws its own trunk from the ``clk`` port along the band
 to its centre and from there north and south to one driver for each lane pin,
 with the far lanes reached over the near ones on M7. The near lanes' drivers
 are sized to match the far lanes' arrival. The trunk is not padded: the
-routed trunk brings ``clk`` to the lane pins 171 to 179 ps after the port at
-SS (98 to 105 ps at FF), and the lanes' constraints state 200 ps, the
-planning figure, which moves only their insertion figure since their budgets
-count from the mean register arrival. A lane's tree adds about 225 ps at SS,
-so its registers sit at 403 to 414 ps against the limit of 600 ps.
+routed trunk brings ``clk`` to the lane pins 172 to 181 ps after the port at
+SS (97 to 105 ps at FF), and the lanes' constraints state 177 ps. The clock
+report fails when a lane's arrival at SS is more than 10 ps from that
+figure. A lane's tree adds about 225 ps at SS, so its registers sit at about
+400 to 415 ps against the limit of 600 ps.
 
 The band's registers hang on a root of their own beside the trunk's centre,
 delayed by buffer stages so that their mean arrival at SS is about 15 ps
@@ -693,6 +693,53 @@ Floorplan
   lay 10.4 um from that point and VSS dropped 4.0%. M8 straps lie between the
   M6 straps, since stacks along a whole M6 and M8 overlap left no vertical M7
   tracks over the lanes and M7 pads wider than the layer allows.
+
+Speed grades
+------------
+
+The block is made in two speed grades with the same function, ports, pin
+plan, outline, supply grid and cycle latencies. The 1.0 GHz grade
+(``c2c_lane``, ``susak_c2c``) carries 8 Gpixel/s and the 1.1 GHz grade
+(``c2c_lane_1100``, ``susak_c2c_1100``) carries 8.8 Gpixel/s. Only the
+functional period of ``clk`` differs (1000 ps and 909 ps). Shift mode and
+``ring_clk`` stay at 100 MHz, and the port budgets stay in ps, because the
+deserializer, the result receiver and the ring are not faster in the 1.1 GHz
+grade. The bounds that follow the core period (the two crossings and
+``rst_n``) are one functional period in each grade.
+
+We build one RTL and one layout and sign the layout off under both grades'
+limits. The layout is built at 909 ps, so at 1000 ps every path has 91 ps
+more than it needs, and the hold checks do not depend on the period. A
+second layout at 1000 ps would add a mask set, a second set of views for the
+chip and a second sign-off, and would save only the area and leakage of the
+faster build. With one layout the chip integrates one abstract, and the grade
+is chosen by the clock that the chip gives the block. The constraints take
+the period from a grade file that sign-off reads ahead of them
+(``constraints/grade_1000.sdc``, ``constraints/grade_1100.sdc``), and
+synthesis, layout and the own timing runs take it from ``GRADE_PERIOD`` in
+the Makefile (909 ps).
+
+The RTL is that of release 1.0. Timed at 909 ps, release 1.0's layout missed
+setup by up to 66 ps on 857 endpoints, nearly all of it logic depth (the
+interpolators' and the correlator's multiply and sum stages, the input
+counter into the window, the line-buffer address and the Newton stage). That
+layout was synthesized for 1000 ps, so its adders were ripple chains where
+1000 ps left time for them. Synthesized again for 909 ps, the same RTL gets
+faster adder networks where they are needed, and both levels close. The
+references already take all 11 cycles, so no stage was added.
+
+=========  ================  ================  ================  ================
+Level      Synthesized       Placed, final     Setup, 909 ps     Setup, 1000 ps
+=========  ================  ================  ================  ================
+c2c_lane   22,932 cells      26,346 cells      +21.6 ps          +112.6 ps
+susak_c2c  11,146 cells      see the README    +19.8 ps          +110.8 ps
+=========  ================  ================  ================  ================
+
+The figures are sign-off's, from the recording run of the grade
+(``runs/2026-12-24-grade-1100.rst``). Flat across both levels the setup
+slack is +15.7 ps at 909 ps and the hold slack +6.1 ps. The lane keeps the
+outline of the RTL freeze (53.7% of its core) and both levels keep release
+1.0's pins, so the chip's floorplan and grid do not change.
 
 RTL freeze
 ----------
