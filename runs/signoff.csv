@@ -64,7 +64,7 @@ susak_c2c_1100,exceptions,8
 susak_c2c_1100,hold_slack_ns,0.005506
 susak_c2c_1100,max_delays_ns,10.909
 susak_c2c_1100,period_ns,0.909
-susak_c2c_1100,power_mw,161.924
+susak_c2c_1100,power_mw,165.632
 susak_c2c_1100,setup_slack_ns,0.019765
 susak_c2c_1100,synth_cells,11146
 susak_c2c_1100,timed_endpoints,16264

@@ -23,8 +23,10 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# The lane's own run of this grade gives its power and its level verdict.
 [[macro]]
 name = "c2c_lane"
+report = "build/signoff/c2c_lane/report.json"
 lef = "build/c2c_lane/views/c2c_lane.lef"
 gds = "build/c2c_lane/final/6_final.gds"
 lib = { slow = "build/c2c_lane/views/c2c_lane_slow.lib", fast = "build/c2c_lane/views/c2c_lane_fast.lib", typical = "build/c2c_lane/views/c2c_lane_typical.lib" }
