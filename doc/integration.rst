@@ -4,8 +4,9 @@ Susak-C2C integration notes
 These notes are for the chip engineer who places the four copies of
 ``susak_c2c``, one per sensor quadrant. Each copy takes four pixel lanes from
 its deserializer, sends four result lanes to its receiver, and is loaded and
-read over the register ring. The figures below come from the release run at
-commit ed92c91 (``runs/2026-12-24-release.rst``), unless a line names another run.
+read over the register ring. The block comes in two speed grades, 1.0 GHz and
+1.1 GHz, from one layout. The figures below come from the release 1.1 run
+(``runs/2026-12-24-release-1.1.rst``), unless a line names another run.
 
 Hand-off views
 --------------
@@ -88,19 +89,20 @@ Supply
 
 The M9 straps run north to south in VDD and VSS pairs, 1.6 um wide with a
 1.2 um gap inside each pair and a pair every 10.8 um, centred over the lanes'
-middle. The chip's grid must land on every one of the 42 straps. The block
-draws 160 mW at TT on the sustained workload (229 mA at
-0.7 V), with 2 mW assumed for each 256x64 SRAM and 1 mW for the 128x64.
+middle. The chip's grid must land on every one of the 42 straps. On the
+sustained workload at TT the block draws 160 mW at 1.0 GHz and 166 mW at
+1.1 GHz (229 and 237 mA at 0.7 V), with 2 mW assumed for each 256x64 SRAM and
+1 mW for the 128x64.
 
 The static drop limit of 3% per rail is shared out between the levels:
 
-==========  =====  ==============  =========================================
-Level       Share  Drop            Fed at
-==========  =====  ==============  =========================================
-lane        1.0%   0.74% (5.2 mV)     the top's via stacks on the lane's M6 pins
-top         2.0%   1.30% (9.1 mV)      the block's own M9 pins, each as a source
-chip        0.0%   not analysed    what is left of 3% falls to the chip's grid
-==========  =====  ==============  =========================================
+==========  =====  ==============  ==============  =========================================
+Level       Share  1.0 GHz         1.1 GHz         Fed at
+==========  =====  ==============  ==============  =========================================
+lane        1.0%   0.85% (5.9 mV)  0.91% (6.4 mV)  the top's via stacks on the lane's M6 pins
+top         2.0%   1.31% (9.2 mV)  1.34% (9.4 mV)  the block's own M9 pins, each as a source
+chip        0.0%   not analysed    not analysed    what is left of 3% falls to the chip's grid
+==========  =====  ==============  ==============  =========================================
 
 The top's figure assumes an ideal supply at each of its M9 pins. The drop in
 the chip's grid from its bumps to those straps comes on top, and must stay
@@ -118,10 +120,10 @@ ports, as flat timing of both levels measured them, are:
 =======================================  ==========  ==========
 Sinks                                    SS (ps)     FF (ps)
 =======================================  ==========  ==========
-lane ``clk`` pins                        172 to 179  98 to 105
-registers, lanes and band (mean)         399 to 414  218 to 232
-registers and SRAMs (earliest, latest)   359, 421    194, 238
-``ring_clk`` registers                   123 to 125  65 to 68
+lane ``clk`` pins                        172 to 181  97 to 105
+registers, lanes and band (mean)         405 to 417  220 to 231
+registers and SRAMs (earliest, latest)   363, 424    194, 240
+``ring_clk`` registers                   121 to 122  62 to 64
 =======================================  ==========  ==========
 
 ``doc/clock_report.txt`` lists every partition and every SRAM. The port
@@ -168,21 +170,22 @@ Budgets
 -------
 
 The top's budgets towards the chip, as the locked limits state them and as
-flat timing of the release run met them (``doc/budget_report.txt``, worst
-setup at SS and hold at FF in ps, in ``func`` mode unless marked):
+flat timing of the release run met them (``doc/budget_report.txt``). Slacks
+are in ps: setup at SS in each grade, and hold at FF, which does not depend
+on the grade. They are in ``func`` mode unless marked.
 
-================  =============  ============  ==================  ========================
-Ports             Delay (ns)     Reference     Driver or load      Worst slack (ps)
-================  =============  ============  ==================  ========================
-``pix*``          0 to 0.45 in   ``clk`` mean  BUFx2               +90.8 / +27.6
-``res*``          0 to 0.40 out  ``clk`` mean  10 fF               +221.3 / +60.9
-``ring_in*``      0 to 5.0 in    ring mean     BUFx2               +4794 / +12.7
-``ring_out*``     0 to 5.0 out   ring mean     10 fF               +4636 / +113.0
-``scan_in*``      as ``pix*``    ``clk`` mean  BUFx2               +4836 / +9.4 (shift)
-``scan_out*``     as ``res*``    ``clk`` mean  10 fF               +4697 / +40.2 (shift)
-``rst_n``         one period     ``clk``       BUFx2               asynchronous
-``ring_rst_n``    10.0 bound     ``ring_clk``  BUFx2               asynchronous
-================  =============  ============  ==================  ========================
+================  =============  ============  ============  =========  =========  ==============
+Ports             Delay (ns)     Reference     Driver, load  1.1 GHz    1.0 GHz    Hold
+================  =============  ============  ============  =========  =========  ==============
+``pix*``          0 to 0.45 in   ``clk`` mean  BUFx2         +69.9      +160.9     +11.9
+``res*``          0 to 0.40 out  ``clk`` mean  10 fF         +162.4     +253.4     +72.7
+``ring_in*``      0 to 5.0 in    ring mean     BUFx2         +4802      +4802      +6.1
+``ring_out*``     0 to 5.0 out   ring mean     10 fF         +4572      +4572      +105.8
+``scan_in*``      as ``pix*``    ``clk`` mean  BUFx2         +109.9     +200.9     +14.1 (shift)
+``scan_out*``     as ``res*``    ``clk`` mean  10 fF         +208.3     +299.3     +58.8 (shift)
+``rst_n``         bound          ``clk``       BUFx2         909 ps     1000 ps    asynchronous
+``ring_rst_n``    bound          ``ring_clk``  BUFx2         10 ns      10 ns      asynchronous
+================  =============  ============  ============  =========  =========  ==============
 
 Chain 18, on ``ring_clk``, takes the ring ports' budgets instead.
 
@@ -190,23 +193,48 @@ Each lane is built to this budget at its own ports. The slacks are those of
 flat timing through the pins of all four lanes, so they show how the top
 meets it:
 
-================  ==============  ============  ======================  ========================
-Lane ports        Delay (ns)      Reference     Driver or load          Worst slack (ps)
-================  ==============  ============  ======================  ========================
-``pix*``          0 to 0.50 in    ``clk`` mean  BUFx2 (west strip)      +92.4 / +27.6
-``res*``          0 to 0.45 out   ``clk`` mean  10 fF (east strip)      +229.5 / +60.9
-``bc*``           0 to 0.30 in    ``clk`` mean  BUFx4 (band station)    +521.8 / +46.4
-``sum*``          0 to 0.30 out   ``clk`` mean  30 fF (band station)    +584.4 / +32.8
-``rst_n``         0 to 0.30 in    ``clk`` mean  BUFx4                   +283.4 / +51.1
-================  ==============  ============  ======================  ========================
+================  ==============  ============  ======================  =========  =========  =====
+Lane ports        Delay (ns)      Reference     Driver or load          1.1 GHz    1.0 GHz    Hold
+================  ==============  ============  ======================  =========  =========  =====
+``pix*``          0 to 0.50 in    ``clk`` mean  BUFx2 (west strip)      +101.6     +192.6     +19.1
+``res*``          0 to 0.45 out   ``clk`` mean  10 fF (east strip)      +168.8     +259.8     +72.7
+``bc*``           0 to 0.30 in    ``clk`` mean  BUFx4 (band station)    +432.1     +523.1     +68.2
+``sum*``          0 to 0.30 out   ``clk`` mean  30 fF (band station)    +497.6     +588.6     +35.9
+``rst_n``         0 to 0.30 in    ``clk`` mean  BUFx4                   +188.5     +279.5     +71.8
+================  ==============  ============  ======================  =========  =========  =====
 
-The lane's ``clk`` pin is reached 172 to 179 ps after the top's port at
-SS, which its constraints state as 200 ps, and its tree adds about 224
-ps at SS and about 120 ps at FF to its registers. Its banks are clocked
-about 30 ps ahead of its registers. Each lane's share of the drop is 1.0%,
-with its supply fed at the 136 points a net where the top's stacks land on
-its M6 pins (x = 7.24 + 10.8k um for VDD and 10.04 + 10.8k um for VSS, in
-the lane's coordinates).
+The lane's constraints state its ``clk`` pin at 177 ps after the top's port
+at SS. The routed top delivers 172 to 181 ps (the four lanes, measured at the
+lane's first cells), and ``make clock-report`` fails if a lane is more than
+10 ps off the stated figure. The lane's tree adds about 230 ps at SS and
+about 125 ps at FF to its registers, and its banks are clocked about 35 ps
+ahead of its registers. Each lane's share of the drop is 1.0%, with its
+supply fed at the 136 points a net where the top's stacks land on its M6
+pins (x = 7.24 + 10.8k um for VDD and 10.04 + 10.8k um for VSS, in the
+lane's coordinates).
+
+Between the grades
+------------------
+
+Both grades are the same GDS, netlist, abstract and Liberty models, so the
+chip's floorplan, pins and grid do not change. The abstract is held to
+release 1.0's by ``make views``. What changes with the grade:
+
+=============================  ====================  ====================
+Figure                         1.0 GHz               1.1 GHz
+=============================  ====================  ====================
+``clk`` period, ``func``        1000 ps               909 ps
+throughput                     8.0 Gpixel/s          8.8 Gpixel/s
+power at TT, workload          160 mW                166 mW
+drop, lane and top             0.85% and 1.31%       0.91% and 1.34%
+hand-off constraints           ``*_func_1000.sdc``   ``*_func_1100.sdc``
+crossing and ``rst_n`` bounds  1000 ps               909 ps
+=============================  ====================  ====================
+
+The clock latencies and the hold figures are those of the one layout and
+do not depend on the grade. The budgets in ns do not scale, so the
+deserializer and the receiver keep their timing, and the result window
+narrows to 509 ps in the 1.1 GHz grade.
 
 Resets
 ------

@@ -621,12 +621,15 @@ figure. A lane's tree adds about 225 ps at SS, so its registers sit at about
 400 to 415 ps against the limit of 600 ps.
 
 The band's registers hang on a root of their own beside the trunk's centre,
-delayed by buffer stages so that their mean arrival at SS is about 15 ps
-ahead of the lanes'. Balanced at SS, they came about 15 ps after the lanes at
+delayed by buffer stages. Balanced at SS, they came about 15 ps after the lanes at
 FF, because their path from the centre shrinks less at FF than the lanes'
 trees, and the lanes' sums into the band stations then needed hold buffers.
-The flat skew across the core domain, SRAM clock pins included, is 54 ps at
-SS and 39 ps at FF against the limit of 100 ps. ``make clock-report`` lists
+The clock step aims the band 15 ps ahead on its own estimate. Routed, the
+band's registers arrive at 415 ps mean at SS against the lanes' 405 to
+417 ps, and at 230 ps at FF against 220 to 231 ps, and the lanes' sums into
+the band keep +35.9 ps of hold. The flat skew across the core domain, SRAM
+clock pins included, is 56 ps at SS and 42 ps at FF against the limit of
+100 ps. ``make clock-report`` lists
 every partition and SRAM, and ``doc/clock_report.txt`` holds the release
 run's report.
 
