@@ -8,7 +8,7 @@ concrete case and fixed in the plan or the specification. The last column
 names the bench run (``+test=NAME`` of the top-level testbench), model test or
 flow check that covers it. A reading of the signed-off design's constraints,
 clock scripts, run records, testbench and layout pictures added cases C1 to
-C9. Bench runs that are still misses are listed in
+C9, and the release 1.0 findings on the hand-off added C10 to C12. Bench runs that are still misses are listed in
 ``tb/pending``. At commit 578d8e2 every bench run passes, on the RTL and on
 both levels' netlists from random start states, so no review test is a
 listed miss.
@@ -252,3 +252,28 @@ listed miss.
      - The library name is dropped, and a check fails a written SDC that
        sources a file or calls the sign-off helper.
      - ``make views`` and its bad cases in CI
+   * - C10
+     - The lanes' constraints stated ``clk`` at the lane pin 200 ps after the
+       top's port, while the routed trunk gave 172 to 179 ps, and nothing
+       held the two together.
+     - minor
+     - The lanes state 177 ps, and the clock report fails a lane more than
+       10 ps off the stated figure.
+     - ``make clock-report``, ``make test-clock-report``
+   * - C11
+     - The top's hand-off SDC was the functional mode's alone, with
+       ``scan_en`` free, and the models leave out the clock and reset bounds.
+     - minor
+     - The SDC of each mode and grade is written, and the integration notes
+       give the bounds.
+     - ``make views``
+   * - C12
+     - The pins followed the placer, so a new build could move them. The
+       first build at 909 ps moved 230 of the top's 551 pins.
+     - serious
+     - Both levels place their pins from release 1.0's abstract, and the
+       read-back holds outline, pins and M9 straps to it.
+     - ``make views`` and its moved-pin case in CI
+
+The 1.1 GHz grade changed no RTL unit. It is the same RTL built for 909 ps,
+so it needed no design review of a unit; its physical changes are C10 to C12.

@@ -184,3 +184,47 @@ rests on the SRAMs' typical-only timing, are estimates.
      - 0
      - 26,011 and 14,116
      - 2026-12-24-release.rst
+   * - what-if: release 1.0's routed layout timed at 909 ps
+     - ed92c91
+     - both, flat
+     - timing only
+     - flat -66.4, lane -60.1, top -40.7
+     - flat -18,481
+     - flat +9.4
+     - 
+     - 
+     - 26,011 and 14,116
+     - 2026-12-24-whatif-1100.rst
+   * - first build at 909 ps from the unchanged RTL
+     - 52a9aa7
+     - both, flat
+     - GDS
+     - lane route +19.3, top GRT +27.4; flat +19.5
+     - 0
+     - flat +4.8
+     - 0
+     - 
+     - 
+     - 2026-12-24-grade-1100.rst
+   * - lane tree with sink clusters of 48 and 50 um (not adopted)
+     - 0c9bad2 with CTS_CLUSTER_SIZE=48, CTS_CLUSTER_DIAMETER=50
+     - c2c_lane
+     - CTS
+     - latency 225.2-231.0 against 231.6-235.5 ps
+     - 
+     - 1,846 hold buffers against 1,806
+     - 
+     - 
+     - 
+     - 2026-12-24-grade-1100.rst
+   * - recording run at 909 ps, all four levels SIGNOFF PASS
+     - 810d061
+     - four levels
+     - sign-off, own checks
+     - 1.1: lane +21.6, top +19.8, flat +15.7; 1.0: lane +112.6, top +110.8, flat +106.7
+     - 0
+     - lane +11.8, top +5.5, flat +6.1
+     - 0
+     - 0
+     - 26,346 and 14,075
+     - 2026-12-24-grade-1100.rst
