@@ -228,3 +228,14 @@ rests on the SRAMs' typical-only timing, are estimates.
      - 0
      - 26,346 and 14,075
      - 2026-12-24-grade-1100.rst
+   * - release 1.1: clean clone, empty build, --release (SIGNOFF PASS at all four levels)
+     - ff13e3a
+     - four levels
+     - GDS, sign-off, own checks
+     - 1.1: lane +21.6, top +19.8, flat +15.7; 1.0: lane +112.6, top +110.8, flat +106.7
+     - 0
+     - lane +11.8, top +5.5, flat +6.1
+     - 0
+     - 0
+     - 26,346 and 14,075
+     - 2026-12-24-release-1.1.rst
