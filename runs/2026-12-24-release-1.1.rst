@@ -102,8 +102,8 @@ The reports of the run are committed as generated files:
 ``runs/2026-12-24-release-1.1-risk-paths.txt``. The picture of the top is
 ``runs/2026-12-24-release-1.1-top.png``. CI (``.ci/run``) passed on a clean
 clone of 6c75e17 with an empty home folder in 38 minutes while this run
-shared the machine; the commits after it change the top's sign-off
-configurations and documents only.
+shared the machine, and again on a clean clone of 003b02b, which holds the
+configurations of this run, in 24 minutes.
 
 Not checked or left open
 ------------------------
