@@ -90,8 +90,8 @@ Supply
 The M9 straps run north to south in VDD and VSS pairs, 1.6 um wide with a
 1.2 um gap inside each pair and a pair every 10.8 um, centred over the lanes'
 middle. The chip's grid must land on every one of the 42 straps. On the
-sustained workload at TT the block draws 160 mW at 1.0 GHz and 166 mW at
-1.1 GHz (229 and 237 mA at 0.7 V), with 2 mW assumed for each 256x64 SRAM and
+sustained workload at TT the block draws 160.5 mW at 1.0 GHz and 165.6 mW
+at 1.1 GHz (229 and 237 mA at 0.7 V), with 2 mW assumed for each 256x64 SRAM and
 1 mW for the 128x64.
 
 The static drop limit of 3% per rail is shared out between the levels:
@@ -225,7 +225,7 @@ Figure                         1.0 GHz               1.1 GHz
 =============================  ====================  ====================
 ``clk`` period, ``func``        1000 ps               909 ps
 throughput                     8.0 Gpixel/s          8.8 Gpixel/s
-power at TT, workload          160 mW                166 mW
+power at TT, workload          160.5 mW              165.6 mW
 drop, lane and top             0.85% and 1.31%       0.91% and 1.34%
 hand-off constraints           ``*_func_1000.sdc``   ``*_func_1100.sdc``
 crossing and ``rst_n`` bounds  1000 ps               909 ps
