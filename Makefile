@@ -10,6 +10,13 @@ include mk/whatif.mk
 NUM_CORES ?= 4
 BUILD ?= build
 
+# THREADS
+# The routed database depends on the thread count of synthesis and of each
+# layout step, so every one of them runs on the 14 threads that release 1.1
+# was built with, whatever the command line says. NUM_CORES sets only how many
+# runs go side by side (the sign-off command's checks).
+override BUILD_THREADS := 14
+
 # SPEED GRADES
 # One layout serves both grades (doc/spec.rst, Speed grades): it is built at
 # the 1.1 GHz grade's period, and sign-off judges it under each grade's
@@ -63,7 +70,7 @@ $(MAKE) --no-print-directory -C $(BUILD)/$(1)/orfs -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
   OUTLINE_MK=$(abspath $(BUILD)/$(1)/orfs/outline.mk) \
   LANE_VIEWS=$(abspath $(BUILD)/c2c_lane/views) \
-  NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS) \
+  NUM_CORES=$(BUILD_THREADS) $(FLOW_TOOL_VARS) \
   -o results/asap7/$(1)/base/1_2_yosys.v -o results/asap7/$(1)/base/1_2_yosys.sdc \
   $(2)
 endef
