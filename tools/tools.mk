@@ -12,7 +12,7 @@ synthesize = env PLATFORM_DIR=$(PLATFORM_DIR) \
   SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_NETLIST='$(4)' \
   SYNTH_REPORT_DIR='$(dir $(4))reports' SYNTH_BLACKBOXES='$(5)' \
   SYNTH_MACRO_LIBS='$(6)' SYNTH_MACRO_LEFS='$(7)' SYNTH_KEEP_MODULES='$(8)' \
-  SYNTH_THREADS=$(NUM_CORES) \
+  SYNTH_THREADS=$(BUILD_THREADS) \
   $(SYNTH) --run-record $(dir $(4))synth.run.json tools/synth.tcl \
   > $(dir $(4))synth.log 2>&1
 
