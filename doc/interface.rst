@@ -161,6 +161,7 @@ Address              Access  Content
 0x0300               R/W     ``CTRL``
 0x0301               R/W     ``STATUS``, a write clears the sticky bits
 0x0302               R       ``TRACK``
+0x0303               R       ``TSTAT``, tracker statistics (from ECO 1)
 other                        address error
 ===================  ======  =====================================================
 
@@ -190,9 +191,91 @@ STATUS    [9]      sticky: a lane reported a parity error
 STATUS    [10]     sticky: a dump with an old generation was discarded
 TRACK     [27:0]   tracked 12.16 pitch
 TRACK     [29:28]  generation
+TSTAT     [15:0]   ``UPDATES``: Newton updates broadcast to the lanes, modulo 2^16
+TSTAT     [31:16]  ``ACCEPTS``: epoch dumps accepted for a Newton step, modulo 2^16
 ========  =======  ==============================================================
 
-Unused bits read 0. Writes to read-only fields are ignored.
+Unused bits read 0. Writes to read-only fields are ignored. A write to
+``TRACK`` or ``TSTAT`` changes nothing and is answered with status done.
+
+Tracker statistics
+~~~~~~~~~~~~~~~~~~
+
+``TSTAT`` tells the host, region by region, whether the tracker follows the
+pitch or only holds it. Both counts are 0 while the core reset acts and from
+the cycle it ends, count up by one for each event below, and never saturate
+or clear: they wrap from 65,535 to 0. The host reads ``TSTAT`` twice and takes
+the differences modulo 2^16. ``ACCEPTS`` minus ``UPDATES`` over that interval
+is the number of accepted dumps that gave no step, give or take one step that
+is in flight at either read (see below).
+
+Cycles are named from the epoch boundary ``E`` (the first cycle whose beats
+use the new values, two cycles before the ``res_trk_valid`` pulse of the
+epoch). The lanes present the dump of the epoch that ended at ``E`` on
+``sum_valid`` in cycle ``E + 5``. A count "shown from" cycle ``x`` is one
+higher in every cycle from ``x`` on than in cycle ``x - 1``.
+
+=========================  ===========================  =================================================================
+Count                      Event cycle, shown from      Event
+=========================  ===========================  =================================================================
+``ACCEPTS``                ``E + 7``, ``E + 9``         The dump of ``E`` is accepted for a Newton step: in cycle
+                                                        ``E + 7``, when it leaves the second receive station, the
+                                                        dumped generation and the generation of the pitch measured in
+                                                        the epoch both equal the active generation, ``TRACK_EN`` is 1,
+                                                        and no region select is waiting or starting (below).
+``UPDATES``                ``E + 20``, ``E + 21``       The broadcast stations present a Newton update (not a region
+                                                        load) to the lanes: ``bc_load`` of an update, in cycle
+                                                        ``E + 20`` for the dump of ``E``, 15 cycles after ``sum_valid``.
+=========================  ===========================  =================================================================
+
+Each epoch gives at most one dump and each accepted dump at most one update,
+so each count rises by at most one per 64 cycles. A region load never counts.
+
+=================================================  ==================  ==================
+Case, for the dump of ``E``                        ``ACCEPTS``         ``UPDATES``
+=================================================  ==================  ==================
+``TRACK_EN`` 1 in ``E + 7``, nothing else          counts              counts if a step is taken
+count below the threshold, ``D <= 0``, curvature   counts              no
+floor not met (no step in Sums and Newton step)
+step clamped to the recipe's range                 counts              counts
+``TRACK_EN`` 0 in ``E + 7``                        no                  no
+``TRACK_EN`` written 0 after ``E + 7``             counts              counts if a step is taken: a step
+                                                                       accepted goes on
+generation differs (``STATUS[10]`` set)            no                  no
+select presented in ``E + 7`` (the dump's cycle)   counts              no: cancelled
+select presented in ``E + 8`` to ``E + 17``        counts              no: cancelled
+select presented in ``E + 18`` or later            counts              counts: already broadcast
+select presented by ``E + 6`` whose row start      no: waiting         no
+(``pix_sol``) comes in ``E + 6`` or later
+core reset at any point                            cleared             cleared
+=================================================  ==================  ==================
+
+A ring write to the active region's saved pitch acts as a select presented
+in the cycle in which the bridge's write to the pitch memory is granted. A ``CTRL``
+write takes effect in the cycle after its core access, so ``TRACK_EN`` is 1 in
+``E + 7`` when the write that set it had its access in ``E + 6`` or earlier.
+A select waits from the cycle after it is presented until one cycle after the
+row start that takes its load (``STATUS[8]``). A select whose row start comes
+before ``E + 6`` leaves the dump to the generation rule: the dump of ``E``
+is accepted only if that row start came by ``E - 1``.
+
+Read window. A read request's last word (the address) is presented on
+``ring_in`` in ring cycle ``r``, and the station starts the request at the
+ring edge that ends ring cycle ``r + 2``. Let ``k`` be the first ``clk``
+rising edge after that ring edge. The bridge's synchronizer takes the request
+at edge ``k`` or, late, at ``k + 1``. The core access (``ACCESS``) is then the
+cycle between edges ``k + 2`` and ``k + 3`` (``k + 3`` and ``k + 4`` if late),
+and the read returns ``TSTAT`` as it is in that cycle. From the ports a read
+therefore returns the counts of one of two cycles, ``k + 2`` and ``k + 3`` counted
+as the cycles that those edges begin: exact where no count is shown from
+cycle ``k + 3``, and either the count before or after that increment where
+one is. The rule inside the core, that the response holds the counts of the
+access cycle, is proved formally (doc/design_review.rst, E5).
+
+How often to read. A difference can be taken without ambiguity while fewer
+than 65,536 epochs pass between two reads: 4.19 ms at 1.0 GHz and 3.81 ms at
+1.1 GHz. A host that reads at least every 4 ms at 1.0 GHz, or every 3.6 ms at
+1.1 GHz, keeps a margin of several epochs over the time a ring read takes.
 
 Where requests meet
 -------------------
@@ -210,6 +293,7 @@ ring write to the active pitch while a select waits    stored only, the waiting 
 region select while another waits for its row start    the later select replaces the earlier one
 region select during a Newton step                     the step in flight is cancelled, and no step is taken until the row start
 dump with an older generation                          discarded, ``STATUS[10]`` set
+ring read of ``TSTAT``                                  the counts of the access cycle, placed from the ports within two cycles (Tracker statistics)
 ring request while ``rst_n`` is low                    reset error response
 ``rst_n`` while a ring request is open                 reset error response, or the request's result if its access was already done
 ``ring_rst_n`` while a ring request is open            no response, the core abandons the request

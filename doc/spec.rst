@@ -499,6 +499,28 @@ the response's data are held stable across the crossing. In the core domain
 the bridge shares the three memories with the tracker, and the tracker always
 wins: a ring access waits for the first cycle that the tracker leaves free.
 
+Tracker statistics
+~~~~~~~~~~~~~~~~~~
+
+ECO 1 adds the read-only register ``TSTAT`` at 0x0303 (doc/interface.rst,
+Tracker statistics). Its two 16-bit counters stand in their own unit,
+``trk_stat``, on the tracker's reset copy, and count events that registers
+of the release 1.1 design already hold, so that no net of the Newton stage or
+the broadcast gains logic in front of its register:
+
+* ``ACCEPTS`` counts the cycles in which ``pair_valid``, the valid register of
+  the adder tree's first level in ``trk_sum``, is high. It is loaded with the
+  acceptance of a dump (generation, ``TRACK_EN``, no select waiting or
+  starting) one cycle after the dump leaves the second receive station.
+* ``UPDATES`` counts the cycles in which the copy station of the broadcast in
+  ``trk_coef`` presents a load (``copy_load``) whose region bit
+  (``copy_region``) is 0. The copy station is loaded in the same cycles as the
+  four lane stations, so it sees every update that the lanes see, and no
+  region load.
+
+The bridge decodes 0x0303 and returns ``{32'd0, ACCEPTS, UPDATES}`` from the
+same read path as ``CTRL``, ``STATUS`` and ``TRACK``.
+
 Resets
 ------
 
