@@ -5,6 +5,7 @@ include mk/ci.mk
 include mk/signoff.mk
 include mk/reports.mk
 include mk/whatif.mk
+include mk/eco.mk
 .DEFAULT_GOAL := all
 
 NUM_CORES ?= 4
