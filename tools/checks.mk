@@ -11,7 +11,10 @@ CHECK_CELL_LEFS = $(foreach vt,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_2
 CHECK_SRAM_LEFS = $(CHECK_LEF_DIR)/fakeram_256x64.lef $(CHECK_LEF_DIR)/fakeram7_128x64.lef
 CHECK_LANE_LEF = $(BUILD)/c2c_lane/views/c2c_lane.lef
 CHECK_LEFS = $(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS)
-check_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+# TOP_VARIANT names the top's flow variant that the checks judge (eco1 for
+# the ECO'd top).
+TOP_VARIANT ?= base
+check_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/$(if $(filter susak_c2c,$(1)),$(TOP_VARIANT),base)
 lef_args = $(foreach lef,$(1),--lef $(lef))
 
 # Scan and cell figures judge the final layouts unless a stage is named
@@ -199,10 +202,13 @@ test-scan-lane: $(BUILD)/c2c_lane/place.done
 # UNKNOWN VALUES AFTER RESET
 # The bench's xcheck run, in four states, judges every output after reset.
 XCHECK_TIMEOUT ?= 600
+# The design description whose RTL and bench the simulations take (the ECO
+# levels' own for the patched copies)
+BENCH_DESIGN ?= design.json
 
 # $(call xcheck_run,FOLDER,EXTRA_FILES,EXTRA_TOPS)
 define xcheck_run
-python3 scripts/bench_files.py --extra $(2) > $(1)/files.f && \
+python3 scripts/bench_files.py --design $(BENCH_DESIGN) --extra $(2) > $(1)/files.f && \
 timeout $(XCHECK_TIMEOUT) $(SIM) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
   --timescale 1ns/1ps --seed 1 -f $(1)/files.f --top c2c_tb $(addprefix --top ,$(3)) \
   +test=xcheck +period_ns=1.0 > $(1)/sim.log 2>&1; \

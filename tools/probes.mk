@@ -3,7 +3,8 @@
 # clock gates and skews the reset synchronizers. Sign-off compiles the bench
 # without it, since its bench must not look inside the design.
 PROBES = $(CHECKS)/probes
-PROBES_RUNS = workload pitch_ends track flat slew gaps regions ring resets xcheck
+PROBES_FILE ?= tb/c2c_tb_probes.sv
+PROBES_RUNS ?= workload pitch_ends track flat slew gaps regions ring resets xcheck
 PROBES_TIMEOUT ?= 600
 
 .PHONY: bench-probes test-bench-probes
@@ -20,7 +21,7 @@ endef
 bench-probes: vectors
 	rm -rf $(PROBES)
 	mkdir -p $(PROBES)
-	python3 scripts/bench_files.py --extra tb/c2c_tb_probes.sv > $(PROBES)/files.f
+	python3 scripts/bench_files.py --design $(BENCH_DESIGN) --extra $(PROBES_FILE) > $(PROBES)/files.f
 	@status=0; for run in $(PROBES_RUNS); do \
 	  ( $(call probes_run,$(PROBES),$$run,) ) || status=1; \
 	done; exit $$status
