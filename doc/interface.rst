@@ -202,8 +202,9 @@ Tracker statistics
 ~~~~~~~~~~~~~~~~~~
 
 ``TSTAT`` tells the host, region by region, whether the tracker follows the
-pitch or only holds it. Both counts are 0 while the core reset acts and from
-the cycle it ends, count up by one for each event below, and never saturate
+pitch or only holds it. Both counts are 0 from the cycle after the core reset
+reaches them (core cycle 4 after ``rst_n`` falls, 5 if late) until the first
+event after the reset ends, count up by one for each event below, and never saturate
 or clear: they wrap from 65,535 to 0. The host reads ``TSTAT`` twice and takes
 the differences modulo 2^16. ``ACCEPTS`` minus ``UPDATES`` over that interval
 is the number of accepted dumps that gave no step, give or take one step that
@@ -261,21 +262,32 @@ is accepted only if that row start came by ``E - 1``.
 
 Read window. A read request's last word (the address) is presented on
 ``ring_in`` in ring cycle ``r``, and the station starts the request at the
-ring edge that ends ring cycle ``r + 2``. Let ``k`` be the first ``clk``
-rising edge after that ring edge. The bridge's synchronizer takes the request
-at edge ``k`` or, late, at ``k + 1``. The core access (``ACCESS``) is then the
-cycle between edges ``k + 2`` and ``k + 3`` (``k + 3`` and ``k + 4`` if late),
-and the read returns ``TSTAT`` as it is in that cycle. From the ports a read
-therefore returns the counts of one of two cycles, ``k + 2`` and ``k + 3`` counted
-as the cycles that those edges begin: exact where no count is shown from
-cycle ``k + 3``, and either the count before or after that increment where
-one is. The rule inside the core, that the response holds the counts of the
-access cycle, is proved formally (doc/design_review.rst, E5).
+ring edge that ends ring cycle ``r + 2``, where its request toggle changes.
+Let ``k`` be the first ``clk`` edge at the bridge's synchronizer after that
+change. The synchronizer takes the request at edge ``k`` or, late, at
+``k + 1``. The core access (``ACCESS``) is then the cycle between edges
+``k + 2`` and ``k + 3`` (``k + 3`` and ``k + 4`` if late), and the read returns
+``TSTAT`` as it is in that cycle. A read therefore returns the counts of one
+of two consecutive cycles, ``k + 2`` and ``k + 3`` counted as the cycles that
+those edges begin: exact where no count is shown from cycle ``k + 3``, and
+either the count before or after that increment where one is.
 
-How often to read. A difference can be taken without ambiguity while fewer
-than 65,536 epochs pass between two reads: 4.19 ms at 1.0 GHz and 3.81 ms at
-1.1 GHz. A host that reads at least every 4 ms at 1.0 GHz, or every 3.6 ms at
-1.1 GHz, keeps a margin of several epochs over the time a ring read takes.
+The edges are those at the registers. The clock reaches the request toggle
+and the synchronizer with different insertion delays (about 0.1 ns and
+0.4 ns in the released layout), so counted from the ports ``k`` can be the
+``clk`` edge before the first one after the ring edge. From the ports a read
+is therefore placed within one of two consecutive cycles that begin within
+about three core cycles after the ring edge. A bench without clock delays
+sees the rule exactly as stated for the registers. The rule inside the core,
+that the response holds the counts of the access cycle and that the access
+comes two edges after the synchronizer takes the request, is proved formally
+(design review, finding E5).
+
+How often to read. A difference is unambiguous while at most 65,535 epochs
+pass between two reads, since each count rises at most once an epoch:
+4.19 ms at 1.0 GHz and 3.81 ms at 1.1 GHz. A host that reads at least every
+4 ms at 1.0 GHz, or every 3.6 ms at 1.1 GHz, keeps a margin of about 3,000
+epochs over the time a ring read takes.
 
 Where requests meet
 -------------------
@@ -293,7 +305,7 @@ ring write to the active pitch while a select waits    stored only, the waiting 
 region select while another waits for its row start    the later select replaces the earlier one
 region select during a Newton step                     the step in flight is cancelled, and no step is taken until the row start
 dump with an older generation                          discarded, ``STATUS[10]`` set
-ring read of ``TSTAT``                                  the counts of the access cycle, placed from the ports within two cycles (Tracker statistics)
+ring read of ``TSTAT``                                  the counts of the access cycle, one of two consecutive cycles (Tracker statistics)
 ring request while ``rst_n`` is low                    reset error response
 ``rst_n`` while a ring request is open                 reset error response, or the request's result if its access was already done
 ``ring_rst_n`` while a ring request is open            no response, the core abandons the request

@@ -464,8 +464,11 @@ active region without the write back, so the written value is loaded at the
 next row start and all sums measured before it are discarded. While a select
 of another region waits, such a write is only stored.
 
-A select cancels every update that has not been broadcast by the cycle in
-which the select is presented. An update already broadcast stays in the
+A select cancels every update that has not entered the first broadcast
+station by the end of the cycle after the one in which the select is
+presented. For the dump of epoch boundary ``E`` that is a select presented by
+``E + 17``. One presented in ``E + 18`` or later finds the update in the
+broadcast stations, which nothing cancels. An update already broadcast stays in the
 lanes' shadow until an epoch makes it active, or until the region load
 replaces it at the row start. The tracked pitch that is written back is the
 last update broadcast, or the pitch loaded at the last row start if no update
@@ -515,8 +518,9 @@ the broadcast gains logic in front of its register:
 * ``UPDATES`` counts the cycles in which the copy station of the broadcast in
   ``trk_coef`` presents a load (``copy_load``) whose region bit
   (``copy_region``) is 0. The copy station is loaded in the same cycles as the
-  four lane stations, so it sees every update that the lanes see, and no
-  region load.
+  four lane stations, so it sees every Newton update that the lanes see, and
+  no region load. That holds for a region load that the lanes take as an
+  update at a row start, too, since its region bit is 1.
 
 The bridge decodes 0x0303 and returns ``{32'd0, ACCEPTS, UPDATES}`` from the
 same read path as ``CTRL``, ``STATUS`` and ``TRACK``.
@@ -562,7 +566,8 @@ Synchronizers
 Reset           Domain   Synchronizer output                       Registers
 ==============  =======  ========================================  ======================================
 ``rst_n``       core     ``u_rst_sync_core.rst_out_n[3:0]``        ``u_lane0`` to ``u_lane3``
-``rst_n``       core     ``u_rst_sync_core.rst_out_n[4]``          ``u_trk_sum``, ``u_trk_newton``
+``rst_n``       core     ``u_rst_sync_core.rst_out_n[4]``          ``u_trk_sum``, ``u_trk_newton``,
+                                                                   ``u_trk_stat`` (ECO 1)
 ``rst_n``       core     ``u_rst_sync_core.rst_out_n[5]``          ``u_trk_coef``
 ``rst_n``       core     ``u_rst_sync_core.rst_out_n[6]``          ``u_trk_region``
 ``rst_n``       core     ``u_rst_sync_core.rst_out_n[7]``          core half of ``u_ring_bridge``, and the
