@@ -5,7 +5,6 @@ include mk/ci.mk
 include mk/signoff.mk
 include mk/reports.mk
 include mk/whatif.mk
-include mk/eco.mk
 .DEFAULT_GOAL := all
 
 NUM_CORES ?= 4
@@ -449,3 +448,6 @@ signoff-top-1000: gds-top vectors
 
 clean:
 	rm -rf $(BUILD)/c2c_lane $(BUILD)/susak_c2c
+
+# ECO 1 on the routed top
+include mk/eco.mk
