@@ -80,9 +80,11 @@ flow_script = $(call flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2) RUN_LO
 OPENROAD ?= /usr/local/bin/openroad
 picture = $(call flow_script,$(1),save_image.tcl,IMAGE_STAGE=3_place IMAGE_FILE=$(abspath $(2)) OPENROAD_EXE=$(OPENROAD))
 
-# Fresh flow folder with the synthesized netlist and the SDC in place
+# Fresh flow folder with the synthesized netlist and the SDC in place. The
+# later stages' results go with the folder, so their marks go too.
 define flow_start
 rm -rf $(BUILD)/$(1)/orfs
+rm -f $(BUILD)/$(1)/cts.done $(BUILD)/$(1)/grt.done $(BUILD)/$(1)/route.done
 mkdir -p $(call flow_results,$(1))
 cp $(BUILD)/$(1)/synth/$(1).v $(call flow_results,$(1))/1_2_yosys.v
 cp constraints/$(1).sdc $(call flow_results,$(1))/1_2_yosys.sdc
@@ -451,3 +453,5 @@ clean:
 
 # ECO 1 on the routed top
 include mk/eco.mk
+include mk/eco_checks.mk
+-include tools/eco_checks.mk

@@ -2,7 +2,8 @@
 # The README's test command. Each step fails the run on its own.
 CI_CORES ?= 14
 
-.PHONY: ci vectors model-test signoff-function early-lane early-top
+.PHONY: ci vectors model-test signoff-function early-lane early-top early-eco \
+  function-top function-eco function-lane function-grades
 
 vectors:
 	python3 -m model.gen_vectors
@@ -10,14 +11,30 @@ vectors:
 model-test: vectors
 	python3 -m pytest -q model/tests
 
-# Both grades share the RTL and the bench, so the bench runs at the 1.0 GHz
-# grade only, and the 1.1 GHz levels check their lock and design description.
-signoff-function: vectors
-	$(SIGNOFF) run signoff/susak_c2c.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_susak_c2c -j $(CI_CORES)
-	$(SIGNOFF) run signoff/c2c_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_c2c_lane -j $(CI_CORES)
-	$(SIGNOFF) run signoff/susak_c2c_1100.toml --only lock,design --out $(BUILD)/signoff/ci_susak_c2c_1100 -j $(CI_CORES)
-	$(SIGNOFF) run signoff/c2c_lane_1100.toml --only lock,design --out $(BUILD)/signoff/ci_c2c_lane_1100 -j $(CI_CORES)
+# FUNCTION
+# The frozen top's RTL and bench are locked, so its bench runs as a check of
+# the lock. Coverage and mutants judge the patched RTL and bench that ship,
+# at the 1.0 GHz grade, and the other grades check their lock and design
+# description. The four runs go side by side, since each is bound by its
+# longest simulation.
+function-top: vectors
+	$(SIGNOFF) run signoff/susak_c2c.toml --only lock,design,bench --out $(BUILD)/signoff/ci_susak_c2c -j 3
 
+function-eco: vectors eco-src
+	$(SIGNOFF) run signoff/susak_c2c_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_susak_c2c_eco1 -j 6
+
+function-lane: vectors
+	$(SIGNOFF) run signoff/c2c_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_c2c_lane -j 6
+
+function-grades: vectors eco-src
+	$(SIGNOFF) run signoff/susak_c2c_1100_eco1.toml --only lock,design --out $(BUILD)/signoff/ci_susak_c2c_1100_eco1 -j 2
+	$(SIGNOFF) run signoff/susak_c2c_1100.toml --only lock,design --out $(BUILD)/signoff/ci_susak_c2c_1100 -j 2
+	$(SIGNOFF) run signoff/c2c_lane_1100.toml --only lock,design --out $(BUILD)/signoff/ci_c2c_lane_1100 -j 2
+
+signoff-function: vectors eco-src
+	$(MAKE) --no-print-directory -j 4 function-top function-eco function-lane function-grades
+
+# EARLY RUNS
 early-lane: ci-flow
 	$(SIGNOFF) run signoff/c2c_lane.toml --early $(call flow_results,c2c_lane)/3_place.def --out $(BUILD)/signoff/ci_c2c_lane.early -j $(CI_CORES)
 	$(SIGNOFF) run signoff/c2c_lane_1100.toml --early $(call flow_results,c2c_lane)/3_place.def --out $(BUILD)/signoff/ci_c2c_lane_1100.early -j $(CI_CORES)
@@ -26,6 +43,11 @@ early-top: synth-top
 	$(SIGNOFF) run signoff/susak_c2c.toml --early $(BUILD)/susak_c2c/synth/susak_c2c.v --out $(BUILD)/signoff/ci_susak_c2c.early -j $(CI_CORES)
 	$(SIGNOFF) run signoff/susak_c2c_1100.toml --early $(BUILD)/susak_c2c/synth/susak_c2c.v --out $(BUILD)/signoff/ci_susak_c2c_1100.early -j $(CI_CORES)
 
+# Both ECO levels judge the one patched netlist.
+early-eco: eco-synth
+	$(SIGNOFF) run signoff/susak_c2c_eco1.toml --early $(ECO_NETLIST) --out $(BUILD)/signoff/ci_susak_c2c_eco1.early -j $(CI_CORES)
+	$(SIGNOFF) run signoff/susak_c2c_1100_eco1.toml --early $(ECO_NETLIST) --out $(BUILD)/signoff/ci_susak_c2c_1100_eco1.early -j $(CI_CORES)
+
 ci: model-test signoff-function bench-probes ci-flow test-check-floorplan test-check-abstract test-budget-report \
-  test-period-whatif eq-lane test-checks early-lane early-top
+  test-period-whatif eq-lane test-checks early-lane early-top early-eco
 	@echo "ci: every step passed"

@@ -148,3 +148,15 @@ eco-own-checks: eco-flat-timing check-eco-frozen eco-src vectors
 
 eco-reports: eco-flat-timing
 	$(call eco_check,reports)
+
+# SIGN-OFF OF THE ECO'D TOP
+# One layout, judged at each grade. The lanes' runs come first, since each
+# level takes its lanes' power and verdict from them.
+.PHONY: signoff-eco signoff-eco-1100 signoff-eco-1000
+signoff-eco: signoff-eco-1100 signoff-eco-1000
+
+signoff-eco-1100: eco check-eco-frozen eco-src vectors
+	$(SIGNOFF) run signoff/susak_c2c_1100_eco1.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+signoff-eco-1000: eco check-eco-frozen eco-src vectors
+	$(SIGNOFF) run signoff/susak_c2c_eco1.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)

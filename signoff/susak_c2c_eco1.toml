@@ -1,4 +1,4 @@
-include = "signoff/susak_c2c_eco1.limits.toml"
+include = ["signoff/susak_c2c_eco1.limits.toml", "signoff/eco1_frozen.toml"]
 design = "designs/susak_c2c_eco1.json"
 patience = 3
 
@@ -101,3 +101,20 @@ scheme = "qualified"
 from = ["u_ring_bridge.core_status", "u_ring_bridge.core_data"]
 to = ["u_ring_bridge.resp_status", "u_ring_bridge.resp_data"]
 reason = "the response is complete one cycle before the acknowledge toggles, and the ring half takes it when the synchronized acknowledge changes"
+
+# ECO 1
+# The [frozen] table against release 1.1's routed top, and the bound on the
+# cells added, come from signoff/eco1_frozen.toml. A start cell may move only
+# where the repair resized it (none are resized when none moves).
+[[goal]]
+figure = "cells_moved_beyond_resized"
+value = "cells_moved - cells_resized"
+max = 0
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"

@@ -204,38 +204,46 @@ puts "ECO: [llength $removed] start cells swept"
 
 # FIRST PLACES
 # Each new cell starts at the mean of the cells that it shares a net with,
-# leaving out wide nets such as the resets and the scan enable. Cells that
-# only meet new cells follow in later passes.
+# leaving out wide nets such as the resets and the scan enable while it has
+# others. Cells that only meet new cells follow in later passes.
+proc neighbour_mean {inst limit} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > $limit} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer ne $inst && [$peer isPlaced]} {
+        lassign [$peer getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+
 set new_cells [concat [lmap item $new_registers {lindex $item 0}] $cone_cells]
 foreach inst $new_cells {
   $inst setPlacementStatus NONE
 }
-for {set pass 0} {$pass < 8} {incr pass} {
+foreach limit {40 40 40 40 40 40 40 40 1000000 1000000} {
   foreach inst $new_cells {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 40} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set peer [$other getInst]
-        if {$peer ne $inst && [$peer isPlaced]} {
-          lassign [$peer getLocation] x y
-          lappend xs $x
-          lappend ys $y
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [$box xMin]
-        lappend ys [$box yMin]
-      }
-    }
-    if {[llength $xs] > 0} {
-      $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set place [neighbour_mean $inst $limit]
+    if {$place ne ""} {
+      $inst setLocation {*}$place
       $inst setPlacementStatus PLACED
     }
   }
