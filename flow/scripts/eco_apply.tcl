@@ -320,13 +320,20 @@ puts "ECO: leaf buffer beside [$neighbour_leaf getName] ([[$neighbour_leaf getMa
 # SCAN
 # The new flops join the nearest top chain of the core clock between two
 # of its flops, in a snake from the first, and take that chain's enable.
+# Flops of the Newton step and the broadcast are passed over, since the
+# longer scan wire would load their tightest paths, and so are the
+# synchronizers.
 set chain_flop ""
 set best 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $flops $inst] >= 0 || ![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[string match *sync* [$inst getName]] || [[[$inst findITerm CLK] getNet] getName] eq [$leaf_net getName]} {
+  set name [$inst getName]
+  if {[string match *sync* $name] || [string match u_trk_newton/* $name] || [string match *bcast* $name]} {
+    continue
+  }
+  if {[[[$inst findITerm CLK] getNet] getName] eq [$leaf_net getName]} {
     continue
   }
   set qn_net [[$inst findITerm QN] getNet]
