@@ -49,5 +49,5 @@ early-eco: eco-synth
 	$(SIGNOFF) run signoff/susak_c2c_1100_eco1.toml --early $(ECO_NETLIST) --out $(BUILD)/signoff/ci_susak_c2c_1100_eco1.early -j $(CI_CORES)
 
 ci: model-test signoff-function bench-probes ci-flow test-check-floorplan test-check-abstract test-budget-report \
-  test-period-whatif eq-lane test-checks early-lane early-top early-eco
+  test-period-whatif test-eco-clock eq-lane test-checks early-lane early-top early-eco
 	@echo "ci: every step passed"

@@ -144,6 +144,8 @@ eco-own-checks: eco-flat-timing check-eco-frozen eco-src vectors
 	$(call eco_check,check-cells) || status=1; \
 	$(call eco_check,xcheck) || status=1; \
 	$(call eco_check,bench-probes) || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-formal || status=1; \
 	exit $$status
 
 eco-reports: eco-flat-timing
@@ -160,3 +162,18 @@ signoff-eco-1100: eco check-eco-frozen eco-src vectors
 
 signoff-eco-1000: eco check-eco-frozen eco-src vectors
 	$(SIGNOFF) run signoff/susak_c2c_eco1.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+# CLOCK OF THE NEW FLOPS
+# Their leaf must clock them with the neighbouring band registers at SS and
+# FF, and the report gives how far every other sink moved. The case has the
+# new flops 28 ps late and must fail.
+.PHONY: eco-clock test-eco-clock
+
+eco-clock: eco-reports clock-report
+	python3 scripts/eco_clock.py --before $(REPORT_DIR)/clock --after $(ECO_DIR)/reports/clock \
+	  --def $(ECO_DIR)/final/6_final.def --report $(ECO_DIR)/eco_report.txt
+
+test-eco-clock:
+	! python3 scripts/eco_clock.py --before tests/cases/eco_clock/before --after tests/cases/eco_clock/after \
+	  --def tests/cases/eco_clock/eco.def --report tests/cases/eco_clock/report.txt > $(BUILD)/eco_clock_case.log
+	grep '^FAIL' $(BUILD)/eco_clock_case.log | diff - tests/cases/eco_clock/expected.txt
