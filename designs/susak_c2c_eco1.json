@@ -77,7 +77,8 @@
    "+test=regions",
    "+test=ring",
    "+test=resets",
-   "+test=xcheck"
+   "+test=xcheck",
+   "+test=tstat_wrap"
   ]
  },
  "spec": "doc/spec.rst",
