@@ -453,5 +453,6 @@ clean:
 
 # ECO 1 on the routed top
 include mk/eco.mk
+include mk/eco_bench.mk
 include mk/eco_checks.mk
 -include tools/eco_checks.mk

@@ -20,18 +20,18 @@ model-test: vectors
 function-top: vectors
 	$(SIGNOFF) run signoff/susak_c2c.toml --only lock,design,bench --out $(BUILD)/signoff/ci_susak_c2c -j 3
 
-function-eco: vectors eco-src
+function-eco: eco-vectors
 	$(SIGNOFF) run signoff/susak_c2c_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_susak_c2c_eco1 -j 6
 
 function-lane: vectors
 	$(SIGNOFF) run signoff/c2c_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_c2c_lane -j 6
 
-function-grades: vectors eco-src
+function-grades: eco-vectors
 	$(SIGNOFF) run signoff/susak_c2c_1100_eco1.toml --only lock,design --out $(BUILD)/signoff/ci_susak_c2c_1100_eco1 -j 2
 	$(SIGNOFF) run signoff/susak_c2c_1100.toml --only lock,design --out $(BUILD)/signoff/ci_susak_c2c_1100 -j 2
 	$(SIGNOFF) run signoff/c2c_lane_1100.toml --only lock,design --out $(BUILD)/signoff/ci_c2c_lane_1100 -j 2
 
-signoff-function: vectors eco-src
+signoff-function: eco-vectors
 	$(MAKE) --no-print-directory -j 4 function-top function-eco function-lane function-grades
 
 # EARLY RUNS
@@ -48,6 +48,6 @@ early-eco: eco-synth
 	$(SIGNOFF) run signoff/susak_c2c_eco1.toml --early $(ECO_NETLIST) --out $(BUILD)/signoff/ci_susak_c2c_eco1.early -j $(CI_CORES)
 	$(SIGNOFF) run signoff/susak_c2c_1100_eco1.toml --early $(ECO_NETLIST) --out $(BUILD)/signoff/ci_susak_c2c_1100_eco1.early -j $(CI_CORES)
 
-ci: model-test signoff-function bench-probes ci-flow test-check-floorplan test-check-abstract test-budget-report \
+ci: model-test eco-model-test signoff-function bench-probes ci-flow test-check-floorplan test-check-abstract test-budget-report \
   test-period-whatif test-eco-clock eq-lane test-checks early-lane early-top early-eco
 	@echo "ci: every step passed"

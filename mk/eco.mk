@@ -69,6 +69,7 @@ $(ECO_DIR)/final/6_final.gds: $(ECO_DIR)/eco.sha $(LANE_GDS)
 	$(call flow_script,susak_c2c,eco_apply.tcl,FLOW_VARIANT=$(ECO_VARIANT) \
 	  ECO_CONES=$(abspath $(ECO_DIR)/cones.txt) ECO_REPORT=$(abspath $(ECO_DIR)/eco_report.txt))
 	$(call flow,susak_c2c,do-6_report do-gds FLOW_VARIANT=$(ECO_VARIANT) LANE_GDS=$(abspath $(LANE_GDS)))
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(@D)/
 
 .PHONY: eco
@@ -130,7 +131,8 @@ views: eco-views
 # remakes the frozen top under these names.
 ECO_CHECK_VARS = TOP_RESULTS=$(ECO_RESULTS) TOP_VARIANT=$(ECO_VARIANT) CHECKS=$(ECO_DIR)/checks \
   FLAT_DIR=$(ECO_DIR)/flat FLAT_1000_DIR=$(ECO_DIR)/flat_1000 REPORT_DIR=$(ECO_DIR)/reports \
-  BENCH_DESIGN=designs/susak_c2c_eco1.json PROBES_FILE=$(ECO_SRC)/tb/c2c_tb_probes.sv
+  BENCH_DESIGN=designs/susak_c2c_eco1.json PROBES_FILE=$(ECO_SRC)/tb/c2c_tb_probes.sv \
+  PROBES_RUNS='$(PROBES_RUNS) tstat_wrap'
 eco_check = $(MAKE) --no-print-directory -o $(BUILD)/susak_c2c/final/6_final.gds $(ECO_CHECK_VARS) $(1)
 
 .PHONY: eco-flat-timing eco-own-checks eco-reports
@@ -138,7 +140,7 @@ eco-flat-timing: $(ECO_DIR)/final/6_final.gds
 	rm -rf $(ECO_DIR)/flat $(ECO_DIR)/flat_1000
 	$(call eco_check,flat-timing flat-timing-1000)
 
-eco-own-checks: eco-flat-timing check-eco-frozen eco-src vectors
+eco-own-checks: eco-flat-timing check-eco-frozen eco-vectors
 	@status=0; \
 	$(call eco_check,scan-top) || status=1; \
 	$(call eco_check,check-cells) || status=1; \
@@ -157,10 +159,10 @@ eco-reports: eco-flat-timing
 .PHONY: signoff-eco signoff-eco-1100 signoff-eco-1000
 signoff-eco: signoff-eco-1100 signoff-eco-1000
 
-signoff-eco-1100: eco check-eco-frozen eco-src vectors
+signoff-eco-1100: eco check-eco-frozen eco-vectors
 	$(SIGNOFF) run signoff/susak_c2c_1100_eco1.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
-signoff-eco-1000: eco check-eco-frozen eco-src vectors
+signoff-eco-1000: eco check-eco-frozen eco-vectors
 	$(SIGNOFF) run signoff/susak_c2c_eco1.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # CLOCK OF THE NEW FLOPS
@@ -177,3 +179,13 @@ test-eco-clock:
 	! python3 scripts/eco_clock.py --before tests/cases/eco_clock/before --after tests/cases/eco_clock/after \
 	  --def tests/cases/eco_clock/eco.def --report tests/cases/eco_clock/report.txt > $(BUILD)/eco_clock_case.log
 	grep '^FAIL' $(BUILD)/eco_clock_case.log | diff - tests/cases/eco_clock/expected.txt
+
+# VIEW CHANGES
+# The largest changes between the frozen top's timing views and the ECO'd
+# top's, corner by corner, for the integration notes.
+.PHONY: eco-view-changes
+eco-view-changes: views
+	@for corner in slow fast typical; do \
+	  python3 scripts/lib_compare.py --before $(TOP_VIEW_DIR)/susak_c2c_$$corner.lib \
+	    --after $(ECO_VIEW_DIR)/susak_c2c_$$corner.lib --show 6 || exit 1; \
+	done

@@ -10,5 +10,5 @@ own-checks: flat-timing flat-timing-1000 scan-lane scan-top xcheck bench-probes 
 reports: clock-report hold-classes risk-paths budget-report
 
 signoff: views clock-report-lane signoff-lane gds-top signoff-top own-checks reports \
-  signoff-eco eco-own-checks eco-reports eco-clock
+  signoff-eco eco-own-checks eco-reports eco-clock eco-view-changes
 	@echo "signoff: every step ran"
