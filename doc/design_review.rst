@@ -277,3 +277,151 @@ listed miss.
 
 The 1.1 GHz grade changed no RTL unit. It is the same RTL built for 909 ps,
 so it needed no design review of a unit; its physical changes are C10 to C12.
+
+ECO 1
+-----
+
+ECO 1 adds the read-only register ``TSTAT`` on release 1.1's routed top. Its
+plan was read by one reviewer before the work (E1 to E5), and the change
+itself, the specification with the RTL patch, by one other reviewer, who
+worked the cases below through the documents and the patched RTL in the
+simulator and timed the released layout (T1 to T9). The cases that held are
+listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - 32 scan flop clock pins (0.448 fF each) and their wire on one existing
+       leaf roughly double a BUFx4 leaf's load: about 37 ps slower at SS and
+       16 ps at FF, for every register on it, where the top's scan hops keep
+       2 to 6 ps of hold at FF.
+     - serious
+     - The new flops get a leaf buffer of their own, hung on the net that
+       feeds their neighbours' leaf, and every sink of that net counts as
+       touched.
+     - Flat hold in both modes at FF, ``make eco-clock``, the clock report of
+       the ECO'd layout
+   * - E2
+     - Upsizing a locked neighbour's driver (SDFHx1 to SDFHx2, one site
+       wider) either overlaps or moves it, which fails ``[frozen]``
+       placement, so "no start cell moves" and "repair by resizing" clash.
+     - serious
+     - Repair uses new cells and their sizes first, and only the ECO's nets
+       may take a buffer. A resized start cell that must move is listed
+       under ``except``, with the goal ``cells_moved <= cells_resized``.
+     - ``[frozen]`` and the goals of both ECO levels
+   * - E3
+     - The bound on cells added had no defined count, and two whole-top
+       syntheses at different thread counts differ by about 1% (110 cells),
+       so a rebuild renames the swept cells that ``except`` lists.
+     - serious
+     - The bound is 1.5 times the cells of the copied cones as the ECO script
+       counts them, and every synthesis and layout step runs on 14 threads.
+       Builds at ``NUM_CORES`` 4 and 8 give release 1.1's DEF.
+     - Run record of the frozen build at two thread settings,
+       ``make check-eco-frozen``
+   * - E4
+     - CI ran coverage and mutants on the frozen top, whose RTL and bench are
+       now locked, and only lock, design and bench on the ECO level, so the
+       RTL that ships had neither.
+     - serious
+     - Coverage and mutants run on ``susak_c2c_eco1``, the patched bench at
+       one grade, and both ``--early`` runs on the one patched netlist.
+     - CI, with its time in the release 1.2 record
+   * - E5
+     - The core samples ``TSTAT`` one cycle after the two-flop synchronizer,
+       which may take the request a cycle late, so a bench read "in the cycle
+       a count changes" cannot tell the rule from its opposite.
+     - serious
+     - The interface gives a window of two cycles. The bench checks a read
+       between the counts before and after an increment in the window, and
+       the rule inside the core is proved formally.
+     - ``make eco-formal``, the bench's ``TSTAT`` reads
+   * - T1
+     - The frozen bench on the patched RTL fails its ``ring`` run: the
+       address-error probe at 0x0303 now gets status done for its write and
+       its read. Nothing read ``TSTAT``, so any mutant of the counters
+       survives.
+     - serious
+     - A bench patch moves the probe to 0x0304, checks that a write to
+       0x0303 is ignored, and reads ``TSTAT`` in the tracking runs and after
+       resets.
+     - The ECO levels' bench, coverage and mutants
+   * - T2
+     - Counted from the ports, the clock reaches the request toggle about
+       0.1 ns after ``ring_clk`` and the synchronizer about 0.4 ns after
+       ``clk``, so for 10 to 18% of phases the take is one edge before the
+       stated ``k``.
+     - minor
+     - The read window is stated at the registers. From the ports a read is
+       placed within two consecutive cycles that begin within about three
+       cycles after the ring edge.
+     - ``make eco-formal`` (access two edges after the take), the bench on
+       the RTL
+   * - T3
+     - The interface cited a formal proof that did not exist.
+     - minor
+     - The proof was written (E5).
+     - ``make eco-formal`` and its mutants
+   * - T4
+     - The specification's synchronizer table left ``u_trk_stat`` off
+       ``rst_out_n[4]``, whose inverted copy feeds Newton gates directly, and
+       the counters add 32 reset loads.
+     - minor
+     - The table names ``u_trk_stat``. The ECO copies the counters' own
+       inverter from the fan-out register's output, so the Newton gates'
+       net gains no load.
+     - Flat timing at SS and FF of the ECO'd layout
+   * - T5
+     - A select in ``E + 18`` or ``E + 19`` does not cancel the update, which
+       comes to the lanes in ``E + 20``, while the specification said an
+       update not yet broadcast is cancelled.
+     - note
+     - The cutoff is the update entering the first broadcast station, a
+       select presented by ``E + 17``.
+     - The bench's cases at selects
+   * - T6
+     - The counts hold their value in the first cycle of the counters'
+       reset (core cycle 3 after ``rst_n`` falls) and are 0 from the next.
+     - note
+     - The interface states 0 from the cycle after the reset reaches them.
+     - ``make eco-formal`` (0 after every edge in reset)
+   * - T7
+     - A region load that the lanes take as an update at a row start is not
+       counted, while the specification said the copy station sees every
+       update that the lanes see.
+     - note
+     - The specification says every Newton update and no region load.
+     - The bench's ``regions`` run with ``TSTAT`` reads
+   * - T8
+     - Chain 16 ends on a Newton flop whose setup path has +75.3 ps at SS and
+       909 ps and loses it with about 15 fF more load, so stitching the new
+       flops there could cost the Newton class.
+     - note
+     - The ECO inserts the flops within a chain and passes over Newton,
+       broadcast and synchronizer flops.
+     - ``make scan-top`` on the ECO'd layout, flat setup at SS
+   * - T9
+     - An interval of 65,536 epochs less one cycle can hold 65,536
+       increments, which read as a difference of 0.
+     - note
+     - The interface bounds the interval at 65,535 epochs.
+     - The interface's read interval
+
+Cases that held under the change's review: the counts at selects presented
+from ``E + 4`` to ``E + 19``, the generation rule with row starts from
+``E - 2`` to ``E + 6``, ``CTRL`` writes with their access from ``E + 5`` to
+``E + 8``, a ring write to the active pitch granted in ``E + 6``, ``E + 7``,
+``E + 17`` and ``E + 18``, the late select, a core reset at ``E + 12`` with a
+step in flight, a ring reset alone, 46 reads across the crossing, writes to
+0x0302 and 0x0303, the address error above 0x0303, every update 12 cycles
+after its acceptance with neither event twice in 64 cycles, one fan-out
+register for the counters, the copy station and the bridge, and no load that
+reaches the input of a Newton or broadcast register.

@@ -207,8 +207,9 @@ reaches them (core cycle 4 after ``rst_n`` falls, 5 if late) until the first
 event after the reset ends, count up by one for each event below, and never saturate
 or clear: they wrap from 65,535 to 0. The host reads ``TSTAT`` twice and takes
 the differences modulo 2^16. ``ACCEPTS`` minus ``UPDATES`` over that interval
-is the number of accepted dumps that gave no step, give or take one step that
-is in flight at either read (see below).
+is the number of accepted dumps that gave no step or whose step a select
+cancelled, give or take one step that is in flight at either read (see
+below).
 
 Cycles are named from the epoch boundary ``E`` (the first cycle whose beats
 use the new values, two cycles before the ``res_trk_valid`` pulse of the
@@ -223,7 +224,8 @@ Count                      Event cycle, shown from      Event
                                                         ``E + 7``, when it leaves the second receive station, the
                                                         dumped generation and the generation of the pitch measured in
                                                         the epoch both equal the active generation, ``TRACK_EN`` is 1,
-                                                        and no region select is waiting or starting (below).
+                                                        and no region select presented in ``E + 6`` or earlier still
+                                                        waits (below).
 ``UPDATES``                ``E + 20``, ``E + 21``       The broadcast stations present a Newton update (not a region
                                                         load) to the lanes: ``bc_load`` of an update, in cycle
                                                         ``E + 20`` for the dump of ``E``, 15 cycles after ``sum_valid``.
@@ -255,8 +257,10 @@ A ring write to the active region's saved pitch acts as a select presented
 in the cycle in which the bridge's write to the pitch memory is granted. A ``CTRL``
 write takes effect in the cycle after its core access, so ``TRACK_EN`` is 1 in
 ``E + 7`` when the write that set it had its access in ``E + 6`` or earlier.
-A select waits from the cycle after it is presented until one cycle after the
-row start that takes its load (``STATUS[8]``). A select whose row start comes
+A write's access is placed as a read's (Read window below), counted from its
+last data word.
+A select waits from the cycle after it is presented up to and including the
+cycle after the row start that takes its load (``STATUS[8]``). A select whose row start comes
 before ``E + 6`` leaves the dump to the generation rule: the dump of ``E``
 is accepted only if that row start came by ``E - 1``.
 
