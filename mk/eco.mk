@@ -131,6 +131,7 @@ views: eco-views
 # remakes the frozen top under these names.
 ECO_CHECK_VARS = TOP_RESULTS=$(ECO_RESULTS) TOP_VARIANT=$(ECO_VARIANT) CHECKS=$(ECO_DIR)/checks \
   FLAT_DIR=$(ECO_DIR)/flat FLAT_1000_DIR=$(ECO_DIR)/flat_1000 REPORT_DIR=$(ECO_DIR)/reports \
+  REPORT_DEF=$(ECO_DIR)/final/6_final.def \
   BENCH_DESIGN=designs/susak_c2c_eco1.json PROBES_FILE=$(ECO_SRC)/tb/c2c_tb_probes.sv \
   PROBES_RUNS='$(PROBES_RUNS) tstat_wrap'
 eco_check = $(MAKE) --no-print-directory -o $(BUILD)/susak_c2c/final/6_final.gds $(ECO_CHECK_VARS) $(1)

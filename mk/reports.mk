@@ -8,6 +8,7 @@
 # This file is read before the Makefile sets the build folder.
 BUILD ?= build
 REPORT_DIR := $(BUILD)/susak_c2c/reports
+REPORT_DEF = $(BUILD)/susak_c2c/final/6_final.def
 REPORT_SESSIONS := func_slow func_fast shift_slow shift_fast
 report_mode = $(word 1,$(subst _, ,$(1)))
 report_corner = $(word 2,$(subst _, ,$(1)))
@@ -61,7 +62,7 @@ $(REPORT_DIR)/hold/buffers_%.tsv: FORCE
 
 hold-classes: flat-timing
 	$(MAKE) --no-print-directory -j2 $(HOLD_TABLES)
-	python3 scripts/hold_classes.py --dir $(REPORT_DIR)/hold --def $(BUILD)/susak_c2c/final/6_final.def \
+	python3 scripts/hold_classes.py --dir $(REPORT_DIR)/hold --def $(REPORT_DEF) \
 	  --flow-config flow/susak_c2c/config.mk --output $(REPORT_DIR)/hold_classes.txt \
 	  --generator "make hold-classes (scripts/hold_classes.tcl, scripts/hold_classes.py)"
 
