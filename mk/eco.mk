@@ -139,7 +139,7 @@ eco_check = $(MAKE) --no-print-directory -o $(BUILD)/susak_c2c/final/6_final.gds
 .PHONY: eco-flat-timing eco-own-checks eco-reports
 eco-flat-timing: $(ECO_DIR)/final/6_final.gds
 	rm -rf $(ECO_DIR)/flat $(ECO_DIR)/flat_1000
-	$(call eco_check,flat-timing flat-timing-1000)
+	$(call eco_check,-j 4 flat-timing flat-timing-1000)
 
 eco-own-checks: eco-flat-timing check-eco-frozen eco-vectors
 	@status=0; \
