@@ -134,7 +134,8 @@ ECO_CHECK_VARS = TOP_RESULTS=$(ECO_RESULTS) TOP_VARIANT=$(ECO_VARIANT) CHECKS=$(
   REPORT_DEF=$(ECO_DIR)/final/6_final.def \
   BENCH_DESIGN=designs/susak_c2c_eco1.json PROBES_FILE=$(ECO_SRC)/tb/c2c_tb_probes.sv \
   PROBES_RUNS='$(PROBES_RUNS) tstat_wrap'
-eco_check = $(MAKE) --no-print-directory -o $(BUILD)/susak_c2c/final/6_final.gds $(ECO_CHECK_VARS) $(1)
+eco_check = $(MAKE) --no-print-directory -o $(BUILD)/susak_c2c/final/6_final.gds -o vectors -o eco-vectors \
+  $(ECO_CHECK_VARS) $(1)
 
 .PHONY: eco-flat-timing eco-own-checks eco-reports
 eco-flat-timing: $(ECO_DIR)/final/6_final.gds
