@@ -81,10 +81,10 @@ OPENROAD ?= /usr/local/bin/openroad
 picture = $(call flow_script,$(1),save_image.tcl,IMAGE_STAGE=3_place IMAGE_FILE=$(abspath $(2)) OPENROAD_EXE=$(OPENROAD))
 
 # Fresh flow folder with the synthesized netlist and the SDC in place. The
-# later stages' results go with the folder, so their marks go too.
+# later stages' results go with the folder, and each later stage's mark
+# depends on the one before, so they are all made again.
 define flow_start
 rm -rf $(BUILD)/$(1)/orfs
-rm -f $(BUILD)/$(1)/cts.done $(BUILD)/$(1)/grt.done $(BUILD)/$(1)/route.done
 mkdir -p $(call flow_results,$(1))
 cp $(BUILD)/$(1)/synth/$(1).v $(call flow_results,$(1))/1_2_yosys.v
 cp constraints/$(1).sdc $(call flow_results,$(1))/1_2_yosys.sdc
@@ -279,7 +279,7 @@ $(BUILD)/c2c_lane/cts.sha: $(BUILD)/c2c_lane/place.done FORCE
 	$(call stamp,$(LANE_RESULTS)/3_place.odb $(LANE_STAGE_FLOW) flow/scripts/post_cts.tcl \
 	  flow/scripts/c2c_lane_pre_cts.tcl flow/scripts/c2c_lane_post_cts.tcl,)
 
-$(BUILD)/c2c_lane/cts.done: $(BUILD)/c2c_lane/cts.sha
+$(BUILD)/c2c_lane/cts.done: $(BUILD)/c2c_lane/cts.sha $(BUILD)/c2c_lane/place.done
 	rm -f $(LANE_RESULTS)/[456]_* $(BUILD)/c2c_lane/grt.done $(BUILD)/c2c_lane/route.done
 	$(call flow,c2c_lane,cts)
 	touch $@
@@ -289,7 +289,7 @@ cts-lane: $(BUILD)/c2c_lane/cts.done
 $(BUILD)/c2c_lane/grt.sha: $(BUILD)/c2c_lane/cts.done FORCE
 	$(call stamp,$(LANE_RESULTS)/4_cts.odb $(LANE_STAGE_FLOW) $(wildcard flow/scripts/c2c_lane_grt*.tcl),)
 
-$(BUILD)/c2c_lane/grt.done: $(BUILD)/c2c_lane/grt.sha
+$(BUILD)/c2c_lane/grt.done: $(BUILD)/c2c_lane/grt.sha $(BUILD)/c2c_lane/cts.done
 	rm -f $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_* $(BUILD)/c2c_lane/route.done
 	$(call flow,c2c_lane,grt)
 	python3 flow/scripts/congestion_map.py --guides $(LANE_RESULTS)/route.guide \
@@ -301,7 +301,7 @@ grt-lane: $(BUILD)/c2c_lane/grt.done
 $(BUILD)/c2c_lane/route.sha: $(BUILD)/c2c_lane/grt.done FORCE
 	$(call stamp,$(LANE_RESULTS)/5_1_grt.odb $(LANE_STAGE_FLOW) $(wildcard flow/scripts/c2c_lane_route*.tcl),)
 
-$(BUILD)/c2c_lane/route.done: $(BUILD)/c2c_lane/route.sha
+$(BUILD)/c2c_lane/route.done: $(BUILD)/c2c_lane/route.sha $(BUILD)/c2c_lane/grt.done
 	rm -f $(LANE_RESULTS)/5_2_* $(LANE_RESULTS)/5_3_* $(LANE_RESULTS)/5_route* $(LANE_RESULTS)/6_*
 	$(call flow,c2c_lane,route)
 	touch $@
@@ -368,7 +368,7 @@ $(BUILD)/susak_c2c/cts.sha: $(BUILD)/susak_c2c/place.done FORCE
 	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_STAGE_FLOW) tools/layout.mk flow/scripts/post_cts.tcl \
 	  flow/scripts/susak_c2c_pre_cts.tcl flow/scripts/susak_c2c_post_cts.tcl flow/scripts/susak_c2c_clock.tcl,)
 
-$(BUILD)/susak_c2c/cts.done: $(BUILD)/susak_c2c/cts.sha
+$(BUILD)/susak_c2c/cts.done: $(BUILD)/susak_c2c/cts.sha $(BUILD)/susak_c2c/place.done
 	rm -f $(TOP_RESULTS)/[456]_* $(BUILD)/susak_c2c/grt.done $(BUILD)/susak_c2c/route.done
 	$(call flow,susak_c2c,cts $(TOP_CTS_TOOL_VARS))
 	touch $@
@@ -379,7 +379,7 @@ $(BUILD)/susak_c2c/grt.sha: $(BUILD)/susak_c2c/cts.done FORCE
 	$(call stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_STAGE_FLOW) flow/scripts/susak_c2c_clock.tcl \
 	  $(wildcard flow/scripts/susak_c2c_grt*.tcl),)
 
-$(BUILD)/susak_c2c/grt.done: $(BUILD)/susak_c2c/grt.sha
+$(BUILD)/susak_c2c/grt.done: $(BUILD)/susak_c2c/grt.sha $(BUILD)/susak_c2c/cts.done
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(BUILD)/susak_c2c/route.done
 	$(call flow,susak_c2c,grt)
 	touch $@
@@ -389,7 +389,7 @@ grt-top: $(BUILD)/susak_c2c/grt.done
 $(BUILD)/susak_c2c/route.sha: $(BUILD)/susak_c2c/grt.done FORCE
 	$(call stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_STAGE_FLOW),)
 
-$(BUILD)/susak_c2c/route.done: $(BUILD)/susak_c2c/route.sha
+$(BUILD)/susak_c2c/route.done: $(BUILD)/susak_c2c/route.sha $(BUILD)/susak_c2c/grt.done
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
 	$(call flow,susak_c2c,route)
 	touch $@
