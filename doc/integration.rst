@@ -7,13 +7,16 @@ its deserializer, sends four result lanes to its receiver, and is loaded and
 read over the register ring. The block comes in two speed grades, 1.0 GHz and
 1.1 GHz, from one layout. The figures below come from the release 1.1 run
 (``runs/2026-12-24-release-1.1.rst``), unless a line names another run.
+Release 1.2 hands over the top after ECO 1, whose changes for the chip are
+listed under ECO 1 below.
 
 Hand-off views
 --------------
 
-``make views`` writes both levels' views from the routed databases, into
-``build/c2c_lane/views`` and ``build/susak_c2c/views``. The chip needs only
-the top's.
+``make views`` writes the views of the lane, of the frozen top and of the
+ECO'd top from their routed databases, into ``build/c2c_lane/views``,
+``build/susak_c2c/views`` and ``build/eco1/views``. The chip needs only the
+ECO'd top's, which replace release 1.1's.
 
 ==============================  ==========================================================
 File                            Content
@@ -268,7 +271,38 @@ The block has 19 chains: four in each lane (``scan_in[4K..4K+3]``), two on
 while both clocks are stopped. It holds the lanes' clock gates open. The
 scan flops have only an inverted output, so a chain with an odd number of
 flops inverts. Each lane's chains hold 1,199 or 1,200 flops, the top's core
-chains 1,685 and 1,686, and the ring chain 209.
+chains 1,717 and 1,686 after ECO 1 (1,685 and 1,686 in release 1.1), and
+the ring chain 209.
+
+ECO 1
+-----
+
+ECO 1 adds one read-only register, ``TSTAT`` at ring address 0x0303, which
+counts the Newton updates broadcast to the lanes and the epoch dumps accepted
+for a step (the interface document's Tracker statistics). It was made on
+release 1.1's routed top by a scripted ECO (``runs/2026-12-24-eco1.rst``).
+For the chip:
+
+* The register ring's address map gains ``TSTAT``. 0x0303 answered with the
+  address error before and now reads the counts, and a write there is
+  ignored with status done. The host should read ``TSTAT`` at least every
+  4 ms at 1.0 GHz and every 3.6 ms at 1.1 GHz.
+* The outline, every pin, the blockages and the M9 straps are unchanged.
+  The ECO'd top's abstract reads back equal to release 1.0's, and its LEF
+  is the same file as release 1.1's.
+* The lanes are unchanged, and so are their views.
+* The top's chain 16 grows from 1,685 to 1,717 flops, since the 32 counter
+  flops join it. The other chains keep their lengths, and the parity of
+  every chain is unchanged.
+* The top's timing views move by a few picoseconds on the ring outputs and
+  a scan input, where the router took new tracks beside the ECO's nets. The
+  largest changes, all far inside the 5 ns ring budgets and the scan
+  budgets, are ``ring_out_data[1]``'s clock-to-output (+10.1 ps at SS,
+  +3.8 ps at FF) and ``scan_in[16]``'s hold constraint (+4.4 ps at SS,
+  +2.1 ps at FF). ``make eco-view-changes`` lists them.
+* Clock insertion and flat skew stay 424.8 ps and 56.5 ps at SS, 239.9 ps
+  and 41.6 ps at FF, and the lanes' clock pins see the same latency.
+* Power and drop are given in the release 1.2 record.
 
 Estimates and what was not checked
 ----------------------------------
