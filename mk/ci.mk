@@ -16,15 +16,16 @@ model-test: vectors
 # the lock. Coverage and mutants judge the patched RTL and bench that ship,
 # at the 1.0 GHz grade, and the other grades check their lock and design
 # description. The four runs go side by side, since each is bound by its
-# longest simulation.
+# longest simulation. The ECO top gets the most threads, since its mutants
+# repeat the 4.2-million-cycle wrap run.
 function-top: vectors
-	$(SIGNOFF) run signoff/susak_c2c.toml --only lock,design,bench --out $(BUILD)/signoff/ci_susak_c2c -j 3
+	$(SIGNOFF) run signoff/susak_c2c.toml --only lock,design,bench --out $(BUILD)/signoff/ci_susak_c2c -j 2
 
 function-eco: eco-vectors
-	$(SIGNOFF) run signoff/susak_c2c_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_susak_c2c_eco1 -j 6
+	$(SIGNOFF) run signoff/susak_c2c_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_susak_c2c_eco1 -j 8
 
 function-lane: vectors
-	$(SIGNOFF) run signoff/c2c_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_c2c_lane -j 6
+	$(SIGNOFF) run signoff/c2c_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_c2c_lane -j 4
 
 function-grades: eco-vectors
 	$(SIGNOFF) run signoff/susak_c2c_1100_eco1.toml --only lock,design --out $(BUILD)/signoff/ci_susak_c2c_1100_eco1 -j 2
