@@ -302,7 +302,9 @@ For the chip:
   +2.1 ps at FF). ``make eco-view-changes`` lists them.
 * Clock insertion and flat skew stay 424.8 ps and 56.5 ps at SS, 239.9 ps
   and 41.6 ps at FF, and the lanes' clock pins see the same latency.
-* Power and drop are given in the release 1.2 record.
+* Power on the workload rises by 0.1 mW at either grade, to 165.7 mW at
+  1.1 GHz and 160.6 mW at 1.0 GHz (estimates), and the top's static drop
+  stays 1.34% and 1.31%.
 
 Estimates and what was not checked
 ----------------------------------

@@ -191,3 +191,8 @@ eco-view-changes: views
 	  python3 scripts/lib_compare.py --before $(TOP_VIEW_DIR)/susak_c2c_$$corner.lib \
 	    --after $(ECO_VIEW_DIR)/susak_c2c_$$corner.lib --show 6 || exit 1; \
 	done
+
+# PICTURE
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final/6_final.gds
+	$(call top_picture,6_final,$(ECO_DIR)/susak_c2c_eco1_final.png,FLOW_VARIANT=$(ECO_VARIANT))

@@ -239,3 +239,26 @@ rests on the SRAMs' typical-only timing, are estimates.
      - 0
      - 26,346 and 14,075
      - 2026-12-24-release-1.1.rst
+   * - frozen build at NUM_CORES 4 and 8 with 14 pinned threads
+     - 2720d2b
+     - both
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - DEF equal to release 1.1's
+     - 2026-12-24-eco1-threads.rst
+   * - ECO 1 on release 1.1's routed top, recording runs of both ECO levels
+     - 6fb27a1
+     - susak_c2c_eco1, susak_c2c_1100_eco1
+     - ECO, sign-off, own checks
+     - 1.1: top +19.8, flat +15.7; 1.0: top +110.8, flat +106.7
+     - 0
+     - top +5.5, flat +6.1
+     - 0
+     - 0
+     - 14,571 (759 added, 263 removed)
+     - 2026-12-24-eco1.rst
+
