@@ -119,12 +119,12 @@ The new flops' clock
 ``make eco-clock`` in the release 1.2 run, from the clock tables of both
 tops (late arrival at the clock pins):
 
-=======  ========================  ==============================  ==========
-Corner   New flops                 Neighbours on ``clkbuf_leaf_8``  Means
-=======  ========================  ==============================  ==========
-SS       414.8 to 416.3 ps         417.7 to 419.5 ps               -2.9 ps
-FF       227.3 to 229.0 ps         229.0 to 231.0 ps               -1.7 ps
-=======  ========================  ==============================  ==========
+=======  ========================  ================================  ==========
+Corner   New flops                 Neighbours on ``clkbuf_leaf_8``   Means
+=======  ========================  ================================  ==========
+SS       414.8 to 416.3 ps         417.7 to 419.5 ps                 -2.9 ps
+FF       227.3 to 229.0 ps         229.0 to 231.0 ps                 -1.7 ps
+=======  ========================  ================================  ==========
 
 Of the 22,807 clock pins that both tops have, none moved by more than
 5.3 ps at SS and 3.0 ps at FF (``u_trk_region/clamp_recipe[38]``). The
