@@ -261,4 +261,14 @@ rests on the SRAMs' typical-only timing, are estimates.
      - 0
      - 14,571 (759 added, 263 removed)
      - 2026-12-24-eco1.rst
-
+   * - release 1.2: clean clone, empty build, --release (SIGNOFF PASS at all six levels)
+     - 900b814
+     - six levels
+     - GDS, ECO, sign-off, own checks
+     - 1.1: top +19.8, flat +15.7; 1.0: top +110.8, flat +106.7
+     - 0
+     - lane +11.8, top +5.5, flat +6.1
+     - 0
+     - 0
+     - 26,346 and 14,571
+     - 2026-12-24-release-1.2.rst
