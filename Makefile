@@ -451,8 +451,5 @@ signoff-top-1000: gds-top vectors
 clean:
 	rm -rf $(BUILD)/c2c_lane $(BUILD)/susak_c2c
 
-# ECO 1 on the routed top
 include mk/eco.mk
-include mk/eco_bench.mk
-include mk/eco_checks.mk
--include tools/eco_checks.mk
+include mk/formal.mk

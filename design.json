@@ -27,6 +27,7 @@
   "rtl/trk_region.sv",
   "rtl/ring_station.sv",
   "rtl/ring_bridge.sv",
+  "rtl/trk_stat.sv",
   "rtl/susak_c2c.sv"
  ],
  "inc": [],
@@ -76,7 +77,8 @@
    "+test=regions",
    "+test=ring",
    "+test=resets",
-   "+test=xcheck"
+   "+test=xcheck",
+   "+test=tstat_wrap"
   ]
  },
  "spec": "doc/spec.rst",

@@ -2,8 +2,8 @@
 # The README's test command. Each step fails the run on its own.
 CI_CORES ?= 14
 
-.PHONY: ci vectors model-test signoff-function early-lane early-top early-eco \
-  function-top function-eco function-lane function-grades
+.PHONY: ci vectors model-test signoff-function early-lane early-top \
+  function-top function-lane function-grades
 
 vectors:
 	python3 -m model.gen_vectors
@@ -12,28 +12,22 @@ model-test: vectors
 	python3 -m pytest -q model/tests
 
 # FUNCTION
-# The frozen top's RTL and bench are locked, so its bench runs as a check of
-# the lock. Coverage and mutants judge the patched RTL and bench that ship,
-# at the 1.0 GHz grade, and the other grades check their lock and design
-# description. The four runs go side by side, since each is bound by its
-# longest simulation. The ECO top gets the most threads, since its mutants
-# repeat the 4.2-million-cycle wrap run.
+# Coverage and mutants judge both levels at the 1.0 GHz grade, and the other
+# grades check their lock and design description. The runs go side by side,
+# since each is bound by its longest simulation. The top gets the most
+# threads, since its mutants repeat the 4.2-million-cycle wrap run.
 function-top: vectors
-	$(SIGNOFF) run signoff/susak_c2c.toml --only lock,design,bench --out $(BUILD)/signoff/ci_susak_c2c -j 2
-
-function-eco: eco-vectors
-	$(SIGNOFF) run signoff/susak_c2c_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_susak_c2c_eco1 -j 8
+	$(SIGNOFF) run signoff/susak_c2c.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_susak_c2c -j 8
 
 function-lane: vectors
 	$(SIGNOFF) run signoff/c2c_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_c2c_lane -j 4
 
-function-grades: eco-vectors
-	$(SIGNOFF) run signoff/susak_c2c_1100_eco1.toml --only lock,design --out $(BUILD)/signoff/ci_susak_c2c_1100_eco1 -j 2
+function-grades: vectors
 	$(SIGNOFF) run signoff/susak_c2c_1100.toml --only lock,design --out $(BUILD)/signoff/ci_susak_c2c_1100 -j 2
 	$(SIGNOFF) run signoff/c2c_lane_1100.toml --only lock,design --out $(BUILD)/signoff/ci_c2c_lane_1100 -j 2
 
-signoff-function: eco-vectors
-	$(MAKE) --no-print-directory -j 4 function-top function-eco function-lane function-grades
+signoff-function: vectors
+	$(MAKE) --no-print-directory -j 3 function-top function-lane function-grades
 
 # EARLY RUNS
 early-lane: ci-flow
@@ -44,11 +38,6 @@ early-top: synth-top
 	$(SIGNOFF) run signoff/susak_c2c.toml --early $(BUILD)/susak_c2c/synth/susak_c2c.v --out $(BUILD)/signoff/ci_susak_c2c.early -j $(CI_CORES)
 	$(SIGNOFF) run signoff/susak_c2c_1100.toml --early $(BUILD)/susak_c2c/synth/susak_c2c.v --out $(BUILD)/signoff/ci_susak_c2c_1100.early -j $(CI_CORES)
 
-# Both ECO levels judge the one patched netlist.
-early-eco: eco-synth
-	$(SIGNOFF) run signoff/susak_c2c_eco1.toml --early $(ECO_NETLIST) --out $(BUILD)/signoff/ci_susak_c2c_eco1.early -j $(CI_CORES)
-	$(SIGNOFF) run signoff/susak_c2c_1100_eco1.toml --early $(ECO_NETLIST) --out $(BUILD)/signoff/ci_susak_c2c_1100_eco1.early -j $(CI_CORES)
-
-ci: model-test eco-model-test signoff-function bench-probes ci-flow test-check-floorplan test-check-abstract test-budget-report \
-  test-period-whatif test-eco-clock eq-lane test-checks early-lane early-top early-eco
+ci: model-test signoff-function bench-probes ci-flow test-check-floorplan test-check-abstract test-budget-report \
+  test-period-whatif test-eco-clock eq-lane test-checks early-lane early-top
 	@echo "ci: every step passed"

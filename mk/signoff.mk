@@ -1,10 +1,10 @@
 # SIGN-OFF
-# Every level from the RTL to GDS, the ECO included, the sign-off command on
+# Every level from the RTL to GDS, the sign-off command on
 # each, and the project's own checks of what it does not measure. Run as
 # make -k signoff so that every step reports even when an earlier one fails.
 .PHONY: signoff signoff-levels signoff-checks own-checks reports
 
-own-checks: flat-timing flat-timing-1000 scan-lane scan-top xcheck bench-probes check-cells
+own-checks: flat-timing flat-timing-1000 scan-lane scan-top xcheck bench-probes check-cells tstat-formal
 
 # Reports of the routed design, committed from the release run
 reports: clock-report hold-classes risk-paths budget-report
@@ -12,18 +12,17 @@ reports: clock-report hold-classes risk-paths budget-report
 # The sign-off runs go one level at a time, the lanes first, since each top
 # takes its lanes' power and verdict from their runs. The own checks and
 # reports read only built files, so they run beside them.
-SIGNOFF_ORDER := c2c_lane_1100 c2c_lane susak_c2c_1100 susak_c2c susak_c2c_1100_eco1 susak_c2c_eco1
+SIGNOFF_ORDER := c2c_lane_1100 c2c_lane susak_c2c_1100 susak_c2c
 
-signoff-levels: vectors eco-vectors
+signoff-levels: vectors
 	@status=0; for level in $(SIGNOFF_ORDER); do \
 	  echo "$(SIGNOFF) run signoff/$$level.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; exit $$status
 
-signoff-checks: vectors eco-vectors
-	$(MAKE) --no-print-directory -k -o vectors -o eco-vectors own-checks reports eco-own-checks eco-reports \
-	  eco-clock eco-view-changes
+signoff-checks: vectors
+	$(MAKE) --no-print-directory -k -o vectors own-checks reports
 
-signoff: views clock-report-lane gds-top eco check-eco-frozen eco-vectors
-	$(MAKE) --no-print-directory -k -j 2 -o vectors -o eco-vectors signoff-levels signoff-checks
+signoff: views clock-report-lane gds-top vectors
+	$(MAKE) --no-print-directory -k -j 2 -o vectors signoff-levels signoff-checks
 	@echo "signoff: every step ran"

@@ -30,6 +30,23 @@ COMMIT = 24
 # Target offset from C when a neighbour lag is the largest, in 2^-16 pixel.
 NEIGHBOUR_STEP = (1 << (FRACTION_BITS - 1)) + (1 << (FRACTION_BITS - 6))
 
+# TRACKER STATISTICS
+# Cycles after the boundary E at which the dump of the epoch ending there is
+# judged, the cycles from which each count shows it, and the window in which
+# a select cancels its update
+ACCEPT_CYCLE = 7
+ACCEPT_SHOWN = 9
+UPDATE_SHOWN = 21
+CANCEL_FIRST = 7
+CANCEL_LAST = 17
+ACCEPTS = 1
+UPDATES = 2
+
+# A ring write to the active saved pitch acts as a select when it reaches the
+# pitch memory, which the model only bounds by this many cycles after the
+# bench starts it. Counts that depend on it are listed as unsure.
+RING_REACH = 600
+
 # RING ADDRESSES
 RECIPE_BASE = 0x0000
 PITCH_BASE = 0x0100
@@ -420,6 +437,10 @@ class C2CModel:
         self.switches = []
         self.steps = []
         self.offset = None
+        self.selected = []
+        self.ring_loads = []
+        self.accepted = {}
+        self.stats = []
 
     # ring and region selects
     def ring_write(self, offset, address, data):
@@ -429,6 +450,7 @@ class C2CModel:
             region = address - PITCH_BASE
             self.pitches[region] = data & PITCH_MASK
             if region == self.active.region:
+                self.ring_loads.append(offset)
                 self.load_region(offset, region)
         elif COEF_BASE <= address < COEF_BASE + PHASES:
             taps = self.taps
@@ -442,6 +464,7 @@ class C2CModel:
             raise ValueError("address %04x not modelled" % address)
 
     def select(self, offset, region):
+        self.selected.append(offset)
         self.pitches[self.active.region] = self.tracked & PITCH_MASK
         self.load_region(offset, region)
 
@@ -515,6 +538,48 @@ class C2CModel:
                     self.tracked = new
                     self.pending[start + EPOCH] = Active(
                         new, self.table[phase(new)], self.active.generation, self.active.region)
+
+        self.count_stats(offset)
+
+    # TSTAT events
+    def ring_near(self, first, last):
+        return any(ring <= last and ring + RING_REACH > first for ring in self.ring_loads)
+
+    def count_stats(self, offset):
+        start = offset - ACCEPT_CYCLE
+        if is_boundary(start) and epoch_of(start) - 1 in self.dumps:
+            self.accept(start)
+        start = offset - CANCEL_LAST - 1
+        if start in self.accepted:
+            self.update(start)
+
+    def accept(self, start):
+        # A load at a row start up to E + 5 leaves the dump an old generation,
+        # and a select whose row start comes later still waits in E + 7.
+        judged = start + ACCEPT_CYCLE
+        switched = any(start <= switch <= judged for switch in self.switches)
+        waiting = self.waiting is not None and self.waiting_since < judged
+        accepted = bool(self.track_enable) and not switched and not waiting
+        unsure = self.ring_near(judged, judged)
+        if accepted or unsure:
+            self.stats.append((start + ACCEPT_SHOWN, ACCEPTS, unsure))
+            self.accepted[start] = (unsure, self.recipe)
+
+    def update(self, start):
+        unsure, recipe = self.accepted.pop(start)
+        (minus, centre, plus, count), pitch = self.dumps[epoch_of(start) - 1]
+        if recipe is not None:
+            taken = newton_step(minus, centre, plus, count, pitch, recipe) is not None
+        else:
+            # No recipe was loaded yet, which only matters when there are products.
+            taken = count > 0
+            unsure = unsure or count > 0
+        first = start + CANCEL_FIRST
+        last = start + CANCEL_LAST
+        cancelled = any(first <= select <= last for select in self.selected)
+        unsure = unsure or self.ring_near(first, last)
+        if taken and (unsure or not cancelled):
+            self.stats.append((start + UPDATE_SHOWN, UPDATES, unsure))
 
     # queries for the stimulus builder
     def busy(self):

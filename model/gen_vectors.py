@@ -17,6 +17,7 @@ STIM_DIGITS = 31
 LANE_DIGITS = 28
 TRK_DIGITS = 17
 RINGOP_DIGITS = 28
+TSTAT_DIGITS = 10
 
 # A ring write to the active region's saved pitch reaches the core after an
 # unknown number of ring cycles, so the stream stays idle this long after the
@@ -346,6 +347,12 @@ class Scenario:
             for offset, address, data in self.ringops:
                 handle.write(hex_line((offset << 80) | (address << 64) | data, RINGOP_DIGITS))
             handle.write(end_line(RINGOP_DIGITS))
+        with open(os.path.join(path, "exp_tstat.hex"), "w") as handle:
+            handle.write(head)
+            for offset, kind, unsure in self.model.stats:
+                if 0 < offset <= self.end:
+                    handle.write(hex_line((offset << 8) | (kind << 4) | int(unsure), TSTAT_DIGITS))
+            handle.write(end_line(TSTAT_DIGITS))
 
     def summary(self):
         beats = sum(len(lane.results) for lane in self.model.lanes)

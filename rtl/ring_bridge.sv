@@ -37,7 +37,8 @@ module ring_bridge
   input  logic                sticky_perr,
   input  logic                sticky_old_gen,
   input  logic [PITCH_W-1:0]  tracked_pitch,
-  input  logic [GEN_W-1:0]    active_gen
+  input  logic [GEN_W-1:0]    active_gen,
+  input  logic [31:0]         tstat
 );
 
   localparam logic [1:0] STATUS_DONE      = 2'd0;
@@ -51,6 +52,7 @@ module ring_bridge
   localparam logic [2:0] TARGET_STATUS = 3'd4;
   localparam logic [2:0] TARGET_TRACK  = 3'd5;
   localparam logic [2:0] TARGET_NONE   = 3'd6;
+  localparam logic [2:0] TARGET_TSTAT  = 3'd7;
 
   localparam logic [2:0] STATE_IDLE    = 3'd0;
   localparam logic [2:0] STATE_ACCESS  = 3'd1;
@@ -143,6 +145,8 @@ module ring_bridge
       decoded = TARGET_STATUS;
     end else if (req_addr == 16'h0302) begin
       decoded = TARGET_TRACK;
+    end else if (req_addr == 16'h0303) begin
+      decoded = TARGET_TSTAT;
     end else begin
       decoded = TARGET_NONE;
     end
@@ -174,6 +178,9 @@ module ring_bridge
       end
       TARGET_STATUS: begin
         register_value = {53'd0, sticky_old_gen, sticky_perr, waiting, active_id};
+      end
+      TARGET_TSTAT: begin
+        register_value = {32'd0, tstat};
       end
       default: begin
         register_value = {34'd0, active_gen, tracked_pitch};
@@ -208,7 +215,8 @@ module ring_bridge
   logic is_register;
 
   assign is_memory   = (target == TARGET_RECIPE) || (target == TARGET_PITCH) || (target == TARGET_COEF);
-  assign is_register = (target == TARGET_CTRL) || (target == TARGET_STATUS) || (target == TARGET_TRACK);
+  assign is_register = (target == TARGET_CTRL) || (target == TARGET_STATUS) || (target == TARGET_TRACK)
+                    || (target == TARGET_TSTAT);
 
   always_ff @(posedge clk) begin
     if (!ring_rst_seen_n) begin

@@ -272,6 +272,8 @@ module susak_c2c
   logic                sticky_clear;
   logic                sticky_perr;
   logic                sticky_old_gen;
+  logic                accepted;
+  logic [31:0]         tstat;
 
   logic                total_valid;
   logic [TSUM_W-1:0]   total_lo;
@@ -373,7 +375,8 @@ module susak_c2c
     .total_hi       (total_hi),
     .total_count    (total_count),
     .sticky_perr    (sticky_perr),
-    .sticky_old_gen (sticky_old_gen)
+    .sticky_old_gen (sticky_old_gen),
+    .accepted       (accepted)
   );
 
   // NEWTON STEP
@@ -427,6 +430,18 @@ module susak_c2c
     .copy_pitch    (copy_pitch),
     .copy_id       (copy_id),
     .copy_recipe   (copy_recipe)
+  );
+
+  // STATISTICS
+  // On the tracker's reset copy, counting from the registers of the adder
+  // tree and the copy station.
+  trk_stat u_trk_stat (
+    .clk         (clk),
+    .rst_n       (core_rst_n[4]),
+    .accepted    (accepted),
+    .copy_load   (copy_load),
+    .copy_region (copy_region),
+    .tstat       (tstat)
   );
 
   // REGIONS
@@ -629,7 +644,8 @@ module susak_c2c
     .sticky_perr      (sticky_perr),
     .sticky_old_gen   (sticky_old_gen),
     .tracked_pitch    (tracked_pitch),
-    .active_gen       (active_gen)
+    .active_gen       (active_gen),
+    .tstat            (tstat)
   );
 
   // SCAN

@@ -24,7 +24,8 @@ module trk_sum
   output logic [TSUM_W-1:0]       total_hi,
   output logic [TCOUNT_W-1:0]     total_count,
   output logic                    sticky_perr,
-  output logic                    sticky_old_gen
+  output logic                    sticky_old_gen,
+  output logic                    accepted       // pair_valid: a dump accepted in the cycle before
 );
 
   localparam int SUM_PAIR_W = SUM_W + 1;
@@ -132,6 +133,8 @@ module trk_sum
     total_hi    <= {1'b0, pair_hi[0]} + {1'b0, pair_hi[1]};
     total_count <= {1'b0, pair_count[0]} + {1'b0, pair_count[1]};
   end
+
+  assign accepted = pair_valid;
 
   // LANE AGREEMENT
   always_ff @(posedge clk) begin

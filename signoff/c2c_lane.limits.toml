@@ -29,3 +29,9 @@ macro_mw = { fakeram_256x64 = 2.0 }
 [[goal]]
 figure = "die_area_um2"
 max = 18700
+
+# Release 1.3 draws at least 20% less than release 1.2's lane (35.25 mW) at
+# TT on the workload run.
+[[goal]]
+figure = "power_mw"
+max = 28.19

@@ -64,3 +64,9 @@ min = 8.0
 [[goal]]
 figure = "die_area_um2"
 max = 107400
+
+# Release 1.3 draws at least 20% less than release 1.2 (160.60 mW) at TT on
+# the workload run.
+[[goal]]
+figure = "power_mw"
+max = 128.47

@@ -66,3 +66,9 @@ min = 8.8
 [[goal]]
 figure = "die_area_um2"
 max = 107400
+
+# Release 1.3 draws at least 20% less than release 1.2 (165.70 mW) at TT on
+# the workload run.
+[[goal]]
+figure = "power_mw"
+max = 132.56

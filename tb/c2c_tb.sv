@@ -189,7 +189,8 @@ module c2c_tb;
       "ring":       return 7;
       "resets":     return 8;
       "xcheck":     return 9;
-      default:      return 10;
+      "tstat_wrap": return 10;
+      default:      return 11;
     endcase
   endfunction
 
@@ -207,6 +208,7 @@ module c2c_tb;
   `include "c2c_tb_ring.svh"
   `include "c2c_tb_drive.svh"
   `include "c2c_tb_files.svh"
+  `include "c2c_tb_tstat.svh"
   `include "c2c_tb_tests.svh"
 
   // WATCHDOG
@@ -232,6 +234,7 @@ module c2c_tb;
       "ring":       test_ring();
       "resets":     test_resets();
       "xcheck":     test_xcheck();
+      "tstat_wrap": test_tstat_wrap();
       default:      fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

@@ -125,6 +125,7 @@
   int epoch_count [4];
   int epoch_pitch [4];
   int pred [4];                               // -1 no step, -2 not computed
+  bit pred_clamped [4];                       // the predicted step was clamped to the recipe's range
 
   initial begin
     for (int k = 0; k < 128; k++) begin
@@ -207,6 +208,7 @@
       epoch_count[i] = 0;
       epoch_pitch[i] = 0;
       pred[i] = -2;
+      pred_clamped[i] = 1'b0;
     end
   end
 
@@ -354,6 +356,7 @@
     for (int i = 0; i < 4; i++) begin
       pred[i] = -2;
     end
+    tstat_flush();
     disturb();
   endtask
 
@@ -408,6 +411,7 @@
     // CHECK
     check_unknown();
     check_trk(c);
+    tstat_step(c);
     for (int l = 0; l < LANES; l++) begin
       check_lane(l, c);
     end
@@ -474,6 +478,7 @@
         saved_known[trk_region] = 1'b0;
       end
       select_begin(int'(in_rgn_id), c, c);
+      tstat_select(c, c);
     end
   endtask
 
@@ -546,8 +551,10 @@
     end
     if (is_rl) begin
       gate_region_load(c - K_TRK, 1'b1);
+      tstat_region_load(c - K_TRK, 1'b1, pitch);
     end else if (c == load_pulse && load_maybe) begin
       gate_region_load(c - K_TRK, 1'b0);
+      tstat_region_load(c - K_TRK, 1'b0, pitch);
     end
     if (!epoch_due && !is_rl) begin
       fail($sformatf("res_trk_valid at no epoch pulse and no region load (region %0d pitch %s)", region, fixed_str(pitch)));
@@ -1140,5 +1147,6 @@
     end
     diff = target - a;
     step = diff >>> g;
+    pred_clamped[(n + 2) % 4] = (clamp_pitch(a + step, recipe_active) != a + step);
     return clamp_pitch(a + step, recipe_active);
   endfunction

@@ -141,13 +141,16 @@
     if (file_exists({base, "ringops.hex"})) begin
       $readmemh({base, "ringops.hex"}, file_ringops);
     end
+    tstat_file_load(base);
 
     // CONFIGURATION
+    tstat_hold++;
     i = 0;
     while (i < CFG_MAX && file_config[i][79:64] != 16'hffff) begin
       ring_write(int'(file_config[i][79:64]), file_config[i][63:0]);
       i++;
     end
+    tstat_hold--;
     $display("scenario %s: %0d configuration writes", name, i);
 
     // ALIGNMENT ON A STATUS PULSE
@@ -223,6 +226,7 @@
     if (file_status[file_status_next][67:36] != 32'hffffffff) begin
       fail($sformatf("status pulse at scenario offset %0d never came", int'(file_status[file_status_next][67:36])));
     end
+    tstat_file_close();
     file_active = 1'b0;
     $display("scenario %s: %0d stimulus cycles, %0d result beats and %0d status pulses compared",
              name, i, file_beats, file_pulses);

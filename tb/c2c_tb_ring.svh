@@ -15,6 +15,7 @@
   localparam int A_CTRL = 32'h0300;
   localparam int A_STATUS = 32'h0301;
   localparam int A_TRACK = 32'h0302;
+  localparam int A_TSTAT = 32'h0303;
 
   // RING MONITOR STATE
   bit ring_in_reset = 1'b0;
@@ -41,6 +42,13 @@
   int ring_timeout = RING_TIMEOUT;
   int frame_start_ring = 0;                   // ring cycles of the header and of the closing idle word
   int frame_close_ring = 0;                   // of the last frame driven
+  bit ring_lock = 1'b0;                       // a request is open, so another process waits
+  int tstat_hold = 0;                         // ring phases that the background reads leave alone
+  bit request_open = 1'b0;                    // the last request's frame is driven, its access not yet placed
+  int request_kind = 0;
+  int request_addr = 0;
+  logic [63:0] request_data = '0;
+  int request_access = 0;                     // first of the two core cycles that hold the last request's access
 
   initial begin
     for (int i = 0; i < 16; i++) begin
@@ -215,6 +223,31 @@
     status = int'(words[9:8]);
   endtask
 
+  // ACCESS WINDOW
+  // The station starts a request at the ring edge that ends the second ring
+  // cycle after its last word, and the core access is in the second or third
+  // core cycle after the first clk edge that follows. This runs beside the
+  // requests, since every request is written out where it is called.
+  initial begin
+    realtime edge_time;
+    forever begin
+      wait (request_open);
+      @(negedge ring_in_valid);
+      repeat (2) begin
+        @(posedge ring_clk);
+      end
+      edge_time = $realtime;
+      @(posedge clk);
+      if ($realtime == edge_time) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+      request_access = cycle + 2;
+      request_open = 1'b0;
+      tstat_request(request_kind, request_addr, request_data);
+    end
+  end
+
   // One request with its response.
   task automatic ring_request(input int kind, input int hop, input int addr, input logic [63:0] data,
                               output int status, output logic [63:0] rdata);
@@ -236,12 +269,19 @@
       words[5] = data[63:48];
       n = 6;
     end
+    while (ring_lock) begin
+      @(negedge ring_clk);
+    end
+    ring_lock = 1'b1;
+    tstat_request_begin(kind, addr, data);
     count_before = ring_resets;
     ring_waiting = 1'b1;
     ring_requests++;
     ring_drive(words, n, 1'b0);
     ring_wait(ring_timeout, count_before, status, resp, len);
     ring_waiting = 1'b0;
+    ring_lock = 1'b0;
+    tstat_response(status);
     rdata = resp[79:16];
     if (status == ST_NONE) begin
       return;
@@ -294,7 +334,9 @@
         saved_known[r] = 1'b1;
         if (r == trk_region && !core_in_reset && !select_pending) begin
           select_begin(r, start, cycle);
+          tstat_ring_select(start, cycle);
         end
+        tstat_ring_close();
       end
       if (addr >= A_COEF && addr < A_COEF + 128) begin
         coef_wr_done[addr - A_COEF] = cycle;
@@ -310,6 +352,7 @@
       end
       if (addr >= A_PITCH && addr < A_PITCH + 256) begin
         saved_known[addr - A_PITCH] = 1'b0;
+        tstat_ring_close();
       end
       if (addr >= A_COEF && addr < A_COEF + 128) begin
         coef_known[addr - A_COEF] = 1'b0;

@@ -54,6 +54,7 @@
   endtask
 
   task automatic finish_run();
+    tstat_reader_stop();
     drain();
     core_idle(16);
     ring_idle(4);
@@ -66,6 +67,7 @@
     if (gate_on) begin
       $display("clock gates: %0d lane edges judged, %0d delivered, %0d of them under scan_en", gate_judged, gate_delivered, gate_scan_edges);
     end
+    tstat_report();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -74,8 +76,22 @@
     $finish;
   endtask
 
+  // Stops the background reads, reads once more and asks for enough judged reads.
+  task automatic tstat_finish(input int reads, input int exact);
+    tstat_reader_stop();
+    tstat_check();
+    expect_min(tstat_judged, reads, "TSTAT reads");
+    expect_min(tstat_exact, exact, "exact TSTAT reads");
+  endtask
+
   function automatic logic [63:0] plain_recipe();
     return recipe_word(P_MIN, P_MAX, 2, 5, 64);
+  endfunction
+
+  // A range of one pitch, so that tracking takes a step in every epoch with
+  // products and the phase, and with it the coefficient row, stays put.
+  function automatic logic [63:0] pinned_recipe(input int pitch);
+    return recipe_word(pitch, pitch, 2, 31, 0);
   endfunction
 
   // WORKLOAD
@@ -93,6 +109,7 @@
     real rate;
     max_cycles = 52000;
     start_up();
+    tstat_reader_start(150, 900);
     run_scenario("workload");
     drain();
     from = first_res + 2 * EPOCH;
@@ -123,6 +140,8 @@
       fail($sformatf("throughput %0.3f Gpixel/s with tracking on, 8.0 needed", rate));
     end
     expect_min(beats_checked, 60000, "result beats");
+    tstat_finish(20, 20);
+    tstat_expect_cases(11'b000_0000_0011);
   endtask
 
   // PITCH ENDS
@@ -132,6 +151,7 @@
     int beats;
     max_cycles = 54000;
     start_up();
+    tstat_reader_start(150, 900);
     run_scenario("pitch_ends");
     pitches[0] = 16.0;
     pitches[1] = 16.5;
@@ -162,6 +182,8 @@
     $display("FIGURE latency_cycles %0d", latency_max);
     expect_min(latency_checked, 200, "latencies");
     expect_min(refs_checked, 2000, "beats with references");
+    tstat_finish(20, 20);
+    tstat_expect_cases(11'b000_0000_1000);
   endtask
 
   // TRACKING
@@ -188,8 +210,9 @@
 
   task automatic test_track();
     logic [63:0] rec;
-    max_cycles = 86000;
+    max_cycles = 96000;
     start_up();
+    tstat_reader_start(150, 900);
     run_scenario("track");
     rec = recipe_word(500, 540, 1, 5, 64);
     setup_region(R0 + 1, to_fixed(517.3), rec);
@@ -210,8 +233,35 @@
       ring_write(A_PITCH + R0 + 5 + (i % 2), 64'(to_fixed((i % 2 == 0) ? 517.75 - 0.02 * i : 516.85 + 0.02 * i)));
       track_phase(R0 + 5 + (i % 2), 517.3, 0.0, 1, 560);
     end
+
+    // TRACK_EN CLEARED WHILE A STEP IS ON ITS WAY
+    // CTRL is toggled at random while rows flow, until an accepted step has
+    // been broadcast after its TRACK_EN was cleared.
+    tstat_hold++;
+    fork
+      track_phase(R0 + 1, 517.3, 0.0, 1, 4000);
+      begin
+        for (int i = 0; i < 16 && tstat_cases[4] < 2; i++) begin
+          core_wait(60 + next_random(200));
+          ring_write(A_CTRL, 64'h0);
+          core_wait(20 + next_random(100));
+          ring_write(A_CTRL, 64'h1);
+        end
+      end
+    join
+    tstat_hold--;
     drain();
     expect_min(steps_checked, 400, "tracker steps");
+    tstat_expect_cases(11'b011_1101_0011);
+
+    // WRITES TO TSTAT CHANGE NOTHING
+    tstat_reader_stop();
+    tstat_check();
+    tstat_write(64'h0);
+    tstat_check();
+    tstat_write('1);
+    tstat_check();
+    tstat_finish(40, 40);
   endtask
 
   // FLAT FIELD
@@ -220,6 +270,7 @@
     int drift;
     max_cycles = 66000;
     start_up();
+    tstat_reader_start(150, 900);
     run_scenario("flat");
     seed = to_fixed(517.3);
     setup_region(R0 + 1, seed, recipe_word(P_MIN, P_MAX, 2, 4, 64));
@@ -242,6 +293,8 @@
       fail($sformatf("flat field moved the pitch from %s to %s", fixed_str(seed), fixed_str(trk_pitch)));
     end
     expect_min(steps_checked, 400, "tracker steps");
+    tstat_finish(30, 30);
+    tstat_expect_cases(11'b000_0000_0010);
   endtask
 
   // SLEW
@@ -249,6 +302,7 @@
     logic [63:0] rec;
     max_cycles = 69000;
     start_up();
+    tstat_reader_start(150, 900);
     run_scenario("slew");
     rec = recipe_word(P_MIN, P_MAX, 0, 5, 32);
     setup_region(R0 + 1, to_fixed(2045.0), rec);
@@ -263,12 +317,15 @@
     track_phase(R0 + 4, 16.5, 0.0, 3, 300);
     drain();
     expect_min(steps_checked, 300, "tracker steps");
+    tstat_finish(30, 30);
+    tstat_expect_cases(11'b000_1100_0111);
   endtask
 
   // GAPS, ROWS AND DRAINS
   task automatic test_gaps();
     max_cycles = 43000;
     start_up();
+    tstat_reader_start(150, 900);
     run_scenario("gaps");
     setup_region(R0 + 1, to_fixed(40.0), plain_recipe());
     setup_region(R0 + 2, to_fixed(63.5), plain_recipe());
@@ -322,6 +379,8 @@
     core_idle(1);
     drain();
     expect_min(beats_checked, 5000, "result beats");
+    tstat_finish(12, 12);
+    tstat_expect_cases(11'b000_0000_1000);
   endtask
 
   // REGIONS
@@ -330,6 +389,7 @@
     int region;
     max_cycles = 76000;
     start_up();
+    tstat_reader_start(150, 900);
     run_scenario("regions");
     rec = recipe_word(16, 40, 1, 5, 16);
     setup_region(R0 + 2, to_fixed(20.3), rec);
@@ -418,6 +478,8 @@
     drain();
     ring_write(A_CTRL, 64'h0);
     expect_min(region_loads, 70, "region loads");
+    tstat_finish(20, 20);
+    tstat_expect_cases(11'b010_1110_0011);
   endtask
 
   // RING
@@ -521,6 +583,7 @@
     ring_expect(A_CTRL, 64'h0, '1);
     expect_status(64'h0, 64'h600);
     ring_expect(A_TRACK, 64'(P_RESET_FIX), '1);
+    tstat_check();
 
     // EVERY MEMORY AT ITS ENDS
     foreach (bad[i]) begin
@@ -553,6 +616,10 @@
     ring_write(A_CTRL, 64'h0);
     ring_write(A_TRACK, {$urandom, $urandom});
     ring_expect(A_TRACK, 64'(P_RESET_FIX), '1);
+    tstat_write('1);
+    tstat_check();
+    tstat_write(64'h0001_0001);
+    tstat_check();
     expect_status(64'h0, 64'h600);
     ring_write(A_STATUS, '1);
     expect_status(64'h0, 64'h600);
@@ -560,7 +627,7 @@
     // ADDRESS ERRORS
     bad[0] = 32'h0280;
     bad[1] = 32'h02ff;
-    bad[2] = 32'h0303;
+    bad[2] = 32'h0304;
     bad[3] = 32'h03ff;
     bad[4] = 32'h0400;
     bad[5] = 32'h0500;
@@ -674,6 +741,7 @@
     switch_region(3, 40);
     core_idle(1);
     drain();
+    tstat_finish(4, 4);
   endtask
 
   // RESETS
@@ -890,13 +958,22 @@
     int status;
     logic [63:0] got;
     logic [63:0] value;
-    setup_region(1, to_fixed(40.0), plain_recipe());
+    int updates_before;
+    setup_region(1, to_fixed(40.0), pinned_recipe(40));
     setup_region(2, to_fixed(70.0), plain_recipe());
     load_phase(to_fixed(40.0), 1'b1);
     ring_write(A_COEF + 0, random_row());
     switch_region(1, 60);
 
     // CORE RESET IN MID-TRAFFIC
+    // Tracking is on before it, so both counts must start again from 0.
+    updates_before = int'(tstat_total[KIND_UPDATES]);
+    ring_write(A_CTRL, 64'h1);
+    core_idle(LEAD);
+    drive_row(160, 0, 1);
+    core_idle(2 * EPOCH);
+    tstat_check();
+    expect_min(int'(tstat_total[KIND_UPDATES]) - updates_before, 1, "updates before the core reset");
     fork
       begin
         for (int i = 0; i < 4; i++) begin
@@ -921,6 +998,7 @@
     join
     reset_wait_epoch();
     drain();
+    tstat_check();
 
     // A REQUEST WHILE THE CORE IS IN RESET
     fork
@@ -1020,7 +1098,11 @@
     // BOTH RESETS TOGETHER IN MID-TRAFFIC
     // Every register shows its reset value afterwards, the sticky parity
     // error among them.
-    ring_write(A_CTRL, 64'h2);
+    setup_region(1, to_fixed(40.0), pinned_recipe(40));
+    switch_region(1, 60);
+    ring_write(A_CTRL, 64'h3);
+    core_idle(2 * EPOCH);
+    tstat_check();
     fork
       begin
         for (int i = 0; i < 2; i++) begin
@@ -1052,6 +1134,7 @@
     ring_expect(A_CTRL, 64'h0, '1);
     expect_status(64'h0, 64'h600);
     ring_expect(A_TRACK, 64'(P_RESET_FIX), '1);
+    tstat_check();
     ring_expect(A_RECIPE + 1, recipe[1], '1);
     setup_region(1, to_fixed(40.0), plain_recipe());
     switch_region(1, 60);
@@ -1075,6 +1158,7 @@
     switch_region(1, 60);
     core_idle(1);
     drain();
+    tstat_check();
   endtask
 
   // The second pass takes every assertion one cycle late and every release
@@ -1105,6 +1189,9 @@
     switch_region(1, 60);
     first_accesses();
     skew_set(1'b0, 1'b0, 1'b0);
+    tstat_finish(10, 10);
+    tstat_expect_cases(11'b100_0000_0101);
+    expect_min(tstat_cases[10], 20, "core resets");
   endtask
 
   // SCAN ENABLE
@@ -1145,8 +1232,42 @@
     core_idle(40);
     expect_status(64'h0, 64'h600);
     ring_expect(A_TRACK, 64'(P_RESET_FIX), '1);
+    tstat_check();
     drive_row(20, 0, 1);
     core_idle(1);
     drain();
     expect_min(beats_checked, 60, "result beats");
+  endtask
+
+  // TSTAT WRAP
+  // Every epoch carries one row at pitch 16 in a region whose range is 16 to
+  // 16, so every dump is accepted and gives a step that is clamped back to 16.
+  // Both counts pass 32,768 and wrap at 65,536.
+  localparam int WRAP_EPOCHS = 65800;
+
+  task automatic test_tstat_wrap();
+    max_cycles = WRAP_EPOCHS * EPOCH + 30000;
+    start_up();
+    setup_region(R0 + 1, to_fixed(16.0), recipe_word(16, 16, 0, 31, 0));
+    load_phase(to_fixed(16.0), 1'b0);
+    ring_write(A_CTRL, 64'h1);
+    pix_mode = MODE_RANDOM;
+    pulse_select(R0 + 1);
+    core_idle(LEAD + 2);
+    tstat_check();
+    tstat_reader_start(3000, 9000);
+    for (int i = 0; i < WRAP_EPOCHS; i++) begin
+      drive_row(16, 0, 1);
+      core_idle(EPOCH - 16);
+    end
+    tstat_reader_stop();
+    drain();
+    core_idle(2 * EPOCH);
+    tstat_check();
+    tstat_write('1);
+    tstat_check();
+    expect_min(int'(tstat_total[KIND_ACCEPTS]), 65540, "accepted dumps");
+    expect_min(int'(tstat_total[KIND_UPDATES]), 65540, "updates");
+    expect_min(tstat_exact, 300, "exact TSTAT reads");
+    tstat_expect_cases(11'b000_0000_0101);
   endtask

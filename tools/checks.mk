@@ -11,8 +11,8 @@ CHECK_CELL_LEFS = $(foreach vt,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_2
 CHECK_SRAM_LEFS = $(CHECK_LEF_DIR)/fakeram_256x64.lef $(CHECK_LEF_DIR)/fakeram7_128x64.lef
 CHECK_LANE_LEF = $(BUILD)/c2c_lane/views/c2c_lane.lef
 CHECK_LEFS = $(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS)
-# TOP_VARIANT names the top's flow variant that the checks judge (eco1 for
-# the ECO'd top).
+# TOP_VARIANT names the top's flow variant that the checks judge (an ECO's,
+# for example).
 TOP_VARIANT ?= base
 check_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/$(if $(filter susak_c2c,$(1)),$(TOP_VARIANT),base)
 lef_args = $(foreach lef,$(1),--lef $(lef))

@@ -1,10 +1,10 @@
 # BENCH WITH PROBES
-# The ten bench runs again with tb/c2c_tb_probes.sv, which checks the lane
+# The bench runs again with tb/c2c_tb_probes.sv, which checks the lane
 # clock gates and skews the reset synchronizers. Sign-off compiles the bench
 # without it, since its bench must not look inside the design.
 PROBES = $(CHECKS)/probes
 PROBES_FILE ?= tb/c2c_tb_probes.sv
-PROBES_RUNS ?= workload pitch_ends track flat slew gaps regions ring resets xcheck
+PROBES_RUNS ?= workload pitch_ends track flat slew gaps regions ring resets xcheck tstat_wrap
 PROBES_TIMEOUT ?= 600
 
 .PHONY: bench-probes test-bench-probes
