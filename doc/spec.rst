@@ -226,6 +226,14 @@ register is the only logic on the SRAM output path and there is no bank
 select mux. Returns are checked against the tag, so a stale return after the
 head has moved or the ring was flushed is harmless.
 
+Each bank has its own clock gate, enabled by its request flop (the ``ce``
+that the bank is given), so the bank takes an edge only in a cycle with an
+access. Between accesses its read data hold, as they do with ``ce`` low, and
+a slot only ever loads in the cycle after an access. Each ring slot has a
+clock gate enabled by its own load, and the registered write word one
+enabled by ``wr_valid``. Each of these registers keeps its load condition
+inside, so a gate that stays open changes power and nothing else.
+
 * Near group: two rings of four words, one for each row context. The output
   row's ring is headed at the word of its next pair. The input row's ring
   fetches its first four words as soon as they are written, so the pixel tap
@@ -304,6 +312,11 @@ a held one. A load with any other generation is ignored, since it was sent
 before a region load took effect. A load presented in the cycle of the
 ``pix_sol`` beat that takes a held region load is judged against the new
 generation.
+
+The shadow, held and active value sets each have a clock gate on the free
+branch, enabled by the set's own load: the reset, an update or a commit for
+the shadow, a region load for the held set, and the reset, a commit or an
+epoch for the active set.
 
 The datapath branch of the lane clock (``gclk`` in ``c2c_lane``) stops when
 the lane has nothing left to do. The port registers, the broadcast capture,
@@ -502,6 +515,15 @@ the response's data are held stable across the crossing. In the core domain
 the bridge shares the three memories with the tracker, and the tracker always
 wins: a ring access waits for the first cycle that the tracker leaves free.
 
+Each memory's port enables the SRAM in a cycle with a tracker access or a
+ring request (``mem_ce`` in ``trk_memport``), and the SRAM's clock gate takes
+the same signal. The gate must take the edge of the access itself, since the
+tracker reads a coefficient row in the cycle after the pitch is known and the
+ring reads the word in its grant cycle, so no register stands between
+``mem_ce`` and the gate. Its path into the gate is timed as a clock gating
+check of its own (see Clock gates). The port's read register loads in every
+cycle and sees the SRAM's held data between accesses.
+
 Tracker statistics
 ~~~~~~~~~~~~~~~~~~
 
@@ -665,11 +687,52 @@ is built. In the lane a bank's clock pin sits at the far end of the bank, up a
 channel with no rows, so hanging it on a register net either made it late or
 slowed every register on that net. The banks are instead fed by a short branch
 off the datapath clock gate's output: one buffer per bank group beside the
-gate and one below each bank, sized so that the banks arrive about 30 ps ahead
-of the register mean. The routed lane has its registers at 224 ps (SS) and
+gate, and below each bank its clock gate and a buffer, sized so that the banks
+arrive about 30 ps ahead of the register mean. The routed lane has its registers at 224 ps (SS) and
 120 ps (FF) after its pin, with a spread of 27 ps and 23 ps, and its banks
 28 to 38 ps ahead at SS. The early banks help the SRAM read path and the hold
 checks at the SRAM inputs at FF.
+
+Clock gates. Every SRAM and every register group that loads rarely has a
+clock gate of its own, a ``c2c_icg`` instance in the RTL with its test pin on
+``scan_en``. A gate delivers edge ``n`` exactly when its enable is high in
+cycle ``n``. The registers behind a gate keep their load condition, so a gate
+held open costs power and changes nothing else. Synthesis infers no gates,
+since a gate outside the RTL would have no test pin on ``scan_en`` and would
+break the scan chains through it. The lane's datapath gate is the only
+ICGx2 of a lane, because the testbench's gate probe binds to that cell. Every
+other gate is an ICGx3, resized in the layout where its branch needs it.
+
+=======================================  ==================================  ==========================
+Gate                                     Enable                              Clocks
+=======================================  ==================================  ==========================
+``u_linebuf/u_near_k``, ``u_far_k``      the bank's request flop             one bank (8 per lane)
+``u_linebuf/g_near_ring[r].g_slot[i]``   return of bank ``i`` to ring ``r``  one near slot, 58 flops
+``u_linebuf/g_far_slot[i]``              return to far slot ``i``            one far slot, 57 flops
+``u_linebuf/u_wdata_icg``                ``wr_valid``                        the write word, 52 flops
+``u_coef/u_shadow_icg``                  reset, update or commit             the shadow set
+``u_coef/u_active_icg``                  reset, commit or epoch              the active set
+``u_coef/u_held_icg``                    region load                         the held set
+``u_recipe_mem``, ``u_pitch_mem``,       ``mem_ce`` of the memory's port     one SRAM
+``u_coef_mem``
+=======================================  ==================================  ==========================
+
+Each enable is timed at its gate as a clock gating setup and hold check, a
+timing class of its own in the risk paths and hold classes. A bank gate's
+enable is a flop, so it has the cycle less the lead of the bank's gate over
+the registers. A top SRAM gate's enable is combinational from
+``update_valid``, the region logic and the bridge state, so it has one cycle
+less the SRAM gate's lead over the band registers.
+
+In the lane each bank gate sits below its bank's pin channel, beside the
+buffer that it drives, and the bank group's branch buffer beside the datapath
+gate drives the gates. A gate at the far end of a bank's clock wire, in place
+of that buffer, would be about 80 ps slower and would turn the banks' lead
+into a lag. At the top each SRAM gate taps the register tree net that leaves
+room for the gate, its buffer and their wires, beside that net's driver, and
+drives a buffer beside the SRAM's clock pin. The slot and value set gates are
+sinks of the tree builder's tree, and their registers get a subtree of their
+own below them.
 
 Scan. Full scan with SDFH flops. Each lane has four chains on
 ``scan_in[3:0]``, the top has two core chains (16 and 17) and one ``ring_clk``

@@ -74,6 +74,7 @@ module c2c_lane
   lane_coef u_coef (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .bc_load     (bc_load),
     .bc_epoch    (bc_epoch),
     .bc_gen      (bc_gen),
@@ -188,6 +189,7 @@ module c2c_lane
   lane_linebuf u_linebuf (
     .clk           (gclk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .wr_valid      (wr_valid),
     .wr_word       (wr_word),
     .wr_data       (wr_data),

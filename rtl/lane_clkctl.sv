@@ -32,7 +32,9 @@ module lane_clkctl (
 
   assign enable = !rst_n || busy || pending || (hold != '0);
 
-  c2c_icg u_icg (
+  c2c_icg #(
+    .DRIVE (2)
+  ) u_icg (
     .clk     (clk),
     .en      (enable),
     .test_en (scan_en),

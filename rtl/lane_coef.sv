@@ -4,6 +4,7 @@ module lane_coef
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // BROADCAST
   input  logic                     bc_load,
@@ -87,49 +88,86 @@ module lane_coef
   assign update = load_q && (gen_q == gen_now);
   assign region = load_q && (gen_q == gen_now + 1'b1);
 
-  always_ff @(posedge clk) begin
+  // VALUE SET CLOCKS
+  // Each set loads a few times an epoch, so each has a clock gate enabled
+  // by its own load, the reset included.
+  logic shadow_load;
+  logic active_load;
+  logic shadow_clk;
+  logic active_clk;
+  logic held_clk;
+
+  assign shadow_load = !rst_n || update || commit;
+  assign active_load = !rst_n || commit || epoch_q;
+
+  c2c_icg u_shadow_icg (
+    .clk     (clk),
+    .en      (shadow_load),
+    .test_en (scan_en),
+    .gclk    (shadow_clk)
+  );
+
+  c2c_icg u_active_icg (
+    .clk     (clk),
+    .en      (active_load),
+    .test_en (scan_en),
+    .gclk    (active_clk)
+  );
+
+  c2c_icg u_held_icg (
+    .clk     (clk),
+    .en      (region),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  // The region values also replace the shadow, so a later epoch cannot
+  // bring back an update of the old generation.
+  always_ff @(posedge shadow_clk) begin
     if (!rst_n) begin
       shadow_pitch <= PITCH_INT_W'(P_RESET);
       shadow_round <= 1'b0;
       shadow_coef <= UNIT_ROW;
-      held_valid <= 1'b0;
-      active_pitch <= PITCH_INT_W'(P_RESET);
-      active_round <= 1'b0;
-      active_coef <= UNIT_ROW;
-      active_gen <= '0;
-    end else begin
-      // The region values also replace the shadow, so a later epoch cannot
-      // bring back an update of the old generation.
-      if (update) begin
-        shadow_pitch <= pitch_q;
-        shadow_round <= round_q;
-        shadow_coef <= coef_q;
-      end else if (commit) begin
-        shadow_pitch <= held_pitch;
-        shadow_round <= held_round;
-        shadow_coef <= held_coef;
-      end
-
-      if (region) begin
-        held_valid <= 1'b1;
-      end else if (commit) begin
-        held_valid <= 1'b0;
-      end
-
-      if (commit) begin
-        active_pitch <= held_pitch;
-        active_round <= held_round;
-        active_coef <= held_coef;
-        active_gen <= held_gen;
-      end else if (epoch_q) begin
-        active_pitch <= shadow_pitch;
-        active_round <= shadow_round;
-        active_coef <= shadow_coef;
-      end
+    end else if (update) begin
+      shadow_pitch <= pitch_q;
+      shadow_round <= round_q;
+      shadow_coef <= coef_q;
+    end else if (commit) begin
+      shadow_pitch <= held_pitch;
+      shadow_round <= held_round;
+      shadow_coef <= held_coef;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (region) begin
+      held_valid <= 1'b1;
+    end else if (commit) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge active_clk) begin
+    if (!rst_n) begin
+      active_pitch <= PITCH_INT_W'(P_RESET);
+      active_round <= 1'b0;
+      active_coef <= UNIT_ROW;
+      active_gen <= '0;
+    end else if (commit) begin
+      active_pitch <= held_pitch;
+      active_round <= held_round;
+      active_coef <= held_coef;
+      active_gen <= held_gen;
+    end else if (epoch_q) begin
+      active_pitch <= shadow_pitch;
+      active_round <= shadow_round;
+      active_coef <= shadow_coef;
+    end
+  end
+
+  always_ff @(posedge held_clk) begin
     if (region) begin
       held_pitch <= pitch_q;
       held_round <= round_q;

@@ -4,6 +4,7 @@ module lane_linebuf
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   // WRITE
   input  logic                                   wr_valid,
@@ -179,6 +180,19 @@ module lane_linebuf
     end
     near_req_ring_q <= near_rd_ring;
     far_req_hi_q <= far_rd_hi;
+  end
+
+  // WRITE DATA CLOCK
+  logic wdata_clk;
+
+  c2c_icg u_wdata_icg (
+    .clk     (clk),
+    .en      (wr_valid),
+    .test_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     if (wr_valid) begin
       wdata_q <= wr_data;
     end
@@ -189,14 +203,14 @@ module lane_linebuf
 
   assign wdata_word = {{(WORD_W - LINE_W){1'b0}}, wdata_q};
 
-  c2c_sram_256x64 u_near_0 (.clk(clk), .ce(near_ce[0]), .we(bank_we[0]), .addr(near_addr[0]), .wdata(wdata_word), .rdata(near_rdata[0]));
-  c2c_sram_256x64 u_near_1 (.clk(clk), .ce(near_ce[1]), .we(bank_we[1]), .addr(near_addr[1]), .wdata(wdata_word), .rdata(near_rdata[1]));
-  c2c_sram_256x64 u_near_2 (.clk(clk), .ce(near_ce[2]), .we(bank_we[2]), .addr(near_addr[2]), .wdata(wdata_word), .rdata(near_rdata[2]));
-  c2c_sram_256x64 u_near_3 (.clk(clk), .ce(near_ce[3]), .we(bank_we[3]), .addr(near_addr[3]), .wdata(wdata_word), .rdata(near_rdata[3]));
-  c2c_sram_256x64 u_far_0 (.clk(clk), .ce(far_ce[0]), .we(bank_we[0]), .addr(far_addr[0]), .wdata(wdata_word), .rdata(far_rdata[0]));
-  c2c_sram_256x64 u_far_1 (.clk(clk), .ce(far_ce[1]), .we(bank_we[1]), .addr(far_addr[1]), .wdata(wdata_word), .rdata(far_rdata[1]));
-  c2c_sram_256x64 u_far_2 (.clk(clk), .ce(far_ce[2]), .we(bank_we[2]), .addr(far_addr[2]), .wdata(wdata_word), .rdata(far_rdata[2]));
-  c2c_sram_256x64 u_far_3 (.clk(clk), .ce(far_ce[3]), .we(bank_we[3]), .addr(far_addr[3]), .wdata(wdata_word), .rdata(far_rdata[3]));
+  c2c_sram_256x64 u_near_0 (.clk(clk), .test_en(scan_en), .ce(near_ce[0]), .we(bank_we[0]), .addr(near_addr[0]), .wdata(wdata_word), .rdata(near_rdata[0]));
+  c2c_sram_256x64 u_near_1 (.clk(clk), .test_en(scan_en), .ce(near_ce[1]), .we(bank_we[1]), .addr(near_addr[1]), .wdata(wdata_word), .rdata(near_rdata[1]));
+  c2c_sram_256x64 u_near_2 (.clk(clk), .test_en(scan_en), .ce(near_ce[2]), .we(bank_we[2]), .addr(near_addr[2]), .wdata(wdata_word), .rdata(near_rdata[2]));
+  c2c_sram_256x64 u_near_3 (.clk(clk), .test_en(scan_en), .ce(near_ce[3]), .we(bank_we[3]), .addr(near_addr[3]), .wdata(wdata_word), .rdata(near_rdata[3]));
+  c2c_sram_256x64 u_far_0 (.clk(clk), .test_en(scan_en), .ce(far_ce[0]), .we(bank_we[0]), .addr(far_addr[0]), .wdata(wdata_word), .rdata(far_rdata[0]));
+  c2c_sram_256x64 u_far_1 (.clk(clk), .test_en(scan_en), .ce(far_ce[1]), .we(bank_we[1]), .addr(far_addr[1]), .wdata(wdata_word), .rdata(far_rdata[1]));
+  c2c_sram_256x64 u_far_2 (.clk(clk), .test_en(scan_en), .ce(far_ce[2]), .we(bank_we[2]), .addr(far_addr[2]), .wdata(wdata_word), .rdata(far_rdata[2]));
+  c2c_sram_256x64 u_far_3 (.clk(clk), .test_en(scan_en), .ce(far_ce[3]), .we(bank_we[3]), .addr(far_addr[3]), .wdata(wdata_word), .rdata(far_rdata[3]));
 
   // READ RETURN
   always_ff @(posedge clk) begin
@@ -242,17 +256,47 @@ module lane_linebuf
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      for (int i = 0; i < NEAR_SLOTS; i++) begin
-        if (near_ret_q[i] && (near_ret_ring_q[i] == 1'(r))) begin
+  // RING SLOT CLOCKS
+  // A slot loads once for each word that its bank returns to it, so each
+  // slot has a clock gate of its own, enabled by exactly that load.
+  for (genvar r = 0; r < 2; r++) begin : g_near_ring
+    for (genvar i = 0; i < NEAR_SLOTS; i++) begin : g_slot
+      logic load;
+      logic slot_clk;
+
+      assign load = near_ret_q[i] && (near_ret_ring_q[i] == 1'(r));
+
+      c2c_icg u_icg (
+        .clk     (clk),
+        .en      (load),
+        .test_en (scan_en),
+        .gclk    (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        if (load) begin
           near_data[r][i] <= near_rdata[i][LINE_W-1:0];
           near_tag[r][i] <= near_ret_row_q[i];
         end
       end
     end
-    for (int i = 0; i < FAR_SLOTS; i++) begin
-      if (far_ret_q[i % BANKS] && (far_ret_hi_q[i % BANKS] == (i >= BANKS))) begin
+  end
+
+  for (genvar i = 0; i < FAR_SLOTS; i++) begin : g_far_slot
+    logic load;
+    logic slot_clk;
+
+    assign load = far_ret_q[i % BANKS] && (far_ret_hi_q[i % BANKS] == (i >= BANKS));
+
+    c2c_icg u_icg (
+      .clk     (clk),
+      .en      (load),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (load) begin
         far_data[i] <= far_rdata[i % BANKS][LINE_W-1:0];
         far_tag[i] <= far_ret_row_q[i % BANKS][ROW_W-1:1];
       end

@@ -516,6 +516,7 @@ module susak_c2c
 
   c2c_sram_256x64 u_recipe_mem (
     .clk   (clk),
+    .test_en (scan_en),
     .ce    (recipe_ce),
     .we    (recipe_we),
     .addr  (recipe_addr),
@@ -546,6 +547,7 @@ module susak_c2c
 
   c2c_sram_256x64 u_pitch_mem (
     .clk   (clk),
+    .test_en (scan_en),
     .ce    (pitch_ce),
     .we    (pitch_we),
     .addr  (pitch_addr),
@@ -576,6 +578,7 @@ module susak_c2c
 
   c2c_sram_128x64 u_coef_mem (
     .clk   (clk),
+    .test_en (scan_en),
     .ce    (coef_ce),
     .we    (coef_we),
     .addr  (coef_addr),

@@ -27,10 +27,10 @@ proc clock_buffer {name master input x y} {
   return $buffer
 }
 
-# CLOCK GATE
-set sources [lsort -unique [lmap pin $::bank_clock_pins {lindex $pin 1}]]
+# DATAPATH GATE
+set sources [lsort -unique [lmap entry $::bank_gates {lindex $entry 2}]]
 if {[llength $sources] != 1} {
-  error "the banks were clocked by several nets: $sources"
+  error "the bank gates were clocked by several nets: $sources"
 }
 set gate_net [lindex $sources 0]
 set gate ""
@@ -42,11 +42,14 @@ foreach iterm [[$block findNet $gate_net] getITerms] {
 lassign [$gate getLocation] gate_x gate_y
 
 # BANK BRANCH
-# The tree below the gate is about 170 ps deep at SS, and a bank's buffer and
-# the wire up its pin channel to the far end of the bank take about 70 ps, so
-# no net of that tree is early enough to feed the banks. They get a branch of
-# their own off the gate's output instead: a buffer beside the gate for each
-# bank group, and a buffer below each bank's pin channel.
+# The tree below the datapath gate is about 170 ps deep at SS, and a bank's
+# gate, its buffer and the wire up its pin channel to the far end of the
+# bank take about 100 ps, so no net of that tree is early enough to feed the
+# banks. They get a branch of their own off the datapath gate's output
+# instead: a buffer beside it for each bank group, and below each bank's pin
+# channel the bank's clock gate and a buffer that it drives. The gate drives
+# no more than that buffer, since a gate at the end of the bank's wire would
+# be about 80 ps slower than a buffer there.
 set branches {}
 foreach group {NEAR FAR} {
   set name "u_linebuf/[string tolower $group]_clock_branch"
@@ -57,16 +60,26 @@ foreach group {NEAR FAR} {
 }
 
 set buffers {}
-foreach pin $::bank_clock_pins {
-  set bank [$block findInst [lindex $pin 0]]
-  set group [expr {[string match $::env(BANK_NEAR_PATTERN) [$bank getName]] ? "NEAR" : "FAR"}]
+set gates {}
+foreach entry $::bank_gates {
+  lassign $entry bank_name gate_name
+  set bank [$block findInst $bank_name]
+  set bank_gate [$block findInst $gate_name]
+  set group [expr {[string match $::env(BANK_NEAR_PATTERN) $bank_name] ? "NEAR" : "FAR"}]
   set branch [dict get $branches $group]
   set bank_box [$bank getBBox]
-  set buffer [clock_buffer "[$bank getName]_clock_buffer" BUFx12f_ASAP7_75t_R \
-    [[[$branch findITerm Y] getNet] getName] \
-    [expr {[$bank_box xMin] - round(2.0 * $dbu)}] [expr {[$bank_box yMin] - round(4.0 * $dbu)}]]
-  connect_pin [[[$buffer findITerm Y] getNet] getName] [$bank getName]/clk
+  set buffer_x [expr {[$bank_box xMin] - round(2.0 * $dbu)}]
+  set buffer_y [expr {[$bank_box yMin] - round(4.0 * $dbu)}]
+  $bank_gate setLocation [expr {$buffer_x - round(2.0 * $dbu)}] $buffer_y
+  $bank_gate setPlacementStatus PLACED
+  [$bank_gate findITerm CLK] connect [[$branch findITerm Y] getNet]
+  set gate_output [[$bank_gate findITerm GCLK] getNet]
+  [$bank findITerm clk] disconnect
+  set buffer [clock_buffer "${bank_name}_clock_buffer" BUFx12f_ASAP7_75t_R [$gate_output getName] \
+    $buffer_x $buffer_y]
+  connect_pin [[[$buffer findITerm Y] getNet] getName] $bank_name/clk
   lappend buffers [list $bank $buffer]
+  lappend gates $bank_gate
 }
 estimate_parasitics -placement
 
@@ -81,11 +94,21 @@ source /opt/signoff/sdc.tcl
 set lead 12.0
 
 # SIZES
-# The gate is weak, so a larger branch buffer brings the banks earlier but
-# delays every register. The smallest branch size that reaches the lead is
-# kept, and then each bank buffer takes the size whose arrival is nearest
-# the target.
-foreach size {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} {
+# The datapath gate is weak, so a larger branch buffer brings the banks
+# earlier but delays every register. The smallest bank gate and branch sizes
+# that reach the lead are kept, and then each bank buffer takes the size
+# whose arrival is nearest the target.
+set steps {}
+foreach gate_size {ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R} {
+  foreach size {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} {
+    lappend steps [list $gate_size $size]
+  }
+}
+foreach step $steps {
+  lassign $step gate_size size
+  foreach bank_gate $gates {
+    replace_cell [$bank_gate getName] $gate_size
+  }
   dict for {group branch} $branches {
     replace_cell [$branch getName] $size
   }
@@ -95,8 +118,8 @@ foreach size {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_AS
     set total [expr {$total + [clock_arrival "[[lindex $pair 0] getName]/clk"]}]
   }
   set lead_now [expr {$register_mean - $total / [llength $buffers]}]
-  puts [format "bank branch %s: registers' mean %.1f ps, banks %.1f ps ahead" \
-    $size $register_mean $lead_now]
+  puts [format "bank gates %s, branch %s: registers' mean %.1f ps, banks %.1f ps ahead" \
+    $gate_size $size $register_mean $lead_now]
   if {$lead_now >= $lead} break
 }
 set target [expr {$register_mean - $lead}]
@@ -124,6 +147,9 @@ set register_mean [mean_clock_arrival clk slow]
 puts [format "registers' mean clock arrival with the banks on the tree %.1f ps" $register_mean]
 dict for {group branch} $branches {
   set_dont_touch [list [$branch getName] [[[$branch findITerm Y] getNet] getName]]
+}
+foreach bank_gate $gates {
+  set_dont_touch [list [$bank_gate getName] [[[$bank_gate findITerm GCLK] getNet] getName]]
 }
 foreach pair $buffers {
   lassign $pair bank buffer

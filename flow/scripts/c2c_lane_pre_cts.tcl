@@ -3,20 +3,30 @@
 # resistance of the platform's estimate for clock wires.
 set_wire_rc -clock -layer M5
 
-# BANK CLOCK PINS
-# The tree builder would put the banks on a macro tree of their own, balanced
-# apart from the registers. Their clock pins are taken off now and hung on a
-# branch of the gated clock once the register tree is built.
+# BANK CLOCK GATES
+# The tree builder would take each bank's gate as a sink of the register
+# tree and put the gate at the end of a leaf. The gates' clock pins are taken
+# off now, and each gate is moved to the start of a branch of its own once
+# the register tree is built.
 set block [ord::get_db_block]
-set ::bank_clock_pins {}
+set ::bank_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
+  set net [[$inst findITerm clk] getNet]
   if {$net eq "NULL"} {
     error "bank [$inst getName] has no clock"
   }
-  lappend ::bank_clock_pins [list [$inst getName] [$net getName]]
-  $iterm disconnect
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "bank [$inst getName] is not clocked by a clock gate"
+  }
+  set gate_clock [$gate findITerm CLK]
+  lappend ::bank_gates [list [$inst getName] [$gate getName] [[$gate_clock getNet] getName]]
+  $gate_clock disconnect
 }
-puts "bank clock pins taken off the tree: [llength $::bank_clock_pins]"
+puts "bank clock gates taken off the tree: [llength $::bank_gates]"

@@ -56,13 +56,16 @@ proc match_arrival {driver sink target} {
 }
 
 # The delay stage ahead of a driver is taken out again, if it has one.
-proc remove_stage {driver} {
+proc remove_stage {driver {pattern ""}} {
+  if {$pattern eq ""} {
+    set pattern ${driver}_delay*
+  }
   set block [ord::get_db_block]
   set input [[$block findInst $driver] findITerm A]
   set stage_net [$input getNet]
   set stage ""
   foreach iterm [$stage_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ${driver}_delay* [[$iterm getInst] getName]]} {
+    if {[$iterm isOutputSignal] && [string match $pattern [[$iterm getInst] getName]]} {
       set stage [$iterm getInst]
     }
   }

@@ -70,77 +70,9 @@ if {abs($pin_mean - 200.0) > 30.0} {
   error [format "lane pins at %.1f ps, the lanes' constraints assume 200 ps" $pin_mean]
 }
 
-# SRAM CLOCKS
-# Each SRAM gets a buffer of its own beside its clock pin, fed by the latest
-# register tree net that leaves room for a buffer and its wire, the nearer
-# the better, and delayed further where that is early. The pin is put about
-# 30 ps ahead of the register mean, which helps the read path and the hold
-# checks at the SRAM inputs.
-set lead 30.0
-set target [expr {[mean_clock_arrival clk slow] - $lead}]
-set tree_nets {}
-set pending [list [[[$block findInst clk_trunk_registers] findITerm Y] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend pending [[[$iterm getInst] findITerm Y] getNet]
-    }
-  }
-  lappend tree_nets [list $net [clock_arrival [$driver getName]/Y] $driver]
-}
-
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-foreach pin $::sram_clock_pins {
-  lassign $pin name pin_name
-  set sram [$block findInst $name]
-  set pin_box [[$sram findITerm $pin_name] getBBox]
-  set pin_x [$pin_box xMin]
-  set pin_y [$pin_box yMin]
-  set best ""
-  set best_cost 1e12
-  foreach entry $tree_nets {
-    lassign $entry net arrival driver
-    set room [expr {$target - $arrival}]
-    if {$room < 45.0} continue
-    lassign [$driver getLocation] x y
-    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    set cost [expr {$room + $distance / 4.0}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $net
-    }
-  }
-
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
-  $buffer setLocation [expr {$pin_x - round(2.0 * $dbu)}] $pin_y
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_clock_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $output
-  [$sram findITerm $pin_name] connect $output
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
-  estimate_parasitics -placement
-  puts "SRAM $name from [$best getName]: [match_arrival [$buffer getName] $name/$pin_name $target]"
-}
-
-# The SRAM buffers load the upper tree, so the registers come later, and the
-# buffers are matched once more.
-set target [expr {[mean_clock_arrival clk slow] - $lead}]
-foreach pin $::sram_clock_pins {
-  lassign $pin name pin_name
-  puts "SRAM $name again: [match_arrival ${name}_clock_buffer $name/$pin_name $target]"
-}
-
 # REGISTER TREE DELAY
-# The band's registers, and the SRAMs with them, are brought to 15 ps ahead
-# of the mean arrival at the lane registers at SS, which flat skew across the
-# core domain needs. They lead because the band's path from the trunk's
+# The band's registers are brought to 15 ps ahead of the mean arrival at the
+# lane registers at SS, which flat skew across the core domain needs. They lead because the band's path from the trunk's
 # centre shrinks less at FF than the lanes' trees: balanced at SS, the band
 # came 15 ps after the lanes at FF, and the lanes' sums into the band stations
 # took 900 hold buffers. A stage is added while it brings the band nearer.
@@ -149,20 +81,117 @@ set lane_registers [expr {[lane_pin_mean] + [lane_latency]}]
 set gap [expr {$lane_registers - $band_lead - [mean_clock_arrival clk slow]}]
 set stages 0
 while {$gap > 6.0 && $stages < 20} {
+  set gap_before $gap
   delay_stage clk_trunk_registers/A clk_register_delay$stages
   incr stages
   set gap [expr {$lane_registers - $band_lead - [mean_clock_arrival clk slow]}]
 }
-set stages 0
-while {$gap < -10.0 && $stages < 20} {
-  delay_stage clk_trunk_north/A clk_north_delay$stages
-  delay_stage clk_trunk_south/A clk_south_delay$stages
-  incr stages
+
+# A stage is about 20 ps, more than the window. Where the last one overshoots
+# by more than the gap it closed, it is taken out again. The lanes' trunk is
+# padded only for a band that is late without any stage.
+if {$stages > 0 && $gap < -10.0 && abs($gap_before) < abs($gap)} {
+  incr stages -1
+  remove_stage clk_trunk_registers clk_register_delay$stages
+  set gap [expr {$lane_registers - $band_lead - [mean_clock_arrival clk slow]}]
+}
+set lane_stages 0
+while {$stages == 0 && $gap < -10.0 && $lane_stages < 20} {
+  delay_stage clk_trunk_north/A clk_north_delay$lane_stages
+  delay_stage clk_trunk_south/A clk_south_delay$lane_stages
+  incr lane_stages
   set lane_registers [expr {[lane_pin_mean] + [lane_latency]}]
   set gap [expr {$lane_registers - $band_lead - [mean_clock_arrival clk slow]}]
 }
 set register_mean [mean_clock_arrival clk slow]
 puts [format "band registers %.1f ps, lane registers %.1f ps" $register_mean $lane_registers]
+
+# SRAM CLOCKS
+# The SRAMs get a branch of their own off the band's root: a buffer beside
+# the driver of the tapped net, which carries the long wire to the SRAMs, and
+# beside each SRAM's clock pin its clock gate and a buffer that the gate
+# drives. The tap is the latest net of the root and its delay stages from
+# which every SRAM can be brought to its target. The pins are put about 30 ps
+# ahead of the register mean, which helps the read path and the hold checks
+# at the SRAM inputs.
+set lead 30.0
+set target [expr {[mean_clock_arrival clk slow] - $lead}]
+set taps {}
+set net [[[$block findInst clk_trunk_registers] findITerm Y] getNet]
+while {1} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {![string match clk_register_delay* [$driver getName]] && [$driver getName] ne "clk_trunk_registers"} break
+  lappend taps [list $net $driver]
+  set net [[$driver findITerm A] getNet]
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+lassign [lindex $taps 0] tap_net tap_driver
+lassign [$tap_driver getLocation] x y
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] clk_sram_branch]
+$branch setLocation [expr {$x + round(2.0 * $dbu)}] [expr {$y + round(0.54 * $dbu)}]
+$branch setPlacementStatus PLACED
+set branch_net [odb::dbNet_create $block clk_sram_branch_net]
+$branch_net setSigType CLOCK
+[$branch findITerm Y] connect $branch_net
+[$branch findITerm VDD] connect [$block findNet VDD]
+[$branch findITerm VSS] connect [$block findNet VSS]
+
+foreach entry $::sram_gates {
+  lassign $entry name pin_name gate_name
+  set sram [$block findInst $name]
+  set gate [$block findInst $gate_name]
+  set pin_box [[$sram findITerm $pin_name] getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  $gate setLocation [expr {$pin_x - round(4.0 * $dbu)}] $pin_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $branch_net
+  set gate_output [[$gate findITerm GCLK] getNet]
+  [$sram findITerm $pin_name] disconnect
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+  $buffer setLocation [expr {$pin_x - round(2.0 * $dbu)}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clock_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $gate_output
+  [$buffer findITerm Y] connect $output
+  [$sram findITerm $pin_name] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  set_dont_touch [list $gate_name [$gate_output getName]]
+}
+
+# Latest tap first. Each SRAM's buffer takes the size nearest the target, and
+# a tap is kept when no SRAM is more than 8 ps late from it.
+foreach tap $taps {
+  lassign $tap tap_net tap_driver
+  [$branch findITerm A] disconnect
+  [$branch findITerm A] connect $tap_net
+  estimate_parasitics -placement
+  set late 0.0
+  foreach entry $::sram_gates {
+    lassign $entry name pin_name
+    set result [match_arrival ${name}_clock_buffer $name/$pin_name $target]
+    set late [expr {max($late, [clock_arrival $name/$pin_name] - $target)}]
+  }
+  if {$late < 8.0} break
+}
+set_dont_touch [list clk_sram_branch clk_sram_branch_net]
+puts [format "SRAM branch on %s, latest SRAM %+.1f ps" [$tap_net getName] $late]
+
+# The SRAM gates load the upper tree, so the registers come later, and the
+# buffers are matched once more.
+set target [expr {[mean_clock_arrival clk slow] - $lead}]
+foreach entry $::sram_gates {
+  lassign $entry name pin_name
+  puts "SRAM $name again: [match_arrival ${name}_clock_buffer $name/$pin_name $target]"
+}
 
 detailed_placement
 estimate_parasitics -placement
@@ -175,8 +204,8 @@ foreach lane {0 1 2 3} {
 puts $summary [format "lane registers %8.1f ps (view latency %.1f ps)" \
   [expr {[lane_pin_mean] + [lane_latency]}] [lane_latency]]
 puts $summary [format "band registers %8.1f ps (mean)" [mean_clock_arrival clk slow]]
-foreach pin $::sram_clock_pins {
-  lassign $pin name pin_name
+foreach entry $::sram_gates {
+  lassign $entry name pin_name
   puts $summary [format "%s/%s %8.1f ps" $name $pin_name [clock_arrival $name/$pin_name]]
 }
 close $summary

@@ -38,17 +38,26 @@ set band_y [expr {($band_bottom + $band_top) / 2}]
 set root_x [expr {[[$clk_pin getBBox] xMax] + round(4.0 * $dbu)}]
 
 # SINKS TAKEN OFF THE PORT NET
-# The lanes get the trunk, and the SRAMs are hung on the register tree once
-# it is built, so neither joins the tree builder's macro tree.
-set ::sram_clock_pins {}
+# The lanes get the trunk, and the SRAMs' clock gates are hung on the
+# register tree once it is built, so neither joins the tree builder's trees.
+set ::sram_gates {}
 foreach iterm [$clk_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
-  if {![$master isBlock]} continue
-  $iterm disconnect
-  if {[$master getName] ne "c2c_lane"} {
-    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+  if {[$master isBlock]} {
+    $iterm disconnect
+    continue
   }
+  if {![string match ICG* [$master getName]]} continue
+  set sram ""
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set sram $load
+    }
+  }
+  if {$sram eq ""} continue
+  $iterm disconnect
+  lappend ::sram_gates [list [[$sram getInst] getName] [[$sram getMTerm] getName] [$inst getName]]
 }
 
 # TRUNK
@@ -83,7 +92,7 @@ foreach inst {clk_trunk_root clk_trunk_centre clk_trunk_north clk_trunk_south
     clk_trunk_lane0 clk_trunk_lane1 clk_trunk_lane2 clk_trunk_lane3 clk_trunk_registers} {
   set_dont_touch [get_cells $inst]
 }
-puts "clock trunk built, [llength $::sram_clock_pins] SRAM clock pins taken off"
+puts "clock trunk built, [llength $::sram_gates] SRAM clock gates taken off"
 
 # TREE BUILDER
 # Trees are built below the register root and on ring_clk only, so the
