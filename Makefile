@@ -453,3 +453,4 @@ clean:
 
 include mk/eco.mk
 include mk/formal.mk
+include mk/power.mk
