@@ -70,6 +70,53 @@ if {abs($pin_mean - 200.0) > 30.0} {
   error [format "lane pins at %.1f ps, the lanes' constraints assume 200 ps" $pin_mean]
 }
 
+# SRAM CLOCKS
+# The SRAMs get a branch of their own off the trunk's centre, ahead of the
+# band's delay stages, so that neither its load nor its wires move the band's
+# registers: a buffer beside the centre, which carries the long wire to the
+# SRAMs, and beside each SRAM's clock pin its clock gate and a buffer that
+# the gate drives. The branch is delayed and the SRAM buffers are sized once
+# the band's registers are placed in time.
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set centre [$block findInst clk_trunk_centre]
+lassign [$centre getLocation] x y
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] clk_sram_branch]
+$branch setLocation [expr {$x - round(4.0 * $dbu)}] $y
+$branch setPlacementStatus PLACED
+set branch_net [odb::dbNet_create $block clk_sram_branch_net]
+$branch_net setSigType CLOCK
+[$branch findITerm A] connect [[$centre findITerm Y] getNet]
+[$branch findITerm Y] connect $branch_net
+[$branch findITerm VDD] connect [$block findNet VDD]
+[$branch findITerm VSS] connect [$block findNet VSS]
+
+foreach entry $::sram_gates {
+  lassign $entry name pin_name gate_name
+  set sram [$block findInst $name]
+  set gate [$block findInst $gate_name]
+  set pin_box [[$sram findITerm $pin_name] getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  $gate setLocation [expr {$pin_x - round(4.0 * $dbu)}] $pin_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $branch_net
+  set gate_output [[$gate findITerm GCLK] getNet]
+  [$sram findITerm $pin_name] disconnect
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+  $buffer setLocation [expr {$pin_x - round(2.0 * $dbu)}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clock_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $gate_output
+  [$buffer findITerm Y] connect $output
+  [$sram findITerm $pin_name] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  set_dont_touch [list $gate_name [$gate_output getName] ${name}_clock_buffer]
+}
+set_dont_touch [list clk_sram_branch clk_sram_branch_net]
+estimate_parasitics -placement
+
 # REGISTER TREE DELAY
 # The band's registers are brought to 15 ps ahead of the mean arrival at the
 # lane registers at SS, which flat skew across the core domain needs. They lead because the band's path from the trunk's
@@ -106,91 +153,29 @@ while {$stages == 0 && $gap < -10.0 && $lane_stages < 20} {
 set register_mean [mean_clock_arrival clk slow]
 puts [format "band registers %.1f ps, lane registers %.1f ps" $register_mean $lane_registers]
 
-# SRAM CLOCKS
-# The SRAMs get a branch of their own off the band's root: a buffer beside
-# the driver of the tapped net, which carries the long wire to the SRAMs, and
-# beside each SRAM's clock pin its clock gate and a buffer that the gate
-# drives. The tap is the latest net of the root and its delay stages from
-# which every SRAM can be brought to its target. The pins are put about 30 ps
-# ahead of the register mean, which helps the read path and the hold checks
-# at the SRAM inputs.
+# SRAM ARRIVAL
+# The pins are put about 30 ps ahead of the register mean, which helps the
+# read path and the hold checks at the SRAM inputs. Stages ahead of the
+# branch take the delay that all SRAMs share, and each SRAM's buffer is then
+# sized and delayed for its own target.
 set lead 30.0
 set target [expr {[mean_clock_arrival clk slow] - $lead}]
-set taps {}
-set net [[[$block findInst clk_trunk_registers] findITerm Y] getNet]
-while {1} {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {![string match clk_register_delay* [$driver getName]] && [$driver getName] ne "clk_trunk_registers"} break
-  lappend taps [list $net $driver]
-  set net [[$driver findITerm A] getNet]
-}
-
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-lassign [lindex $taps 0] tap_net tap_driver
-lassign [$tap_driver getLocation] x y
-set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] clk_sram_branch]
-$branch setLocation [expr {$x + round(2.0 * $dbu)}] [expr {$y + round(0.54 * $dbu)}]
-$branch setPlacementStatus PLACED
-set branch_net [odb::dbNet_create $block clk_sram_branch_net]
-$branch_net setSigType CLOCK
-[$branch findITerm Y] connect $branch_net
-[$branch findITerm VDD] connect [$block findNet VDD]
-[$branch findITerm VSS] connect [$block findNet VSS]
-
-foreach entry $::sram_gates {
-  lassign $entry name pin_name gate_name
-  set sram [$block findInst $name]
-  set gate [$block findInst $gate_name]
-  set pin_box [[$sram findITerm $pin_name] getBBox]
-  set pin_x [$pin_box xMin]
-  set pin_y [$pin_box yMin]
-  $gate setLocation [expr {$pin_x - round(4.0 * $dbu)}] $pin_y
-  $gate setPlacementStatus PLACED
-  [$gate findITerm CLK] connect $branch_net
-  set gate_output [[$gate findITerm GCLK] getNet]
-  [$sram findITerm $pin_name] disconnect
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
-  $buffer setLocation [expr {$pin_x - round(2.0 * $dbu)}] $pin_y
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_clock_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $gate_output
-  [$buffer findITerm Y] connect $output
-  [$sram findITerm $pin_name] connect $output
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
-  set_dont_touch [list $gate_name [$gate_output getName]]
-}
-
-# Latest tap first. Each SRAM's buffer takes the size nearest the target, and
-# a tap is kept when no SRAM is more than 8 ps late from it.
-foreach tap $taps {
-  lassign $tap tap_net tap_driver
-  [$branch findITerm A] disconnect
-  [$branch findITerm A] connect $tap_net
-  estimate_parasitics -placement
-  set late 0.0
+proc earliest_sram {target} {
+  set early 1e12
   foreach entry $::sram_gates {
     lassign $entry name pin_name
-    set result [match_arrival ${name}_clock_buffer $name/$pin_name $target]
-    set late [expr {max($late, [clock_arrival $name/$pin_name] - $target)}]
+    set early [expr {min($early, $target - [clock_arrival $name/$pin_name])}]
   }
-  if {$late < 8.0} break
+  return $early
 }
-set_dont_touch [list clk_sram_branch clk_sram_branch_net]
-puts [format "SRAM branch on %s, latest SRAM %+.1f ps" [$tap_net getName] $late]
-
-# The SRAM gates load the upper tree, so the registers come later, and the
-# buffers are matched once more.
-set target [expr {[mean_clock_arrival clk slow] - $lead}]
+set stages 0
+while {[earliest_sram $target] > 25.0 && $stages < 20} {
+  delay_stage clk_sram_branch/A clk_sram_delay$stages
+  incr stages
+}
 foreach entry $::sram_gates {
   lassign $entry name pin_name
-  puts "SRAM $name again: [match_arrival ${name}_clock_buffer $name/$pin_name $target]"
+  puts "SRAM $name: [match_arrival ${name}_clock_buffer $name/$pin_name $target]"
 }
 
 detailed_placement
