@@ -453,4 +453,5 @@ clean:
 
 include mk/eco.mk
 include mk/formal.mk
+include mk/gates_formal.mk
 include mk/power.mk

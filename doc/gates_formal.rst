@@ -1,0 +1,187 @@
+Clock gate proofs
+=================
+
+Release 1.3 puts a ``c2c_icg`` in front of the macro in both SRAM wrappers
+(``c2c_sram_256x64`` and ``c2c_sram_128x64``), enabled by ``ce`` with
+``test_en`` on the test pin. The line buffer gives each ring slot a gate of
+its own, enabled by that slot's ``load``, and its write data register one
+enabled by ``wr_valid`` (``u_wdata_icg``). Each of these registers keeps its
+load condition in its register process. These proofs show that the gates leave the function
+as it was in release 1.2 (commit 790ab6d), whose wrappers took ``clk``
+straight to the macro.
+
+The gate cell is modelled as the ASAP7 cell behaves: a latch on ``ENA | SE``
+that is transparent while ``CLK`` is low, and ``GCLK = CLK & latch``. The
+proofs use their own model of the cell for ``ICGx2_ASAP7_75t_R`` and
+``ICGx3_ASAP7_75t_R``, since ``c2c_icg`` picks one of the two by its
+``DRIVE`` parameter. Every proof runs with ``multiclock on``, so ``clk`` is a
+free signal sampled on the solver's global clock, the latch is a real latch
+and the gated clock is derived from it step by step.
+
+Proofs
+------
+
+We compare each gated unit from rtl/ with its release 1.2 form, taken from
+git by the make rule and renamed (``_ungated`` suffix). Both sides get the
+same inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 14
+
+   * - Proof
+     - Claim
+     - Engine
+   * - ``sram`` 256x64 and 128x64
+     - The gated wrapper and the ungated one hold the same word at every
+       address, give the same ``rdata`` in every step, and the gated macro
+       sees exactly one rising edge for each ``clk`` edge at which ``ce`` or
+       ``test_en`` is high and none at other edges.
+     - smtbmc z3, k-induction
+   * - ``slot`` guarded
+     - A bank clocked by ``c2c_icg`` (``en = load``) with ``if (load)``
+       inside equals a bank on the free clock with ``if (load)``, for any
+       ``test_en``.
+     - smtbmc z3, k-induction
+   * - ``slot`` bare
+     - The same gated bank without ``if (load)`` equals the plain bank while
+       ``test_en`` is low.
+     - smtbmc z3, k-induction
+   * - ``linebuf``
+     - ``lane_linebuf`` from rtl/ and release 1.2's ``lane_linebuf``, each on
+       its own wrappers, give equal ``near_pair``, ``near_hit``,
+       ``far_taps`` and ``far_hit``, and every register of one equals its
+       twin in the other (ring data, tags and valid bits, bank requests,
+       addresses, write data and read data), for any ``scan_en``.
+     - smtbmc z3, k-induction
+
+The ``sram`` proof uses the full depth of both macros with one symbolic
+address. The tracked address is a free constant. The words at that address
+must stay equal, and ``rdata`` is compared whenever the last accepted read
+was at that address (or no read has happened yet). Because the address is
+free, the proof holds for every address and so for every read. The edge count
+is kept modulo 4 and compared in every step, so a gate left open is caught at
+its first extra edge. Such a gate keeps the function of release 1.2 and
+passes every bench run, so this assertion is the only check of it here.
+
+The bare slot bank is not equal to the plain one in shift mode. With
+``test_en`` high the gate is open on every edge, and without ``if (load)``
+the bank takes its data input each time. The ``if (load)`` in
+``lane_linebuf`` must therefore stay.
+
+Each proof has cover statements, and a proof passes only when all of them
+are reached:
+
+* ``sram``: a write of the tracked word, at least two edges with the gate
+  shut, then a read returning that word on both sides (step 7), and a read of
+  the written word with ``test_en`` high (step 3).
+* ``slot``: a load after two shut edges (step 5), and an edge with
+  ``test_en`` high and no load, at which the guarded bank holds (step 1).
+* ``linebuf``: after a reset, near ring 1 slot 2 and far slot 5 each load
+  through a gate that was shut at the edge before, and the selection then
+  hits them (both at step 7).
+
+Assumptions
+-----------
+
+* Every input of a unit under proof is a register on ``clk`` in the harness,
+  so it changes only at a rising edge. This is the rule for the lane's ports
+  (Susak-C2C interface, section Lane ports: all are in the ``clk`` domain).
+  The lane's bank enables are registers. The top's ``mem_ce`` is
+  combinational from core registers, so it also changes only after a rising
+  edge, and its settling before the next edge is a timing check.
+* ``test_en`` is free, but synchronous like the other inputs. In shift it is
+  ``scan_en``, which holds the gates open (Susak-C2C specification, section
+  Clocks, scan and power).
+* ``clk`` is low in the first step and free afterwards, so any clock pattern
+  with any length of high and low phases is covered.
+* Both sides start from the same state: the same word at the tracked
+  address and the same read data for the wrappers, and every register equal
+  for the slot banks and the line buffer.
+* In the ``linebuf`` proof the macro model is replaced by a read-data
+  abstraction. On each enabled edge a macro loads a free word into
+  ``rd_out``, and the two twins of a bank get the same free word in every
+  step. This is sound because the wrapper inputs of the twins (``ce``,
+  ``we``, addresses and write data) are part of the proved register
+  equality, and the ``sram`` proof shows that two wrappers with equal inputs
+  read equal words. Writes and memory contents are not tracked in this
+  proof.
+
+The line buffer was first tried on the real macro models, with all 2,048
+words of the eight banks assumed equal at the start and asserted equal
+afterwards. z3 was still in step 1 of the base case after about 80 s and
+Yices in step 0 after 60 s, and both runs were stopped. With the abstraction
+the proof takes 71 to 118 s.
+
+Not covered
+-----------
+
+* Timing of the gates: the enable's setup to the latch, the latch's hold
+  against ``CLK``, the insertion delay and skew added by the gates and the
+  SRAM-input hold at FF. These belong to the timing runs.
+* Glitches, pulse widths and the analogue behaviour of the real cell. The
+  proof model is a zero-delay latch and an AND gate, and its match with the
+  cell's Liberty function is not checked here.
+* Power. The edge count shows that the macros get no edge without an access
+  or ``test_en``, but no power figure comes from these proofs.
+* The top's SRAMs in ``trk_memport`` and the source of their ``mem_ce``. The
+  wrapper proof covers the wrapper for any synchronous ``ce``, not whether
+  ``mem_ce`` is the right enable.
+* Register gates in ``lane_coef``, the ``trk_*`` units and the lane's
+  datapath gate (``lane_clkctl``). Only the ``slot`` pattern proof applies to
+  them, and only where they keep the same form.
+* Reset values and X propagation. Both sides start equal, and the proofs say
+  nothing about a start from unknown values.
+
+Mutants
+-------
+
+Each mutant is a sed script applied to a copy in the build folder, never to
+rtl/. The rule fails when the script leaves a file unchanged, and a mutant
+counts as killed only when its proof ends in FAIL, not on an error or a
+time-out.
+
+===================== ================================================ ============= ===========================
+Mutant                Change                                           Proof         Result
+===================== ================================================ ============= ===========================
+sram256_en_low        gate ``en`` tied to 0                            sram 256x64   killed (read data, edges)
+sram256_en_late       gate ``en`` from ``ce`` delayed by one cycle     sram 256x64   killed (edges)
+sram256_en_high       gate ``en`` tied to 1                            sram 256x64   killed (edges)
+sram128_en_late       gate ``en`` from ``ce`` delayed by one cycle     sram 128x64   killed (edges)
+sram256_no_latch      cell latch always transparent                    sram 256x64   killed (edges)
+slot_en_low           ``ENA`` of every ``c2c_icg`` tied to 0           slot guarded  killed
+slot_bare_in_shift    ``test_en`` low assumption removed               slot bare     killed
+linebuf_far_en_low    far slot gates' ``en`` tied to 0                 linebuf       killed (outputs, registers)
+linebuf_wdata_en_low  write data gate's ``en`` tied to 0               linebuf       killed (registers)
+linebuf_bank_en_late  bank gates' ``en`` from ``ce`` delayed           linebuf       killed (registers)
+===================== ================================================ ============= ===========================
+
+Running
+-------
+
+``make gates-formal`` runs every proof and cover, and fails when a task fails,
+a cover is unreached or a call runs past ``GATES_TIMEOUT`` (600 s for each
+proof file). ``make gates-formal-mutants`` fails when any mutant survives.
+Both work in ``$(BUILD)/formal/gates`` and run up to ``GATES_JOBS`` (4) tasks
+side by side.
+
+Results of ``make gates-formal`` and ``make -j 2 gates-formal-mutants`` with
+``GATES_JOBS=4``, on rtl/ as of commit 7fa3d49 (the gated wrappers,
+``c2c_icg`` with ``DRIVE`` 3 by default, and the gated line buffer). The
+machine was shared with other runs, and an earlier run of the same proofs
+took 118 s for the line buffer proof.
+
+=================== ======== ===========
+Task                Result   Wall time
+=================== ======== ===========
+sram prove_256      PASS     2 s
+sram prove_128      PASS     3 s
+sram covers         PASS     under 1 s
+slot prove_guarded  PASS     under 1 s
+slot prove_bare     PASS     under 1 s
+slot cover          PASS     under 1 s
+linebuf prove       PASS     71 s
+linebuf cover       PASS     6 s
+gates-formal        PASS     76 s
+mutants (10)        killed   7 s
+=================== ======== ===========

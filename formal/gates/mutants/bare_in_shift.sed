@@ -1,0 +1,1 @@
+/assume (!test_en);/d

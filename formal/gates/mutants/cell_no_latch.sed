@@ -1,0 +1,1 @@
+s/if (!CLK) begin/if (1'b1) begin/

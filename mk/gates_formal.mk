@@ -1,0 +1,76 @@
+# CLOCK GATE PROOFS
+# Each proof runs on copies of the RTL beside the release 1.2 forms of the
+# units, taken from git and renamed. A mutant is applied to a copy and counts
+# only when its proof ends in FAIL, so an error or a time-out never kills one.
+.PHONY: gates-formal gates-formal-mutants
+
+GATES_DIR = $(BUILD)/formal/gates
+GATES_BASE ?= 790ab6d
+GATES_TIMEOUT ?= 600
+GATES_JOBS ?= 4
+GATES_OWN := $(wildcard formal/gates/*.sv formal/gates/*.v formal/gates/*.sby)
+GATES_RTL := $(addprefix rtl/,c2c_pkg.sv c2c_icg.sv c2c_sram_256x64.sv c2c_sram_128x64.sv lane_linebuf.sv) \
+  rtl/models/fakeram_256x64.sv rtl/models/fakeram7_128x64.sv
+
+# $(call gates_sources,DIR)
+define gates_sources
+rm -rf $(1)
+mkdir -p $(1)
+cp $(GATES_OWN) $(GATES_RTL) $(1)/
+git show $(GATES_BASE):rtl/c2c_sram_256x64.sv | sed 's/^module c2c_sram_256x64 /module c2c_sram_256x64_ungated /' > $(1)/c2c_sram_256x64_ungated.sv
+git show $(GATES_BASE):rtl/c2c_sram_128x64.sv | sed 's/^module c2c_sram_128x64 /module c2c_sram_128x64_ungated /' > $(1)/c2c_sram_128x64_ungated.sv
+git show $(GATES_BASE):rtl/lane_linebuf.sv | sed 's/^module lane_linebuf$$/module lane_linebuf_ungated/; s/^  c2c_sram_256x64 /  c2c_sram_256x64_ungated /' > $(1)/lane_linebuf_ungated.sv
+grep -q '^module c2c_sram_256x64_ungated ' $(1)/c2c_sram_256x64_ungated.sv
+grep -q '^module c2c_sram_128x64_ungated ' $(1)/c2c_sram_128x64_ungated.sv
+test $$(grep -c '^module lane_linebuf_ungated$$\|^  c2c_sram_256x64_ungated ' $(1)/lane_linebuf_ungated.sv) -eq 9
+endef
+
+# $(call gates_sby,DIR,SBY,TASKS) passes only when every task passes.
+define gates_sby
+@cd $(1) && timeout $(GATES_TIMEOUT) sby -j $(GATES_JOBS) -f $(2) $(3) > $(basename $(2)).log 2>&1; \
+  status=$$?; grep -E 'summary: +(succ|engine|  failed|  reached|  unreached)|DONE' $(basename $(2)).log; \
+  echo "$(2) exit code $$status"; test $$status -eq 0
+endef
+
+# PROOFS
+gates-formal:
+	$(call gates_sources,$(GATES_DIR)/proof)
+	$(call gates_sby,$(GATES_DIR)/proof,sram.sby,prove_256 prove_128 cover_256 cover_128)
+	$(call gates_sby,$(GATES_DIR)/proof,slot.sby,prove_guarded prove_bare cover)
+	$(call gates_sby,$(GATES_DIR)/proof,linebuf.sby,prove cover)
+
+# MUTANTS
+# name, sed script, files it edits, proof and task
+GATES_MUTANTS := \
+  sram256_en_low:bank_en_low:c2c_sram_256x64.sv:sram.sby:prove_256 \
+  sram256_en_late:bank_en_late:c2c_sram_256x64.sv:sram.sby:prove_256 \
+  sram256_en_high:bank_en_high:c2c_sram_256x64.sv:sram.sby:prove_256 \
+  sram128_en_late:bank_en_late:c2c_sram_128x64.sv:sram.sby:prove_128 \
+  sram256_no_latch:cell_no_latch:cell_icgx2.sv+cell_icgx3.sv:sram.sby:prove_256 \
+  slot_en_low:icg_en_low:c2c_icg.sv:slot.sby:prove_guarded \
+  slot_bare_in_shift:bare_in_shift:slot_gate_formal.sv:slot.sby:prove_bare \
+  linebuf_far_en_low:far_slot_en_low:lane_linebuf.sv:linebuf.sby:prove \
+  linebuf_wdata_en_low:wdata_en_low:lane_linebuf.sv:linebuf.sby:prove \
+  linebuf_bank_en_late:bank_en_late:c2c_sram_256x64.sv:linebuf.sby:prove
+
+gates_field = $(word $(2),$(subst :, ,$(1)))
+
+# The sed script must change every file it names, so that a mutant whose
+# pattern no longer matches the RTL fails here instead of passing unmutated.
+define gates_mutant_rule
+gates-mutant-$(call gates_field,$(1),1):
+	$$(call gates_sources,$(GATES_DIR)/mutant_$(call gates_field,$(1),1))
+	@cd $(GATES_DIR)/mutant_$(call gates_field,$(1),1) && for file in $(subst +, ,$(call gates_field,$(1),3)); do \
+	  sed -f $(CURDIR)/formal/gates/mutants/$(call gates_field,$(1),2).sed $$$$file > $$$$file.mutant; \
+	  if cmp -s $$$$file $$$$file.mutant; then echo "$(call gates_field,$(1),1): $$$$file unchanged"; exit 1; fi; \
+	  mv $$$$file.mutant $$$$file; done
+	@cd $(GATES_DIR)/mutant_$(call gates_field,$(1),1) && timeout $(GATES_TIMEOUT) sby -j $(GATES_JOBS) \
+	  -f $(call gates_field,$(1),4) $(call gates_field,$(1),5) > mutant.log 2>&1; status=$$$$?; \
+	  grep -E 'summary: +(  failed|succ)|DONE' mutant.log; \
+	  if [ $$$$status -eq 2 ]; then echo "$(call gates_field,$(1),1): killed"; \
+	  else echo "$(call gates_field,$(1),1): not killed (exit code $$$$status)"; exit 1; fi
+endef
+
+$(foreach mutant,$(GATES_MUTANTS),$(eval $(call gates_mutant_rule,$(mutant))))
+
+gates-formal-mutants: $(foreach mutant,$(GATES_MUTANTS),gates-mutant-$(call gates_field,$(mutant),1))
