@@ -454,4 +454,5 @@ clean:
 include mk/eco.mk
 include mk/formal.mk
 include mk/gates_formal.mk
+include mk/survivors.mk
 include mk/power.mk

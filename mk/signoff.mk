@@ -4,7 +4,7 @@
 # make -k signoff so that every step reports even when an earlier one fails.
 .PHONY: signoff signoff-levels signoff-checks own-checks reports
 
-own-checks: flat-timing flat-timing-1000 scan-lane scan-top xcheck bench-probes check-cells tstat-formal gates-formal
+own-checks: flat-timing flat-timing-1000 scan-lane scan-top xcheck bench-probes check-cells tstat-formal gates-formal survivors
 
 # Reports of the routed design, committed from the release run
 reports: clock-report hold-classes risk-paths budget-report
