@@ -87,11 +87,11 @@ estimate_parasitics -placement
 # The banks are to lead the registers' mean by about 30 ps on the routed
 # lane, which helps the read path into the window registers and the hold
 # checks at the bank inputs. The mean is that of the port budgets, from the
-# constraints' own helper. The estimate puts the banks' long clock wires
-# about 18 ps later, relative to the registers, than extraction after routing
-# does, so the lead aimed at here is 12 ps.
+# constraints' own helper. The estimate puts the banks' branch about 10 ps
+# later, relative to the registers, than extraction after routing does (an
+# aim of 12 ps gave 19 to 28 ps routed), so the lead aimed at here is 20 ps.
 source /opt/signoff/sdc.tcl
-set lead 12.0
+set lead 20.0
 
 # SIZES
 # The datapath gate is weak, so a larger branch buffer brings the banks
