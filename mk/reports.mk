@@ -3,12 +3,14 @@
 # each from flat sessions of both levels that read the final netlists and
 # parasitics as they stand. None of them starts a layout stage. The sessions
 # run two at a time with two threads each.
-.PHONY: clock-report hold-classes risk-paths budget-report test-clock-report test-budget-report
+.PHONY: clock-report hold-classes risk-paths budget-report test-clock-report test-budget-report \
+  test-clock-gates test-hold-classes test-risk-gates
 
 # This file is read before the Makefile sets the build folder.
 BUILD ?= build
 REPORT_DIR := $(BUILD)/susak_c2c/reports
 REPORT_DEF = $(BUILD)/susak_c2c/final/6_final.def
+REPORT_LANE_DEF = $(BUILD)/c2c_lane/final/6_final.def
 REPORT_SESSIONS := func_slow func_fast shift_slow shift_fast
 report_mode = $(word 1,$(subst _, ,$(1)))
 report_corner = $(word 2,$(subst _, ,$(1)))
@@ -51,20 +53,47 @@ test-clock-report:
 	  --lane-sdc $(CLOCK_CASE)/c2c_lane.sdc --generator "make test-clock-report" > $(CLOCK_CASE)/stated.log 2>&1
 	grep -c "the lane's constraints state" $(CLOCK_CASE)/stated.log | grep -qx 4
 
+# The SS session's table with one bank gate's rows taken out and a value set
+# gate renamed out of its class must fail the gate checks.
+CLOCK_GATES_CASE := $(REPORT_DIR)/clock_gates_case
+
+test-clock-gates:
+	rm -rf $(CLOCK_GATES_CASE)
+	mkdir -p $(CLOCK_GATES_CASE)
+	awk -F '\t' '!($$1 ~ /^gate/ && $$4 == "u_lane2/u_linebuf/u_near_1.u_icg.g_cell.u_cell")' $(REPORT_DIR)/clock/func_slow.tsv \
+	  | sed 's|u_lane1/u_coef/u_held_icg|u_lane1/u_coef/u_hold_icg|g' > $(CLOCK_GATES_CASE)/func_slow.tsv
+	! python3 scripts/clock_report.py --dir $(CLOCK_GATES_CASE) --sessions func_slow --output $(CLOCK_GATES_CASE)/clock_report.txt \
+	  --lane-sdc constraints/c2c_lane.sdc --generator "make test-clock-gates" > $(CLOCK_GATES_CASE)/report.log 2>&1
+	grep -F -x -f tests/cases/clock_gates/expected.txt $(CLOCK_GATES_CASE)/report.log \
+	  | diff - tests/cases/clock_gates/expected.txt
+
 # HOLD BUFFER CLASSES
 HOLD_TABLES := $(REPORT_DIR)/hold/buffers_func.tsv $(REPORT_DIR)/hold/buffers_shift.tsv
 
 $(REPORT_DIR)/hold/buffers_%.tsv: FORCE
 	mkdir -p $(@D)
-	rm -f $@
+	rm -f $@ $(@D)/buffers_lane_$*.tsv
 	env $(FLAT_VARS) FLAT_MODE=$* FLAT_CORNER=fast REPORT_DIR=$(@D) \
 	  $(call report_sta,hold_classes) > $(@D)/$*.log 2>&1
 
 hold-classes: flat-timing
 	$(MAKE) --no-print-directory -j2 $(HOLD_TABLES)
-	python3 scripts/hold_classes.py --dir $(REPORT_DIR)/hold --def $(REPORT_DEF) \
+	python3 scripts/hold_classes.py --dir $(REPORT_DIR)/hold --def $(REPORT_DEF) --lane-def $(REPORT_LANE_DEF) \
 	  --flow-config flow/susak_c2c/config.mk --output $(REPORT_DIR)/hold_classes.txt \
 	  --generator "make hold-classes (scripts/hold_classes.tcl, scripts/hold_classes.py)"
+
+# A lane DEF that lacks one of the lane's hold buffers must fail the report.
+HOLD_CASE := $(REPORT_DIR)/hold_case
+
+test-hold-classes:
+	rm -rf $(HOLD_CASE)
+	mkdir -p $(HOLD_CASE)
+	awk '!done && /^ *- [^ ]*hold[0-9]+ .*TIMING/ {done = 1; next} {print}' $(REPORT_LANE_DEF) > $(HOLD_CASE)/c2c_lane.def
+	! cmp -s $(REPORT_LANE_DEF) $(HOLD_CASE)/c2c_lane.def
+	! python3 scripts/hold_classes.py --dir $(REPORT_DIR)/hold --def $(REPORT_DEF) --lane-def $(HOLD_CASE)/c2c_lane.def \
+	  --flow-config flow/susak_c2c/config.mk --output $(HOLD_CASE)/hold_classes.txt \
+	  --generator "make test-hold-classes" > $(HOLD_CASE)/report.log 2>&1
+	grep -F -f tests/cases/hold_classes/expected.txt $(HOLD_CASE)/report.log
 
 # RISK PATHS
 # Setup at SS and hold at FF, in func mode
@@ -81,6 +110,25 @@ risk-paths: flat-timing
 	python3 scripts/risk_paths.py --setup $(REPORT_DIR)/risk/func_slow.txt --hold $(REPORT_DIR)/risk/func_fast.txt \
 	  --output $(REPORT_DIR)/risk_paths.txt \
 	  --generator "make risk-paths (scripts/risk_paths.tcl, scripts/risk_paths.py)"
+
+# The FF session's paths with no write word gates, the top SRAM gates' check
+# emptied and the gates taken out of one top SRAM input path's capture clock
+# must fail the report.
+RISK_CASE := $(REPORT_DIR)/risk_case
+
+test-risk-gates:
+	rm -rf $(RISK_CASE)
+	mkdir -p $(RISK_CASE)
+	awk '/^@@ PATH / {block = $$3 " " $$4} \
+	  /^@@ GATES lane_write / {print "@@ GATES lane_write 0"; next} \
+	  block == "gate_enable top_sram" && /^@@ PATH / {print; print "no clock gates"; next} \
+	  block == "gate_enable top_sram" && !/^@@ END/ {next} \
+	  block == "sram_we_in top" && /u_icg\.g_cell\.u_cell\/GCLK/ {next} \
+	  {print} /^@@ END/ {block = ""}' $(REPORT_DIR)/risk/func_fast.txt > $(RISK_CASE)/func_fast.txt
+	! python3 scripts/risk_paths.py --setup $(REPORT_DIR)/risk/func_slow.txt --hold $(RISK_CASE)/func_fast.txt \
+	  --output $(RISK_CASE)/risk_paths.txt --generator "make test-risk-gates" > $(RISK_CASE)/report.log 2>&1
+	grep -F -x -f tests/cases/risk_gates/expected.txt $(RISK_CASE)/report.log \
+	  | diff - tests/cases/risk_gates/expected.txt
 
 # PORT BUDGETS
 # The worst setup and hold slack through each port group of the top and of

@@ -16,6 +16,18 @@ MAX_INSERTION = 600.0
 MAX_SKEW = 100.0
 LATENCY_TOLERANCE = 10.0
 
+# Gate classes by instance name, with the count that each lane or the top
+# must hold. The top's register gates may be absent.
+LANE_GATES = (
+    ("lane bank gates", re.compile(r"^u_linebuf/u_(near|far)_[0-9]+\.u_icg\."), 8),
+    ("lane slot gates", re.compile(r"^u_linebuf/(g_near_ring\[[0-9]+\]\.g_slot|g_far_slot)\[[0-9]+\]\.u_icg\."), 16),
+    ("lane write word", re.compile(r"^u_linebuf/u_wdata_icg\."), 1),
+    ("lane value sets", re.compile(r"^u_coef/u_(shadow|active|held)_icg\."), 3),
+    ("lane datapath gate", re.compile(r"^u_clkctl/u_icg\."), 1),
+)
+TOP_SRAM_GATE = re.compile(r"^u_[a-z]+_mem\.u_icg\.")
+GATE_CLASSES = [label for label, _, _ in LANE_GATES] + ["top SRAM gates", "top register gates"]
+
 
 def stated_latency(path):
     """The source latency that the lane's constraints state for clk, in ps."""
@@ -37,20 +49,92 @@ def check_stated(name, lane_pins, stated):
     return problems
 
 
+def gate_class(name):
+    match = re.match(r"^(u_lane[0-9]+)/(.*)$", name)
+    if match:
+        for label, pattern, _ in LANE_GATES:
+            if pattern.match(match.group(2)):
+                return label
+        return None
+    return "top SRAM gates" if TOP_SRAM_GATE.match(name) else "top register gates"
+
+
 def read_session(path):
     sinks = []
     lane_pins = []
+    gates = {}
     with open(path, newline="") as stream:
-        for row in csv.DictReader(stream, delimiter="\t"):
+        reader = csv.DictReader(stream, delimiter="\t")
+        missing = {"record", "pin", "partition", "kind", "clock", "early", "late", "gate", "cell"} - set(reader.fieldnames or [])
+        if missing:
+            raise ReportError(f"{path}: no column {', '.join(sorted(missing))}")
+        for row in reader:
             row["early"] = float(row["early"])
             row["late"] = float(row["late"])
             if row["record"] == "sink":
                 sinks.append(row)
             elif row["record"] == "lane_pin":
                 lane_pins.append(row)
+            elif row["record"] in ("gate", "gate_output"):
+                gate = gates.setdefault(row["pin"], {"name": row["pin"], "partition": row["partition"],
+                                                     "cell": row["cell"], "parent": row["gate"],
+                                                     "class": gate_class(row["pin"])})
+                gate["clock" if row["record"] == "gate" else "output"] = row
             else:
                 raise ReportError(f"{path}: unknown record {row['record']}")
-    return sinks, lane_pins
+    return sinks, lane_pins, gates
+
+
+def gate_sinks(name, sinks, gates):
+    """Each gate's sinks, through the gates below it as well."""
+    behind = {gate: [] for gate in gates}
+    unknown = set()
+    for sink in sinks:
+        gate = sink["gate"]
+        while gate != "-":
+            if gate not in gates:
+                unknown.add(gate)
+                break
+            behind[gate].append(sink)
+            gate = gates[gate]["parent"]
+    problems = [f"{name}: sinks behind {gate}, which has no gate record" for gate in sorted(unknown)]
+    return behind, problems
+
+
+def check_gates(name, sinks, gates, behind):
+    problems = []
+    if not gates:
+        return [f"{name}: no clock gates"]
+    for gate in gates.values():
+        if gate["class"] is None:
+            problems.append(f"{name}: clock gate {gate['name']} is in no gate class")
+        if "clock" not in gate or "output" not in gate:
+            problems.append(f"{name}: clock gate {gate['name']} lacks its clock or output arrival")
+            continue
+        if not all(math.isfinite(gate[side][edge]) for side in ("clock", "output") for edge in ("early", "late")):
+            problems.append(f"{name}: clock gate {gate['name']} has no clock arrival")
+        if not behind[gate["name"]]:
+            problems.append(f"{name}: clock gate {gate['name']} clocks no register or SRAM")
+    for lane in LANES:
+        for label, _, expected in LANE_GATES:
+            count = sum(1 for gate in gates.values() if gate["partition"] == lane and gate["class"] == label)
+            if count != expected:
+                problems.append(f"{name}: {lane} has {count} {label}, expected {expected}")
+    count = sum(1 for gate in gates.values() if gate["class"] == "top SRAM gates")
+    if count != TOP_SRAMS:
+        problems.append(f"{name}: {count} top SRAM gates, expected {TOP_SRAMS}")
+
+    # Each SRAM is clocked through its own gate, which clocks nothing else.
+    sram_gates = ("lane bank gates", "top SRAM gates")
+    for sink in sinks:
+        if sink["kind"] == "sram" and (sink["gate"] not in gates or gates[sink["gate"]]["class"] not in sram_gates):
+            problems.append(f"{name}: SRAM clock pin {sink['pin']} is behind no SRAM gate")
+    for gate in gates.values():
+        if gate["class"] in sram_gates and behind[gate["name"]] and \
+                [sink["kind"] for sink in behind[gate["name"]]] != ["sram"]:
+            problems.append(f"{name}: SRAM gate {gate['name']} clocks {len(behind[gate['name']])} sinks, "
+                            "expected its SRAM alone")
+    return problems
 
 
 def groups_of(sinks):
@@ -122,15 +206,17 @@ def main():
         name = f"{mode}_{corner}"
         path = f"{arguments.dir}/{name}.tsv"
         try:
-            sinks, lane_pins = read_session(path)
+            sinks, lane_pins, gates = read_session(path)
         except OSError as error:
             problems.append(f"{name}: {error}")
             continue
         groups = groups_of(sinks)
         problems += check_session(name, sinks, lane_pins, groups)
+        behind, unknown = gate_sinks(name, sinks, gates)
+        problems += unknown + check_gates(name, sinks, gates, behind)
         if corner == "slow" and not problems:
             problems += check_stated(name, lane_pins, stated)
-        sessions[(mode, corner)] = (sinks, lane_pins, groups)
+        sessions[(mode, corner)] = (sinks, lane_pins, groups, gates, behind)
     if problems:
         for problem in problems:
             print(f"clock report: {problem}", file=sys.stderr)
@@ -151,7 +237,7 @@ def main():
 
     # PARTITIONS
     for mode, corner in chosen:
-        sinks, lane_pins, groups = sessions[(mode, corner)]
+        sinks, lane_pins, groups = sessions[(mode, corner)][:3]
         lines.append(f"Insertion per partition, {mode} mode at {CORNER_NAMES[corner]} (late arrival, ps)")
         lines.append("")
         rows = []
@@ -212,6 +298,71 @@ def main():
         arrivals = late_by_pin[pin]
         rows.append([pin] + [f"{arrivals[session]:.1f}" if session in arrivals else "-" for session in chosen])
     lines += table(["pin"] + [f"{mode} {CORNER_NAMES[corner]}" for mode, corner in chosen], rows)
+    lines.append("")
+
+    # CLOCK GATES
+    # Gates are listed from the func sessions, or from shift where func was
+    # not asked for.
+    gate_sessions = [session for session in chosen if session[0] == "func"] or chosen
+    first = sessions[gate_sessions[0]]
+    lines.append("Clock gates by class, " + " and ".join(f"{mode} mode at {CORNER_NAMES[corner]}"
+                                                       for mode, corner in gate_sessions) + " (late arrival, ps)")
+    lines.append("")
+    rows = []
+    for label in GATE_CLASSES:
+        members = [gate for gate in first[3].values() if gate["class"] == label]
+        if not members:
+            rows.append([label, 0] + ["-"] * (3 * len(gate_sessions)))
+            continue
+        row = [label, len(members)]
+        for session in gate_sessions:
+            gates, behind = sessions[session][3], sessions[session][4]
+            clock = [gates[gate["name"]]["clock"]["late"] for gate in members]
+            output = [gates[gate["name"]]["output"]["late"] for gate in members]
+            reached = [sink["late"] for gate in members for sink in behind[gate["name"]]]
+            row += [f"{min(clock):.1f} to {max(clock):.1f}", f"{min(output):.1f} to {max(output):.1f}",
+                    f"{min(reached):.1f} to {max(reached):.1f}"]
+        rows.append(row)
+    header = ["class", "gates"]
+    for mode, corner in gate_sessions:
+        header += [f"CLK {CORNER_NAMES[corner]}", f"GCLK {CORNER_NAMES[corner]}", f"sinks {CORNER_NAMES[corner]}"]
+    lines += table(header, rows)
+    lines.append("")
+    lines.append("A gate's sinks are the registers and SRAM clock pins that its output reaches,")
+    lines.append("through the gates below it as well.")
+    below = {}
+    for gate in first[3].values():
+        parent = first[3].get(gate["parent"])
+        below.setdefault(gate["class"], set()).add(f"below the {parent['class']}" if parent else "on the free clock")
+    for label in GATE_CLASSES:
+        if label in below:
+            lines.append(f"  {label}: {' and '.join(sorted(below[label]))}")
+    lines.append("")
+
+    lines.append("Clock gates (late arrival, ps)")
+    lines.append("")
+    rows = []
+    order = {label: index for index, label in enumerate(GATE_CLASSES)}
+    for gate in sorted(first[3].values(), key=lambda gate: (order[gate["class"]], gate["name"])):
+        members = first[4][gate["name"]]
+        row = [gate["name"], re.sub(r"_ASAP7_75t_[A-Z]+$", "", gate["cell"]),
+               sum(1 for sink in members if sink["kind"] == "register"),
+               sum(1 for sink in members if sink["kind"] == "sram")]
+        for session in gate_sessions:
+            found = sessions[session][3].get(gate["name"])
+            if found is None:
+                raise ReportError(f"{session[0]}_{session[1]}: no clock gate {gate['name']}")
+            reached = [sink["late"] for sink in sessions[session][4][gate["name"]]]
+            row += [f"{found['clock']['late']:.1f}", f"{found['output']['late']:.1f}",
+                    f"{min(reached):.1f}", f"{max(reached):.1f}"]
+        rows.append(row)
+    header = ["gate", "cell", "registers", "SRAMs"]
+    for mode, corner in gate_sessions:
+        tag = CORNER_NAMES[corner]
+        header += [f"CLK {tag}", f"GCLK {tag}", f"first {tag}", f"last {tag}"]
+    lines += table(header, rows)
+    lines.append("")
+    lines.append("First and last are the earliest and latest late arrival among the gate's sinks.")
 
     with open(arguments.output, "w") as stream:
         stream.write("\n".join(lines) + "\n")

@@ -33,11 +33,68 @@ proc arrivals {pin} {
   list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
 }
 
+# CLOCK GATES
+# Gates are found by cell, not by name, so that a gate the report does not
+# know by name is still listed and fails its class check. A gate's ancestors
+# are the gates in the fan-in of its clock pin, and its parent is the one with
+# the most ancestors of its own.
+set gates {}
+foreach cell [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+  dict set gates [get_full_name $cell] $cell
+}
+if {![dict size $gates]} {
+  error "no clock gate cells in $::env(FLAT_TOP_NETLIST) or $::env(FLAT_LANE_NETLIST)"
+}
+
+set ancestors {}
+dict for {name cell} $gates {
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set found {}
+  foreach upstream [get_fanin -to $clock_pin -flat -only_cells] {
+    set upstream_name [get_full_name $upstream]
+    if {$upstream_name ne $name && [dict exists $gates $upstream_name]} {
+      lappend found $upstream_name
+    }
+  }
+  dict set ancestors $name $found
+}
+
+set parents {}
+dict for {name found} $ancestors {
+  set parent -
+  foreach upstream $found {
+    if {$parent eq "-" || [llength [dict get $ancestors $upstream]] > [llength [dict get $ancestors $parent]]} {
+      set parent $upstream
+    }
+  }
+  dict set parents $name $parent
+}
+
+# Each sink is given the deepest gate whose output reaches it.
+set nearest {}
+dict for {name cell} $gates {
+  set output [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
+  set depth [llength [dict get $ancestors $name]]
+  foreach pin [get_fanout -from $output -flat -endpoints_only] {
+    set sink [get_full_name $pin]
+    if {![dict exists $nearest $sink] || [lindex [dict get $nearest $sink] 1] < $depth} {
+      dict set nearest $sink [list $name $depth]
+    }
+  }
+}
+
+proc gate_above {name} {
+  if {[dict exists $::nearest $name]} {
+    return [lindex [dict get $::nearest $name] 0]
+  }
+  return -
+}
+
 # SINKS
 # The timer counts an SRAM as a register, so SRAMs are taken out of the
 # register list and reported on their own.
 set out [open $out_file.new w]
-puts $out [join {record mode corner pin partition kind station clock early late} \t]
+puts $out [join {record mode corner pin partition kind station clock early late gate cell} \t]
 foreach clock {clk ring_clk} {
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -47,13 +104,24 @@ foreach clock {clk ring_clk} {
     set name [get_full_name $pin]
     set cell_name [get_full_name $cell]
     puts $out [join [list sink $mode $corner $name [sink_partition $name] register \
-      [sink_station $cell_name] $clock {*}[arrivals $pin]] \t]
+      [sink_station $cell_name] $clock {*}[arrivals $pin] [gate_above $name] [get_property $cell ref_name]] \t]
   }
 }
 foreach cell [get_cells -hierarchical * -filter "ref_name =~ fakeram*"] {
   set pin [get_pins -of_objects $cell -filter "name == clk"]
   set name [get_full_name $pin]
-  puts $out [join [list sink $mode $corner $name [sink_partition $name] sram - clk {*}[arrivals $pin]] \t]
+  puts $out [join [list sink $mode $corner $name [sink_partition $name] sram - clk {*}[arrivals $pin] \
+    [gate_above $name] [get_property $cell ref_name]] \t]
+}
+
+# Gate rows give the arrival at the clock pin (gate) and at the output
+# (gate_output), with the parent gate in the gate column.
+dict for {name cell} $gates {
+  foreach {record pin_name} {gate CLK gate_output GCLK} {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == $pin_name"]
+    puts $out [join [list $record $mode $corner $name [sink_partition $name] - - clk {*}[arrivals $pin] \
+      [dict get $parents $name] [get_property $cell ref_name]] \t]
+  }
 }
 
 # LANE CLOCK PINS
@@ -66,13 +134,13 @@ foreach lane $lanes {
   }
   set net [get_nets -of_objects $port]
   foreach pin [get_pins -of_objects $net -filter "direction == output"] {
-    puts $out [join [list lane_pin $mode $corner [get_full_name $pin] $lane driver - clk {*}[arrivals $pin]] \t]
+    puts $out [join [list lane_pin $mode $corner [get_full_name $pin] $lane driver - clk {*}[arrivals $pin] - -] \t]
   }
   foreach pin [get_pins -of_objects [get_nets $lane/clk] -filter "direction == input"] {
     if {[get_property $pin is_hierarchical]} {
       continue
     }
-    puts $out [join [list lane_pin $mode $corner [get_full_name $pin] $lane load - clk {*}[arrivals $pin]] \t]
+    puts $out [join [list lane_pin $mode $corner [get_full_name $pin] $lane load - clk {*}[arrivals $pin] - -] \t]
   }
 }
 close $out

@@ -11,13 +11,16 @@ CLASSES = {
     "pixel_inputs": "pixel inputs (pix*)",
     "stations_to_lanes": "band stations to lanes",
     "lanes_to_stations": "lane sums to band stations",
-    "sram_inputs": "SRAM inputs (top SRAMs)",
+    "sram_inputs": "SRAM inputs (banks, top SRAMs)",
+    "gate_enables": "clock gate enables",
     "scan": "scan (ports, chains, scan_en)",
     "ring": "ring (ring_clk, ring ports)",
     "inside_band": "inside the band",
+    "inside_lane": "inside the lane",
     "other": "other",
 }
 MODES = ("func", "shift")
+LANE_INSTANCE = "u_lane0"
 HOLD_NAME = re.compile(r"(^|/)hold[0-9]+$")
 
 
@@ -62,6 +65,47 @@ def def_hold_buffers(path):
     return found
 
 
+def class_rows(buffers, shift):
+    total_area = sum(row["area"] for row in buffers.values())
+    rows = []
+    for key, label in CLASSES.items():
+        members = [row for row in buffers.values() if row["class"] == key]
+        area = sum(row["area"] for row in members)
+        rows.append([label, len(members), f"{area:.2f}", f"{100.0 * area / total_area:.1f}",
+                     worst(row["slack"] for row in members),
+                     worst(shift[row["buffer"]]["slack"] for row in members)])
+    rows.append(["total", len(buffers), f"{total_area:.2f}", "100.0",
+                 worst(row["slack"] for row in buffers.values()),
+                 worst(row["slack"] for row in shift.values())])
+    return table(["class", "buffers", "area um2", "% of area", "func FF", "shift FF"], rows)
+
+
+def group_rows(buffers):
+    groups = {}
+    for row in buffers.values():
+        key = (row["class"], row["start_kind"], row["end_kind"])
+        groups.setdefault(key, []).append(row)
+    rows = []
+    for key, label in CLASSES.items():
+        for (name, start, end), members in sorted(groups.items(), key=lambda item: -len(item[1])):
+            if name == key:
+                rows.append([label, start.replace("_", " "), end.replace("_", " "), len(members),
+                             f"{sum(row['area'] for row in members):.2f}"])
+    return table(["class", "start", "end", "buffers", "area um2"], rows)
+
+
+def read_level(directory, level):
+    """Both modes' tables of one level, which must list the same buffers."""
+    suffix = "" if level == "top" else f"_{level}"
+    sessions = {mode: read_buffers(f"{directory}/buffers{suffix}_{mode}.tsv") for mode in MODES}
+    logic_area, buffers = sessions["func"]
+    if not buffers:
+        raise ReportError(f"no hold buffers found in the {level}")
+    if set(sessions["shift"][1]) != set(buffers):
+        raise ReportError(f"the two modes found different hold buffers in the {level}")
+    return logic_area, buffers, sessions["shift"][1]
+
+
 def hold_margin(path):
     with open(path) as stream:
         for line in stream:
@@ -80,6 +124,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, help="folder with buffers_MODE.tsv and examples_func.txt")
     parser.add_argument("--def", dest="def_file", required=True, help="the top's final DEF")
+    parser.add_argument("--lane-def", required=True, help="the lane's final DEF")
     parser.add_argument("--output", required=True)
     parser.add_argument("--generator", required=True)
     parser.add_argument("--flow-config", required=True, help="flow settings with HOLD_SLACK_MARGIN")
@@ -88,20 +133,20 @@ def main():
     if os.path.exists(arguments.output):
         os.remove(arguments.output)
 
-    sessions = {}
-    for mode in MODES:
-        sessions[mode] = read_buffers(f"{arguments.dir}/buffers_{mode}.tsv")
-    logic_area, buffers = sessions["func"]
-    if not buffers:
-        raise ReportError("no hold buffers found")
-    if set(sessions["shift"][1]) != set(buffers):
-        raise ReportError("the two modes found different hold buffers")
+    logic_area, buffers, shift = read_level(arguments.dir, "top")
     placed = def_hold_buffers(arguments.def_file)
     if placed != set(buffers):
         missing = sorted(placed - set(buffers))[:3]
         extra = sorted(set(buffers) - placed)[:3]
         raise ReportError(f"netlist and DEF disagree on the hold buffers: {len(placed)} in the DEF, "
                           f"{len(buffers)} in the netlist (DEF only: {missing}, netlist only: {extra})")
+    lane_area, lane_buffers, lane_shift = read_level(arguments.dir, "lane")
+    lane_placed = {f"{LANE_INSTANCE}/{name}" for name in def_hold_buffers(arguments.lane_def)}
+    if lane_placed != set(lane_buffers):
+        missing = sorted(lane_placed - set(lane_buffers))[:3]
+        extra = sorted(set(lane_buffers) - lane_placed)[:3]
+        raise ReportError(f"lane netlist and DEF disagree on the hold buffers: {len(lane_placed)} in the DEF, "
+                          f"{len(lane_buffers)} in {LANE_INSTANCE} (DEF only: {missing}, netlist only: {extra})")
     with open(f"{arguments.dir}/examples_func.txt") as stream:
         examples = timing_report.blocks(stream.read())
     if not examples:
@@ -110,7 +155,7 @@ def main():
     total_area = sum(row["area"] for row in buffers.values())
     lines = [f"Generated by {arguments.generator} from commit {commit_name()}", ""]
     lines += [
-        "Hold buffers of the routed top by the path class they serve",
+        "Hold buffers of the routed top and lane by the path class they serve",
         "",
         "Each buffer is traced forward to its endpoints and back to its startpoints",
         "through the flat netlist of both levels. Where these give more than one",
@@ -124,37 +169,34 @@ def main():
     ]
 
     # CLASSES
-    rows = []
-    for key, label in CLASSES.items():
-        members = [row for row in buffers.values() if row["class"] == key]
-        area = sum(row["area"] for row in members)
-        rows.append([label, len(members), f"{area:.2f}", f"{100.0 * area / total_area:.1f}",
-                     worst(row["slack"] for row in members),
-                     worst(sessions["shift"][1][row["buffer"]]["slack"] for row in members)])
-    rows.append(["total", len(buffers), f"{total_area:.2f}", "100.0",
-                 worst(row["slack"] for row in buffers.values()),
-                 worst(row["slack"] for row in sessions["shift"][1].values())])
-    lines += table(["class", "buffers", "area um2", "% of area", "func FF", "shift FF"], rows)
+    lines += class_rows(buffers, shift)
     lines.append("")
 
     # GROUPS
     lines.append("Start and end of the paths in each class")
     lines.append("")
-    groups = {}
-    for row in buffers.values():
-        key = (row["class"], row["start_kind"], row["end_kind"])
-        groups.setdefault(key, []).append(row)
-    rows = []
-    for key, label in CLASSES.items():
-        for (name, start, end), members in sorted(groups.items(), key=lambda item: -len(item[1])):
-            if name == key:
-                rows.append([label, start.replace("_", " "), end.replace("_", " "), len(members),
-                             f"{sum(row['area'] for row in members):.2f}"])
-    lines += table(["class", "start", "end", "buffers", "area um2"], rows)
+    lines += group_rows(buffers)
     decided = sum(1 for row in buffers.values() if row["decided"] == "worst_path")
     lines.append("")
     lines.append(f"{decided} buffers had endpoints or startpoints of more than one class "
                  "and were classed by their worst hold path.")
+    lines.append("")
+
+    # LANE
+    lane_total = sum(row["area"] for row in lane_buffers.values())
+    lines.append(f"Hold buffers of the lane, traced in {LANE_INSTANCE}, whose netlist every lane shares")
+    lines.append("")
+    lines.append(f"Hold buffers: {len(lane_buffers)} cells, {lane_total:.2f} um2, "
+                 f"{100.0 * lane_total / lane_area:.2f}% of the lane's {lane_area:.2f} um2 of logic cells")
+    lines.append(f"Cross-checked against the lane's DEF: {len(lane_placed)} instances placed by timing repair "
+                 "under a hold name")
+    lines.append("")
+    lines += class_rows(lane_buffers, lane_shift)
+    lines.append("")
+    lines += group_rows(lane_buffers)
+    decided = sum(1 for row in lane_buffers.values() if row["decided"] == "worst_path")
+    lines.append("")
+    lines.append(f"{decided} buffers of the lane were classed by their worst hold path.")
     lines.append("")
 
     # EXAMPLES

@@ -41,6 +41,14 @@ proc pin_kind {pin} {
     set partition lane
   }
   set pin_name [get_property $pin lib_pin_name]
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    if {$pin_name eq "ENA"} {
+      return ${partition}_gate_enable
+    }
+    if {$pin_name eq "SE"} {
+      return ${partition}_scan_input
+    }
+  }
   if {[string match fakeram* [get_property $cell ref_name]]} {
     if {[get_property $pin direction] eq "input" && $pin_name ne "clk"} {
       return ${partition}_sram_input
@@ -70,8 +78,11 @@ proc path_class {start end} {
   if {$start in {ring_register ring_port} || $end in {ring_register ring_port}} {
     return ring
   }
-  if {$end eq "top_sram_input"} {
+  if {$end in {top_sram_input lane_sram_input}} {
     return sram_inputs
+  }
+  if {$end in {top_gate_enable lane_gate_enable}} {
+    return gate_enables
   }
   if {$start eq "pixel_port"} {
     return pixel_inputs
@@ -86,99 +97,131 @@ proc path_class {start end} {
   if {$start in $band && $end in $band} {
     return inside_band
   }
+  if {$start in {lane_register lane_sram} && $end eq "lane_register"} {
+    return inside_lane
+  }
   return other
 }
 
 # HOLD BUFFERS
 # Hold repair names its buffers holdN, also inside the top's own hierarchy.
-set buffers {}
-foreach cell [get_cells *] {
-  if {[regexp {(^|/)hold[0-9]+$} [get_full_name $cell]]
-      && [get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-    lappend buffers $cell
+# Every lane instance holds the same netlist, so the lane's buffers are
+# traced in u_lane0 alone.
+proc hold_buffers {cells} {
+  set found {}
+  foreach cell $cells {
+    if {[regexp {(^|/)hold[0-9]+$} [get_full_name $cell]]
+        && [get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      lappend found $cell
+    }
   }
-}
-if {![llength $buffers]} {
-  error "no hold buffers in $::env(FLAT_TOP_NETLIST)"
+  return $found
 }
 
-# LOGIC AREA
-# Cells of the top with a timing view, without SRAMs and lanes, which leaves
-# out taps, fill and decaps as the cell report does.
-set logic_area 0.0
-foreach cell [get_cells *] {
-  if {[get_property $cell is_hierarchical] || [string match fakeram* [get_property $cell ref_name]]} {
-    continue
+# Cells with a timing view, without SRAMs and lanes, which leaves out taps,
+# fill and decaps as the cell report does. Areas are looked up by master,
+# since the lane's fill instances have no library cell to ask.
+proc logic_area {cells} {
+  set area 0.0
+  set master_areas {}
+  foreach cell $cells {
+    if {[get_property $cell is_hierarchical]} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    if {[string match fakeram* $master]} {
+      continue
+    }
+    if {![dict exists $master_areas $master]} {
+      set library_cell [get_lib_cells -quiet */$master]
+      dict set master_areas $master [expr {[llength $library_cell] ? [get_property [lindex $library_cell 0] area] : 0.0}]
+    }
+    set area [expr {$area + [dict get $master_areas $master]}]
   }
-  set library_cell [get_lib_cells -quiet -of_objects $cell]
-  if {[llength $library_cell] == 1} {
-    set logic_area [expr {$logic_area + [get_property $library_cell area]}]
-  }
+  return $area
 }
+
+set top_cells [get_cells *]
+set lane_cells [get_cells -quiet u_lane0/*]
+set levels [dict create top [hold_buffers $top_cells] lane [hold_buffers $lane_cells]]
+if {![llength [dict get $levels top]]} {
+  error "no hold buffers in $::env(FLAT_TOP_NETLIST)"
+}
+if {![llength [dict get $levels lane]]} {
+  error "no hold buffers in u_lane0 of $::env(FLAT_LANE_NETLIST)"
+}
+set areas [dict create top [logic_area $top_cells] lane [logic_area $lane_cells]]
 
 # TRACE
 # Each buffer is traced forward to its endpoints and back to its startpoints.
 # Where those give more than one class, the worst hold path through the buffer
 # decides, since that is the path that repair sized it for.
-set table [open $out_dir/buffers_$mode.tsv.new w]
-puts $table [format "# logic area %.3f" $logic_area]
-set columns {buffer master area class decided start_kind end_kind endpoints startpoints worst_endpoint slack}
-puts $table [join $columns \t]
-set members {}
-foreach cell $buffers {
-  set name [get_full_name $cell]
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  set input [get_pins -of_objects $cell -filter "direction == input"]
-  set ends [get_fanout -from $output -flat -endpoints_only -trace_arcs all]
-  set starts [get_fanin -to $input -flat -startpoints_only -trace_arcs all]
+dict for {level buffers} $levels {
+  set suffix [expr {$level eq "top" ? "" : "_$level"}]
+  set table [open $out_dir/buffers${suffix}_$mode.tsv.new w]
+  puts $table [format "# logic area %.3f" [dict get $areas $level]]
+  set columns {buffer master area class decided start_kind end_kind endpoints startpoints worst_endpoint slack}
+  puts $table [join $columns \t]
+  set members {}
+  foreach cell $buffers {
+    set name [get_full_name $cell]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set ends [get_fanout -from $output -flat -endpoints_only -trace_arcs all]
+    set starts [get_fanin -to $input -flat -startpoints_only -trace_arcs all]
 
-  set end_kinds {}
-  set worst_slack INF
-  set worst_end -
-  foreach pin $ends {
-    dict set end_kinds [pin_kind $pin] 1
-    set slack [get_property $pin slack_min]
-    if {$slack ne "INF" && ($worst_slack eq "INF" || $slack < $worst_slack)} {
-      set worst_slack $slack
-      set worst_end [get_full_name $pin]
+    set end_kinds {}
+    set worst_slack INF
+    set worst_end -
+    foreach pin $ends {
+      dict set end_kinds [pin_kind $pin] 1
+      set slack [get_property $pin slack_min]
+      if {$slack ne "INF" && ($worst_slack eq "INF" || $slack < $worst_slack)} {
+        set worst_slack $slack
+        set worst_end [get_full_name $pin]
+      }
     }
-  }
-  set start_kinds {}
-  foreach pin $starts {
-    dict set start_kinds [pin_kind $pin] 1
-  }
-  set classes {}
-  foreach start [dict keys $start_kinds] {
-    foreach end [dict keys $end_kinds] {
-      dict set classes [path_class $start $end] "$start $end"
+    set start_kinds {}
+    foreach pin $starts {
+      dict set start_kinds [pin_kind $pin] 1
     }
-  }
+    set classes {}
+    foreach start [dict keys $start_kinds] {
+      foreach end [dict keys $end_kinds] {
+        dict set classes [path_class $start $end] "$start $end"
+      }
+    }
 
-  set decided trace
-  if {[dict size $classes] == 1} {
-    set class [lindex [dict keys $classes] 0]
-    lassign [dict get $classes $class] start_kind end_kind
-  } else {
-    set path_end [find_timing_paths -through $output -path_delay min]
-    if {$path_end eq ""} {
-      error "$name: its trace gives [dict keys $classes] and no hold path passes it"
+    set decided trace
+    if {[dict size $classes] == 1} {
+      set class [lindex [dict keys $classes] 0]
+      lassign [dict get $classes $class] start_kind end_kind
+    } else {
+      set path_end [find_timing_paths -through $output -path_delay min]
+      if {$path_end eq ""} {
+        error "$name: its trace gives [dict keys $classes] and no hold path passes it"
+      }
+      set path [$path_end path]
+      set start_kind [pin_kind [[$path start_path] pin]]
+      set end_kind [pin_kind [$path_end pin]]
+      set class [path_class $start_kind $end_kind]
+      set decided worst_path
     }
-    set path [$path_end path]
-    set start_kind [pin_kind [[$path start_path] pin]]
-    set end_kind [pin_kind [$path_end pin]]
-    set class [path_class $start_kind $end_kind]
-    set decided worst_path
+    if {$worst_slack ne "INF"} {
+      set worst_slack [format %.1f $worst_slack]
+    }
+    set area [get_property [get_lib_cells -of_objects $cell] area]
+    puts $table [join [list $name [get_property $cell ref_name] $area $class $decided $start_kind $end_kind \
+      [llength $ends] [llength $starts] $worst_end $worst_slack] \t]
+    dict lappend members $class [list $worst_slack $name $worst_end "$start_kind $end_kind"]
   }
-  if {$worst_slack ne "INF"} {
-    set worst_slack [format %.1f $worst_slack]
+  close $table
+  file rename -force $out_dir/buffers${suffix}_$mode.tsv.new $out_dir/buffers${suffix}_$mode.tsv
+  if {$level eq "top"} {
+    set top_members $members
   }
-  set area [get_property [get_lib_cells -of_objects $cell] area]
-  puts $table [join [list $name [get_property $cell ref_name] $area $class $decided $start_kind $end_kind \
-    [llength $ends] [llength $starts] $worst_end $worst_slack] \t]
-  dict lappend members $class [list $worst_slack $name $worst_end "$start_kind $end_kind"]
 }
-close $table
-file rename -force $out_dir/buffers_$mode.tsv.new $out_dir/buffers_$mode.tsv
+set members $top_members
 
 # EXAMPLES
 # The largest class is shown by the worst path of each of its three largest

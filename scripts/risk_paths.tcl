@@ -47,10 +47,55 @@ foreach cell $registers {
 set receive_stations [concat [cells_named $top_registers u_trk_sum/first_*] \
   [cells_named $top_registers u_trk_sum/second_*]]
 
+proc sram_inputs_named {partitions group} {
+  set found {}
+  foreach partition $partitions {
+    foreach pin [sram_pins $partition data] {
+      if {[string match "$group*" [get_property $pin lib_pin_name]]} {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+
+# CLOCK GATES
+# Gates are found by cell and sorted into classes by name. A lane gate of
+# no known class stops the report. Any top gate outside an SRAM wrapper is a
+# register gate, a class that may still be empty.
+proc gate_class {name} {
+  if {[regexp {^u_lane[0-9]+/(.*)$} $name -> local]} {
+    switch -regexp -- $local {
+      {^u_clkctl/u_icg\.} {return lane_datapath}
+      {^u_linebuf/u_(near|far)_[0-9]+\.u_icg\.} {return lane_bank}
+      {^u_linebuf/(g_near_ring\[[0-9]+\]\.g_slot|g_far_slot)\[[0-9]+\]\.u_icg\.} {return lane_slot}
+      {^u_linebuf/u_wdata_icg\.} {return lane_write}
+      {^u_coef/u_(shadow|active|held)_icg\.} {return lane_value}
+    }
+    error "clock gate $name is in no gate class"
+  }
+  if {[regexp {^u_[a-z]+_mem\.u_icg\.} $name]} {
+    return top_sram
+  }
+  return top_register
+}
+
+set gate_classes {lane_bank lane_slot lane_write lane_value lane_datapath top_sram top_register}
+set enables {}
+foreach class $gate_classes {
+  dict set enables $class {}
+}
+foreach cell [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+  dict lappend enables [gate_class [get_full_name $cell]] [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+}
+
 # REPORTS
 # Each query keeps its worst path, as the timer reports it, for the
 # summary to read.
 set out [open $out_file.new w]
+foreach class $gate_classes {
+  puts $out "@@ GATES $class [llength [dict get $enables $class]]"
+}
 
 proc risk {class lane args} {
   # An empty list would lift the restriction and report some other path.
@@ -87,7 +132,28 @@ if {$corner eq "slow"} {
       -through [get_pins $lane/bc_*]
     risk sums_to_band $lane -path_delay max -through [get_pins $lane/sum_*] -to $receive_stations
   }
-} else {
+}
+
+# Clock gating checks at each gate's enable, and the SRAM inputs, whose
+# clock now passes the SRAM's own gate. A class without gates gets an empty
+# block, which the summary accepts for the top's register gates alone.
+set check [expr {$corner eq "slow" ? "max" : "min"}]
+foreach class $gate_classes {
+  set pins [dict get $enables $class]
+  if {![llength $pins]} {
+    puts $out "@@ PATH gate_enable $class"
+    puts $out "no clock gates"
+    puts $out "@@ END"
+    continue
+  }
+  risk gate_enable $class -path_delay $check -to $pins
+}
+foreach group {addr_in wd_in we_in ce_in} {
+  risk sram_$group lanes -path_delay $check -to [sram_inputs_named $lanes $group]
+  risk sram_$group top -path_delay $check -to [sram_inputs_named top $group]
+}
+
+if {$corner eq "fast"} {
   foreach lane $lanes {
     risk sram_inputs $lane -path_delay min -to [sram_pins $lane data]
   }

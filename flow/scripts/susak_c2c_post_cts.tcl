@@ -112,7 +112,7 @@ foreach entry $::sram_gates {
   [$sram findITerm $pin_name] connect $output
   [$buffer findITerm VDD] connect [$block findNet VDD]
   [$buffer findITerm VSS] connect [$block findNet VSS]
-  set_dont_touch [list $gate_name [$gate_output getName] ${name}_clock_buffer]
+  set_dont_touch [list $gate_name ${name}_clock_buffer]
 }
 set_dont_touch [list clk_sram_branch clk_sram_branch_net]
 estimate_parasitics -placement
