@@ -1,6 +1,8 @@
 include tools/tools.mk
 -include tools/checks.mk
 -include tools/probes.mk
+-include tools/gates.mk
+-include tools/eq_release.mk
 include mk/ci.mk
 include mk/signoff.mk
 include mk/reports.mk
@@ -455,4 +457,5 @@ include mk/eco.mk
 include mk/formal.mk
 include mk/gates_formal.mk
 include mk/survivors.mk
+include mk/gates.mk
 include mk/power.mk

@@ -39,5 +39,5 @@ early-top: synth-top
 	$(SIGNOFF) run signoff/susak_c2c_1100.toml --early $(BUILD)/susak_c2c/synth/susak_c2c.v --out $(BUILD)/signoff/ci_susak_c2c_1100.early -j $(CI_CORES)
 
 ci: model-test signoff-function bench-probes ci-flow test-check-floorplan test-check-abstract test-budget-report \
-  test-period-whatif test-eco-clock test-power-report gates-formal gates-formal-mutants survivors survivors-mutants eq-lane test-checks early-lane early-top
+  test-period-whatif test-eco-clock test-power-report gates-formal gates-formal-mutants survivors survivors-mutants gate-edges test-gate-edges test-gate-test-pins eq-lane test-checks early-lane early-top
 	@echo "ci: every step passed"

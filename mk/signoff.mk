@@ -4,10 +4,11 @@
 # make -k signoff so that every step reports even when an earlier one fails.
 .PHONY: signoff signoff-levels signoff-checks own-checks reports
 
-own-checks: flat-timing flat-timing-1000 scan-lane scan-top xcheck bench-probes check-cells tstat-formal gates-formal survivors
+own-checks: flat-timing flat-timing-1000 scan-lane scan-top xcheck bench-probes check-cells tstat-formal gates-formal survivors \
+  gate-edges gate-test-pins eq-release test-eq-release power-report
 
 # Reports of the routed design, committed from the release run
-reports: clock-report hold-classes risk-paths budget-report
+reports: clock-report hold-classes risk-paths budget-report test-clock-gates test-risk-gates test-hold-classes
 
 # The sign-off runs go one level at a time, the lanes first, since each top
 # takes its lanes' power and verdict from their runs. The own checks and
