@@ -707,8 +707,8 @@ other gate is an ICGx3, resized in the layout where its branch needs it.
 Gate                                     Enable                              Clocks
 =======================================  ==================================  ==========================
 ``u_linebuf/u_near_k``, ``u_far_k``      the bank's request flop             one bank (8 per lane)
-``u_linebuf/g_near_ring[r].g_slot[i]``   return of bank ``i`` to ring ``r``  one near slot, 58 flops
-``u_linebuf/g_far_slot[i]``              return to far slot ``i``            one far slot, 57 flops
+``u_linebuf/g_near_ring[r].g_slot[i]``   return of bank ``i`` to ring ``r``  one near slot, 60 flops
+``u_linebuf/g_far_slot[i]``              return to far slot ``i``            one far slot, 59 flops
 ``u_linebuf/u_wdata_icg``                ``wr_valid``                        the write word, 52 flops
 ``u_coef/u_shadow_icg``                  reset, update or commit             the shadow set
 ``u_coef/u_active_icg``                  reset, commit or epoch              the active set
@@ -728,11 +728,14 @@ In the lane each bank gate sits below its bank's pin channel, beside the
 buffer that it drives, and the bank group's branch buffer beside the datapath
 gate drives the gates. A gate at the far end of a bank's clock wire, in place
 of that buffer, would be about 80 ps slower and would turn the banks' lead
-into a lag. At the top each SRAM gate taps the register tree net that leaves
-room for the gate, its buffer and their wires, beside that net's driver, and
-drives a buffer beside the SRAM's clock pin. The slot and value set gates are
-sinks of the tree builder's tree, and their registers get a subtree of their
-own below them.
+into a lag. At the top the SRAMs have a branch of their own off the trunk's
+centre, ahead of the band's delay stages, so that neither its load nor its
+wires move the band's registers. A buffer beside the centre drives the long
+wire, and beside each SRAM's clock pin sit its gate and a buffer that the
+gate drives. Delay stages ahead of the branch buffer and the size of each
+SRAM's buffer set the SRAMs about 30 ps ahead of the band's register mean.
+The slot and value set gates are sinks of the tree builder's tree, and their
+registers get a subtree of their own below them.
 
 Scan. Full scan with SDFH flops. Each lane has four chains on
 ``scan_in[3:0]``, the top has two core chains (16 and 17) and one ``ring_clk``

@@ -96,8 +96,8 @@ set lead 20.0
 # SIZES
 # The datapath gate is weak, so a larger branch buffer brings the banks
 # earlier but delays every register. The smallest bank gate and branch sizes
-# that reach the lead are kept, and then each bank buffer takes the size
-# whose arrival is nearest the target.
+# with which the latest bank reaches the lead are kept, and then each bank
+# buffer takes the size whose arrival is nearest the target.
 set steps {}
 foreach gate_size {ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R} {
   foreach size {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} {
@@ -113,12 +113,12 @@ foreach step $steps {
     replace_cell [$branch getName] $size
   }
   set register_mean [mean_clock_arrival clk slow]
-  set total 0.0
+  set latest 0.0
   foreach pair $buffers {
-    set total [expr {$total + [clock_arrival "[[lindex $pair 0] getName]/clk"]}]
+    set latest [expr {max($latest, [clock_arrival "[[lindex $pair 0] getName]/clk"])}]
   }
-  set lead_now [expr {$register_mean - $total / [llength $buffers]}]
-  puts [format "bank gates %s, branch %s: registers' mean %.1f ps, banks %.1f ps ahead" \
+  set lead_now [expr {$register_mean - $latest}]
+  puts [format "bank gates %s, branch %s: registers' mean %.1f ps, latest bank %.1f ps ahead" \
     $gate_size $size $register_mean $lead_now]
   if {$lead_now >= $lead} break
 }
