@@ -425,3 +425,380 @@ step in flight, a ring reset alone, 46 reads across the crossing, writes to
 after its acceptance with neither event twice in 64 cycles, one fan-out
 register for the counters, the copy station and the bridge, and no load that
 reaches the input of a Newton or broadcast register.
+
+Release 1.3
+-----------
+
+Release 1.3 puts a ``c2c_icg`` in each of the 35 SRAM wrappers, enabled by
+the ``ce`` that the macro takes, and gates the line buffer's ring slots and
+write word and the lane's shadow, held and active sets. We read the change
+from 790ab6d to 8c98545 in ``rtl/`` and ``flow/scripts/`` against the
+specification (Line buffer, Broadcast capture and the clock gate, Register
+ring and bridge, Clocks, scan and power) and the interface, and worked the
+six cases below through the RTL cycle by cycle. The tracker's register gates,
+which were uncommitted during the review, are covered by R5. The formal
+proofs of the gates are described in the note Clock gate proofs, and each
+row below names its test or run.
+
+Runs
+~~~~
+
+All runs used at most four threads.
+
+* The locked bench, all ten runs (sign-off's ``lock``, ``design`` and
+  ``bench`` groups of ``c2c_lane``, which runs through the top). The lane's
+  RTL is the same from 8c98545 to 5fe34a1, and the top's was the working
+  tree with the uncommitted tracker gates, so these runs cover the committed
+  lane, the top's SRAM gates and the tracker gates together. Every run
+  passed (8 Gpixel/s, latency 11 cycles).
+* ``make gates-formal`` at 5fe34a1 in a build folder of its own. The
+  ``sram``, ``slot`` and ``linebuf`` proofs and their covers all passed.
+* Flat timing sessions of the routed r13b top (8c98545, routed 07:44) with
+  the lane as routed with the 20 ps aim of 5fe34a1 (08:18), in functional
+  mode at SS and FF, at 1000 ps and 909 ps. A report script of the review's own wrote the clock
+  gating checks of all 119 gate cells and the checks at every SRAM input.
+* ``make scan-top`` on the same pair of netlists. All 19 chains shift with no
+  wrong or unknown bit.
+* A trace of every gate's test pin back to its start in the same netlists, in
+  shift mode. The same trace in functional mode, where ``scan_en`` is a
+  constant, fails on all 119 gates, which shows that it cannot pass when it
+  finds nothing to trace.
+* A random comparison of ``lane_coef`` against its 790ab6d form in Icarus
+  Verilog, outside the repository: three seeds of 200,000 cycles, each with
+  about 960 resets (single cycles among them), ``scan_en`` high in 1% of
+  cycles and 156 to 192 cycles in which a region load meets a commit. Every
+  output was compared in every cycle, and each gate's edges were counted
+  against the cycles that load its set.
+
+Not run: the equivalence checker on netlists with the gates, sign-off's
+timing, power and drop groups on release 1.3, a gate-level bench, and the
+bench on the committed top without the tracker gates.
+
+Findings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 34 7 24 19
+
+   * - Id
+     - Case
+     - Found
+     - Severity
+     - Fix
+     - Shown by
+   * - R1
+     - Bank lead of the routed lane at SS (P1)
+     - With the 12 ps aim of 8c98545 the banks led the register mean by 18.6
+       to 27.8 ps at SS and 3.5 to 13.3 ps at FF. With the 20 ps aim of
+       5fe34a1 they lead by 24.7 to 34.7 ps at SS and 4.4 to 14.3 ps at FF.
+       ``u_near_0`` (24.7 ps) and ``u_near_1`` (26.0 ps) are still short of
+       28 ps. The sizing loop stops on the mean lead of all eight banks. On
+       the estimate the near group is the late one (10.5 to 20.2 ps against
+       17.8 to 22.6 ps), and ``u_near_0`` has no larger buffer left. Hold at
+       the SRAM inputs at FF is still met, at +20.6 ps (``we_in`` of
+       ``u_lane1/u_linebuf/u_far_2``), against +24.4 ps in the record of
+       release 1.0's release run.
+     - minor
+     - Step the branch or gate size of each bank group until its latest bank
+       reaches the aim, not the mean of all eight. The clock report should
+       fail when a bank is outside 28 to 38 ps at SS.
+     - The lane's clock report at 8c98545 and at 5fe34a1, the flat hold check
+       at the SRAM inputs at FF
+   * - R2
+     - Figures of the routed lane and top in Clocks, scan and power
+     - The section still gives release 1.2's layout: registers 224 ps after
+       the pin with a spread of 27 ps, banks 28 to 38 ps ahead, flat skew
+       56 ps at SS and 42 ps at FF. At 5fe34a1 the lane gives 234.4 ps and
+       31.7 ps with the banks at R1's figures. The r13b flat clock report
+       gives 47.9 ps at SS and 26.2 ps at FF (lane at 8c98545).
+     - note
+     - Take the figures from the release 1.3 run.
+     - The lane's clock report, ``make flat-timing`` of r13b
+   * - R3
+     - Clock gates table, flops behind a slot gate
+     - A near slot holds 52 data and 8 tag flops (60), and a far slot 52 and 7
+       (59). The table gives 58 and 57. The routed netlist has 416 and 64
+       near, and 416 and 56 far, ring flops.
+     - note
+     - Correct the two counts.
+     - Flop count of the routed lane netlist
+   * - R4
+     - A register gate that stays open, and ``lane_coef`` in the proofs
+     - The proofs compare the SRAM wrappers, the slot pattern and the whole
+       line buffer with release 1.2, but not ``lane_coef``. They count edges
+       only at the SRAM wrappers, and the bench checks no edge count, so a
+       slot, write word or value set gate held open passes both. In the
+       random comparison, mutants of the three ``lane_coef`` enables (no
+       epoch in the active enable, no reset in the shadow enable, the held
+       gate on ``update``) each failed the compare. The held gate tied open
+       passed the compare and failed only the edge count (199,999 edges for
+       21,624 loads).
+     - minor
+     - Add ``lane_coef`` to the gate proofs against its 790ab6d form, with an
+       edge count for each gate, as the ``sram`` proof has. Count the edges
+       of the ring slot and write word gates there as well.
+     - The random comparison of ``lane_coef``, ``make gates-formal``
+   * - R5
+     - The tracker's register gates (uncommitted)
+     - We read the working tree as it stood from 07:37 to the end of the
+       review (``susak_c2c.sv``, ``trk_bcast.sv``, ``trk_coef.sv``,
+       ``trk_newton.sv``, ``trk_region.sv`` and ``trk_sum.sv``, SHA-256
+       prefixes 86f67239ea38, f68b3363140a, 2fa50418e04e, 4670eeb88b7e,
+       eddeaa503a9b and 57ca2167e9a9). It adds 18 gates. Each gated register
+       is read only with the valid or load that opens its gate, or with the
+       next stage's valid, which that one implies. ``tracked_pitch`` is the
+       only gated register with a reset, and its enable holds ``!rst_n``.
+       Every test pin is on ``scan_en``. The bench passed on this state. Its
+       layout has not settled. The r13f route, synthesized from these
+       sources, failed flat skew at SS with 161.4 ps (limit 100 ps). The band's registers spread
+       from 345.3 to 520.3 ps, and the latest is
+       ``u_trk_sum/pair_hi[2]`` behind ``u_pair_icg``. Setup (+19.5 ps at
+       909 ps) and hold (+7.0 ps at FF) were met.
+     - serious
+     - Time every register gate's subtree against the band's target before
+       landing, and keep the flat skew within 100 ps. Then add the 18 gates
+       and their enables to the Clock gates table, with the broadcast
+       stations' new launch in the tracker bus classes.
+     - The locked bench on the working tree, ``make flat-timing`` of r13f
+   * - R6
+     - Placement of the top's SRAM gates in Clocks, scan and power
+     - The specification says each SRAM gate taps a register tree net beside
+       that net's driver. In 8c98545 the gates hang on a branch of their own
+       (``clk_sram_branch``, a BUFx12f beside the trunk's centre). Each gate
+       sits 4 um from its SRAM clock pin and drives a BUFx4f beside the pin.
+       The long wire is driven by the branch buffer, never by a gate, which
+       is what P1 asks.
+     - note
+     - Describe the branch as built.
+     - ``susak_c2c_post_cts.tcl`` at 8c98545
+
+Status of the findings
+~~~~~~~~~~~~~~~~~~~~~~
+
+* R1: the branch sizes are now chosen on the latest bank, not on the mean of
+  the eight, and the aim on the placement estimate is 20 ps. The lead of the
+  release run is given in the specification (Clocks, scan and power).
+* R2: the specification's figures are those of the release 1.3 run.
+* R3: the table gives 60 and 59 flops.
+* R4: ``make gate-edges`` now counts the edges of every gate, the slot, write
+  word and value set gates included, against the loads that need them, and
+  fails with a value set gate held open or shut (``make test-gate-edges``).
+  ``lane_coef`` has no formal proof against its release 1.2 form. The
+  equivalence checker's register comparison (``make eq-release``) covers it,
+  with each gate taken as its enable.
+* R5: the tracker's register gates are not in release 1.3. Three layouts
+  with them were tried, and none met both the flat skew and the hold buffer
+  bound (run record of the tracker gates, 2026-12-25). The top meets its power
+  goal without them.
+* R6: the specification describes the SRAM branch as built.
+
+Plan review findings
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - Id
+     - How the change answers it
+     - Shown by
+   * - P1
+     - In the lane each bank gate sits beside the buffer that it drives,
+       below the bank's pin channel. Its clock comes from the group's branch
+       buffer beside the datapath gate, and no gate drives the channel wire.
+       The banks lead rather than lag, but two banks are still short of the
+       28 ps (R1). The top's SRAM pins lead the band's register mean by 20.2
+       to 34.9 ps at SS and 22.7 to 23.4 ps at FF. The flat skew is 47.9 ps
+       at SS and 26.2 ps at FF, and the latest insertion 441.5 ps at SS.
+       Hold at the SRAM inputs at FF, with the gate in the clock path, is
+       +20.6 ps in a lane and +35.0 ps at the top (estimates, typical-only
+       SRAM views).
+     - The lane's clock report, the r13b flat clock report, the review's flat
+       sessions
+   * - P2
+     - The top's wrappers take ``recipe_ce``, ``pitch_ce`` and ``coef_ce``,
+       which are ``mem_ce`` of each ``trk_memport`` with no register between.
+       The gate's enable is checked as a clock gating setup at the gate. The
+       worst is ``u_recipe_mem`` (from ``u_ring_bridge/state[2]``), at
+       +275.7 ps at SS and 1000 ps and +184.7 ps at 909 ps. Its hold at FF is
+       +174.4 ps or more.
+     - The ``sram`` proof (the gated wrapper equals the macro and takes one
+       edge for each enabled cycle), the bench's ring accesses against
+       tracker reads and coefficient writes against the row read, the
+       review's flat sessions
+   * - P3
+     - All 29 gates in a lane and the 3 at the top are ``c2c_icg`` instances
+       of the RTL. The routed netlists hold exactly these (119 in the flat
+       design), so synthesis inferred none. Every gate's test pin traces to
+       ``scan_en`` through buffers only.
+     - ``make scan-top`` (19 chains), the review's test pin trace
+
+Gate enable timing
+~~~~~~~~~~~~~~~~~~
+
+The worst clock gating check of each class, from the review's flat sessions
+of the r13b top with the lane at 5fe34a1, is listed below. Slack is in ps.
+Setup is at SS and hold at FF. Hold does not depend on the period.
+
+=====================  =====  ==============  =============  =========
+Class                  Gates  Setup, 1000 ps  Setup, 909 ps  Hold, FF
+=====================  =====  ==============  =============  =========
+lane datapath gate         4           268.3          177.3      160.0
+bank gates                32           466.9          375.9      111.0
+near slot gates           32           455.7          364.7      123.8
+far slot gates            32           459.8          368.8      129.8
+write word gates           4           336.0          245.0      158.6
+shadow set gates           4           322.7          231.7      173.2
+active set gates           4           424.4          333.4      160.7
+held set gates             4           389.3          298.3      128.7
+top SRAM gates             3           275.7          184.7      174.4
+=====================  =====  ==============  =============  =========
+
+The datapath gate's worst path, like the shadow and active gates', starts at
+the top's reset fan-out register (``u_rst_sync_core/rst_out_n[3]``) and
+enters through the lane's ``rst_n``. In a bank gate's setup check its clock
+arrives at 241.6 ps against 423.5 ps at the request flop, because the gate,
+its buffer and the channel wire take about 150 ps to the bank's pin. The
+enable keeps at least 466.9 ps of setup at 1000 ps, and the early gate clock
+gives its hold.
+
+Cases that held
+~~~~~~~~~~~~~~~
+
+Edge ``n`` below ends cycle ``n``.
+
+* First access after a gated stretch. A slot's request is decided in cycle
+  ``c``, and ``near_ce``, the address and ``near_req_q`` are registered at
+  edge ``c``. In cycle ``c + 1`` the same ``near_ce`` flop drives ``ce_in``
+  and, through one inverter, the gate's enable, so the bank takes edge
+  ``c + 1`` however long it has been idle. ``rd_out`` then holds until the
+  bank's next access. ``near_ret_q`` opens the slot's gate in ``c + 2``, and
+  the slot loads the word at edge ``c + 2``. A bank edge at ``c + 2`` for a
+  new access changes ``rd_out`` only after the slot has sampled it. A
+  request still registered when the datapath gate stops is taken at the
+  first datapath edge after the restart, and returned one edge later, as in
+  release 1.2.
+* Core reset in mid-traffic. With the lane's ``rst_n`` low in cycle ``c``, an
+  access registered at edge ``c - 1`` completes at edge ``c``, as it did
+  without the gate. ``near_ce``, ``far_ce``, ``near_ret_q``, ``far_ret_q`` and
+  the valid bits clear at edge ``c``, so the bank and slot gates stay shut
+  from ``c + 1``, while the datapath gate stays open through the reset. The
+  shadow and active enables hold ``!rst_n``, so both sets take their reset
+  values at edge ``c``. The held set has no reset. Its gate opens at edge
+  ``c`` only if a load was registered in ``c - 1``, and the cleared
+  ``held_valid`` keeps that value unused. After the exit no bank takes an
+  edge before its first new request, one cycle later. The random comparison
+  found no difference in about 2,900 resets.
+* Shift and capture. With ``scan_en`` high every gate is open, the bank
+  gates under the open datapath gate included, and the slot registers keep
+  their ``if (load)``, so each flop takes its scan input. In capture the
+  gates follow their enables, and a register behind a shut gate holds, as
+  ATPG expects of a gated register. No chain breaks.
+* Region load. A load of generation ``A + 1`` presented in cycle ``t`` is
+  registered at edge ``t``. ``region`` opens the held gate in ``t + 1``, and
+  ``held_valid`` rises on the free clock at the same edge. At the ``pix_sol``
+  beat in cycle ``s``, ``commit`` opens the shadow and active gates, and both
+  take the held values at edge ``s``. A region load in ``s`` itself is
+  judged against ``held_gen`` and opens the held gate in the same cycle, so
+  the newer load stays held.
+* Update followed by a ring read of the coefficient table. ``update_valid``
+  in cycle ``u`` raises ``coef_ce`` and ``mem_ce``, the SRAM takes edge
+  ``u`` and the row is in the port's read register after edge ``u + 1``. The
+  ring request waits for ``u + 1``, where it is granted, the SRAM takes edge
+  ``u + 1`` at the ring's address, and the word is in the read register after
+  edge ``u + 2``.
+* Drain. The datapath gate stays open to one edge after the last result
+  beat and to the edge that raises ``sum_valid``. The bank, slot and write
+  word gates sit below it, so a request, return or write registered at its
+  last edge waits with the whole line buffer and completes after the next
+  beat restarts it. The value set gates are on the free branch and keep
+  taking epochs and commits while the datapath is stopped.
+
+Surviving mutants of release 1.2
+--------------------------------
+
+Sign-off's mutant draw on release 1.2 (the frozen top and the ECO'd top draw
+the same mutants) left six survivors after the bench's ten runs. We settled
+each one on the unit that holds it, with the RTL of ``rtl/`` copied at make
+time and the mutation applied to the copy. ``make survivors`` runs every
+proof and check on the design as it stands, and ``make survivors-mutants``
+runs each of them once more with a mutation that it must catch.
+
+The proofs are miters: the unit and its mutated copy start in the same state,
+take the same inputs under the interface's rules, and must agree at every
+output from the first reset on. The checks state one rule of the
+specification on a single copy. Both run on abc pdr, and each has covers that
+must be reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 14 18 14
+
+   * - Mutant
+     - Analysis
+     - Verdict
+     - Caught by
+     - Run result
+   * - 0
+     - ``near_valid[1][0]`` of lane 2 is read inverted, its own hold path included, so the bit toggles in every cycle. The valid bits only suppress fetches and drive ``near_hit``, which the window uses in its assertion alone. The slot is read again every third cycle, and a cleared slot looks present in one cycle of two, which delays its fetch by one cycle at most. The ring reads four words ahead, eight cycles of pairs, so the word at issue is the same. Not proven at the lane's ports.
+     - power only (extra bank reads)
+     - ``survivor-linebuf``: after a reset or a ring clear the ring reports no word present
+     - pass as built, fails with the mutant (a hit after a clear)
+   * - 4
+     - The acknowledge toggles in ``STATE_DATA``, at the same edge that loads the read data. The specification (Resets) has the response loaded one core cycle before the toggle. In simulation the ring half samples the data two ring edges after its first flop, so the bench sees the same words, at most one ring cycle early, which the interface allows. The bridge's own assertions state the same rule, but the mutant runs drop assertions.
+     - real gap
+     - ``survivor-crossing``: the response registers do not change at the edge where the acknowledge toggles, nor until the ring half has taken them
+     - pass as built, fails with the mutant (response changed at the toggle)
+   * - 19
+     - ``hold[2]`` inverted on the path that keeps a zero count: an idle lane reloads 4 whenever the count reaches 0, so its gate delivers four of every five edges. It only adds edges. The registers behind the gate are at rest when it stops, so function is unchanged, as the bench shows.
+     - power only
+     - ``survivor-clkctl``: every edge against the gate's table of causes
+     - pass as built, fails with the mutant
+   * - 24
+     - ``SE`` of lane 0's gate inverted. In ``func`` the gate is held open, which costs power only. In ``shift`` it follows the functional enable, so an idle lane's datapath flops get no shift clock and the chains through them break. The scan shift simulation runs on the stitched netlist, never on this mutant.
+     - power only in ``func``, real gap in ``shift``
+     - ``survivor-clkctl``, the ``scan_en`` row of the table
+     - pass as built, fails with the mutant
+   * - 94
+     - ``close_single`` stuck at 0 in ``close_in_row``. ``close_single`` is a row of one beat (``pix_sol`` and ``pix_eol`` together), which the interface's rule of 16 beats a row excludes.
+     - equivalent
+     - ``survivor-input``: miter of ``lane_input`` under the 16-beat row rule
+     - proved, and fails with ``close_in_row`` inverted
+   * - 95
+     - ``ack_sync != ack_seen`` inverted in the response load: the ring half loads the response in every ring cycle of an open request and not at the take, so it holds the value of the edge before. That value is final, because the response is loaded one core cycle before the acknowledge toggles and the synchronizer adds two ring edges. Nothing reads the response before ``resp_valid``.
+     - equivalent
+     - ``survivor-bridge``: miter of ``ring_bridge`` at its ring and core ports
+     - proved, and fails with ``ring_busy`` inverted in the same load
+
+The figures come from one run of each target on ``rtl/`` at commit 8fdba51,
+with the bank and slot clock gates (``BUILD`` in
+``/var/cache/susak_survivors``). ``make survivors`` took 2 min 49 s at
+``make -j 2``, most of it the bridge miter (about 2 to 3 min alone). ``make
+survivors-mutants`` took 37 s, and every one of its six runs failed on an
+assertion with a trace.
+
+The mutations are applied by text, and a pattern that no longer matches
+exactly stops the run. The mutants 0, 19 and 24 are applied at the unit, so
+they reach every lane and every gate instance of the copy where sign-off's
+mutant reached one.
+
+Assumptions and limits
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Input unit. Rows of at least 16 beats (interface, Top ports), and the
+  datapath clock open during a lane reset (specification, Resets). The
+  gate is otherwise free.
+* Bridge. One request at a time, with its fields held while it is open, and
+  grants only to a memory that is asked for. Requests start three ring edges
+  after the core half has left the ring reset, which stands for the station's
+  wait and the 10 to 1 clock ratio, since the clocks are free. The ring reset
+  acts once, at the start. A ring reset in operation is left to the bench's
+  ``resets`` run. The core reset is free at both halves.
+* Line buffer. The banks return free data, since the check is on the valid
+  bits alone. ``scan_en`` is 0.
+* For mutant 0 only the unit's rule is checked. A proof at the lane's ports
+  would need the banks and the window and was not attempted. For 19 and 24
+  the workload run's edge count judges the power, and the bench's gate probe
+  checks the same table in ``make bench-probes``, which we did not run on
+  these mutants.
