@@ -36,7 +36,7 @@ timed flat over both levels.
 =======  ===========  ==========  =============  ==========  =====================
 Attempt  Skew SS/FF   Setup 909   Setup 1000     Hold FF     Top hold buffers
 =======  ===========  ==========  =============  ==========  =====================
-1        161.4 / 98.0  +19.5 ps   +120.1 ps      +7.0 ps     not counted
+1        161.4 / 98.0  +19.5 ps   not read       +7.0 ps     not counted
 2        89.2 / 47.2   +22.1 ps   +113.1 ps      +6.9 ps     not counted
 3        79.2 / 34.8   +20.8 ps   +111.8 ps      +5.0 ps     5,069 (14.60%)
 =======  ===========  ==========  =============  ==========  =====================
