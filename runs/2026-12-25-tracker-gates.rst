@@ -33,13 +33,13 @@ timed flat over both levels.
 3. As 2, with the gates matched again on the global routes and hold
    repaired there.
 
-=======  ===========  ==========  =============  ==========  =====================
-Attempt  Skew SS/FF   Setup 909   Setup 1000     Hold FF     Top hold buffers
-=======  ===========  ==========  =============  ==========  =====================
-1        161.4 / 98.0  +19.5 ps   not read       +7.0 ps     not counted
-2        89.2 / 47.2   +22.1 ps   +113.1 ps      +6.9 ps     not counted
-3        79.2 / 34.8   +20.8 ps   +111.8 ps      +5.0 ps     5,069 (14.60%)
-=======  ===========  ==========  =============  ==========  =====================
+=======  ===============  =========  ==========  =======  ================
+Attempt  Skew SS / FF     Setup 909  Setup 1000  Hold FF  Top hold buffers
+=======  ===============  =========  ==========  =======  ================
+1        161.4 / 98.0 ps  +19.5 ps   not read    +7.0 ps  not counted
+2        89.2 / 47.2 ps   +22.1 ps   +113.1 ps   +6.9 ps  not counted
+3        79.2 / 34.8 ps   +20.8 ps   +111.8 ps   +5.0 ps  5,069 (14.60%)
+=======  ===============  =========  ==========  =======  ================
 
 Without the tracker gates the same flow gives 47.9 / 26.2 ps of skew and
 1,668 hold buffers (5.68% of logic area). The cell report's bound on hold
