@@ -663,22 +663,22 @@ Clock tree. The top draws its own trunk from the ``clk`` port along the band
 to its centre and from there north and south to one driver for each lane pin,
 with the far lanes reached over the near ones on M7. The near lanes' drivers
 are sized to match the far lanes' arrival. The trunk is not padded: the
-routed trunk brings ``clk`` to the lane pins 172 to 181 ps after the port at
-SS (97 to 105 ps at FF), and the lanes' constraints state 177 ps. The clock
+routed trunk brings ``clk`` to the lane pins 173 to 181 ps after the port at
+SS (102 to 105 ps at FF), and the lanes' constraints state 177 ps. The clock
 report fails when a lane's arrival at SS is more than 10 ps from that
-figure. A lane's tree adds about 225 ps at SS, so its registers sit at about
-400 to 415 ps against the limit of 600 ps.
+figure. A lane's tree adds about 245 ps at SS, so its registers sit at about
+430 to 440 ps on average against the limit of 600 ps.
 
 The band's registers hang on a root of their own beside the trunk's centre,
 delayed by buffer stages. Balanced at SS, they came about 15 ps after the lanes at
 FF, because their path from the centre shrinks less at FF than the lanes'
 trees, and the lanes' sums into the band stations then needed hold buffers.
 The clock step aims the band 15 ps ahead on its own estimate. Routed, the
-band's registers arrive at 415 ps mean at SS against the lanes' 405 to
-417 ps, and at 230 ps at FF against 220 to 231 ps, and the lanes' sums into
-the band keep +35.9 ps of hold. The flat skew across the core domain, SRAM
-clock pins included, is 56 ps at SS and 42 ps at FF against the limit of
-100 ps. ``make clock-report`` lists
+band's registers arrive at 430.5 ps mean at SS against the lanes' 430.8 to
+439.1 ps, and at 234.6 ps at FF against 234.3 to 239.9 ps. The flat skew
+across the core domain, SRAM clock pins included, is 60.1 ps at SS and
+31.0 ps at FF against the limit of 100 ps. These are the figures of the
+release 1.3 layout. ``make clock-report`` lists
 every partition and SRAM, and ``doc/clock_report.txt`` holds the release
 run's report.
 
@@ -688,9 +688,11 @@ channel with no rows, so hanging it on a register net either made it late or
 slowed every register on that net. The banks are instead fed by a short branch
 off the datapath clock gate's output: one buffer per bank group beside the
 gate, and below each bank its clock gate and a buffer, sized so that the banks
-arrive about 30 ps ahead of the register mean. The routed lane has its registers at 224 ps (SS) and
-120 ps (FF) after its pin, with a spread of 27 ps and 23 ps, and its banks
-28 to 38 ps ahead at SS. The early banks help the SRAM read path and the hold
+arrive about 30 ps ahead of the register mean. The routed lane has its registers at 244 ps (SS) and
+128 ps (FF) after its pin on average, with a spread of 42 ps and 26 ps, and
+its banks 25 to 40 ps ahead at SS and 8 to 16 ps at FF. The gate in each
+bank's branch leaves the placement estimate about 10 ps late against
+extraction, so the branch is sized for a lead of 20 ps on the estimate. The early banks help the SRAM read path and the hold
 checks at the SRAM inputs at FF.
 
 Clock gates. Every SRAM and every register group that loads rarely has a
@@ -716,6 +718,11 @@ Gate                                     Enable                              Clo
 ``u_recipe_mem``, ``u_pitch_mem``,       ``mem_ce`` of the memory's port     one SRAM
 ``u_coef_mem``
 =======================================  ==================================  ==========================
+
+The top's tracker registers are not gated. Their gates balanced on the
+placement estimate came 40 to 60 ps early once routed, and matched again on
+the global routes they cost hold buffers beyond the top's bound (run record
+of the tracker gates, 2026-12-25).
 
 Each enable is timed at its gate as a clock gating setup and hold check, a
 timing class of its own in the risk paths and hold classes. A bank gate's
