@@ -1,6 +1,8 @@
 include = "signoff/susak_c2c_1100.limits.toml"
 design = "designs/susak_c2c_1100.json"
-patience = 3
+# The mutants' equivalence proofs on the whole top need more than three times
+# the usual time before they are given up as undecided.
+patience = 10
 
 [files]
 synth = "build/susak_c2c/synth/susak_c2c.v"
