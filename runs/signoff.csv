@@ -69,45 +69,3 @@ susak_c2c_1100,setup_slack_ns,0.019765
 susak_c2c_1100,synth_cells,11146
 susak_c2c_1100,timed_endpoints,16264
 susak_c2c_1100,wire_length_um,146505
-susak_c2c_1100_eco1,bench_flat_drift_px,0
-susak_c2c_1100_eco1,bench_gpixels_per_s,8.801
-susak_c2c_1100_eco1,bench_latency_cycles,11
-susak_c2c_1100_eco1,bench_steady_from_ns,20186.2
-susak_c2c_1100_eco1,bench_steady_to_ns,29260.7
-susak_c2c_1100_eco1,cell_area_um2,2312.81
-susak_c2c_1100_eco1,cells_moved_beyond_resized,0
-susak_c2c_1100_eco1,core_area_um2,102338
-susak_c2c_1100_eco1,die_area_um2,105289
-susak_c2c_1100_eco1,eco_cells_removed,263
-susak_c2c_1100_eco1,eco_nets_rerouted,1644
-susak_c2c_1100_eco1,excepted_endpoints,592
-susak_c2c_1100_eco1,exceptions,8
-susak_c2c_1100_eco1,hold_slack_ns,0.005543
-susak_c2c_1100_eco1,max_delays_ns,10.909
-susak_c2c_1100_eco1,period_ns,0.909
-susak_c2c_1100_eco1,power_mw,165.701
-susak_c2c_1100_eco1,setup_slack_ns,0.019767
-susak_c2c_1100_eco1,synth_cells,11342
-susak_c2c_1100_eco1,timed_endpoints,16392
-susak_c2c_1100_eco1,wire_length_um,151098
-susak_c2c_eco1,bench_flat_drift_px,0
-susak_c2c_eco1,bench_gpixels_per_s,8
-susak_c2c_eco1,bench_latency_cycles,11
-susak_c2c_eco1,bench_steady_from_ns,20280
-susak_c2c_eco1,bench_steady_to_ns,30263
-susak_c2c_eco1,cell_area_um2,2312.81
-susak_c2c_eco1,cells_moved_beyond_resized,0
-susak_c2c_eco1,core_area_um2,102338
-susak_c2c_eco1,die_area_um2,105289
-susak_c2c_eco1,eco_cells_removed,263
-susak_c2c_eco1,eco_nets_rerouted,1644
-susak_c2c_eco1,excepted_endpoints,592
-susak_c2c_eco1,exceptions,8
-susak_c2c_eco1,hold_slack_ns,0.005543
-susak_c2c_eco1,max_delays_ns,11
-susak_c2c_eco1,period_ns,1
-susak_c2c_eco1,power_mw,160.599
-susak_c2c_eco1,setup_slack_ns,0.110767
-susak_c2c_eco1,synth_cells,11342
-susak_c2c_eco1,timed_endpoints,16392
-susak_c2c_eco1,wire_length_um,151098
