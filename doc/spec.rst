@@ -758,6 +758,19 @@ each 256x64 and 1 mW for the 128x64 assumed. The lane's own sign-off feeds it
 at the positions of the top's via stacks on its M6 pins, so the drop along
 the M6 straps counts inside the lane.
 
+Power budget. At TT on the bench's workload, release 1.2's lane drew 36.18 mW
+at 1.1 GHz, of which the banks took 28.17 mW: 16.0 mW assumed for their
+arrays, 11.07 mW at their clock pins, since the macro's Liberty charges every
+clock edge whatever ``ce`` says, and 1.03 mW of leakage. A bank's ``ce`` is
+high in 11.3% of the run and its clock runs in 47% of it, so three edges of
+four carried no access. The top's three SRAMs ran on the free clock with
+``ce`` high in under 0.6% of the run. The bank gates take those edges away,
+and the register gates the clock power of registers that hold. Leakage is
+about 1.06 mW a lane, nearly all of it the banks', so no threshold voltage
+was traded. Release 1.3 draws 26.62 mW in a lane and 118.56 mW
+in the block at 1.1 GHz, and 26.15 and 116.10 mW at 1.0 GHz
+(``doc/power_report.txt`` gives each by unit and kind).
+
 Floorplan
 ---------
 

@@ -22,7 +22,7 @@ TABLE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "t
 REGISTER_CELL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 GATE_CELL = re.compile(r"^ICG")
 PHYSICAL_CELL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-CLOCK_BUFFER_NAME = re.compile(r"(^|/)(clkbuf_|clk_trunk_|clk_register_delay)|_clock_buffer$|clock_branch$")
+CLOCK_BUFFER_NAME = re.compile(r"(^|/)(clkbuf_|clk_trunk_|clk_register_delay|clk_sram_)|_clock_buffer$|clock_branch$")
 
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((?P<name>.+)\)" \{(?P<density>\S+) (?P<duty>\S+)\}$')
 
