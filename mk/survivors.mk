@@ -1,8 +1,8 @@
 # SURVIVING MUTANTS
-# Proofs and checks of release 1.2's surviving mutants, each on copies of the
-# units in rtl/ taken at make time. survivors runs every proof and check as
-# the design stands. survivors-mutants runs them with a mutation that each must
-# catch, and fails where one passes.
+# Proofs and checks of the surviving mutants, each on copies of the units in
+# rtl/ taken at make time. survivors runs every proof and check as the design
+# stands. survivors-mutants runs them with a mutation that each must catch,
+# and fails where one passes.
 .PHONY: survivors survivors-mutants survivor-input survivor-bridge survivor-crossing survivor-linebuf \
   survivor-clkctl
 
@@ -77,7 +77,10 @@ survivor-crossing:
 	$(call survivor_state,$(SURVIVORS)/crossing_$(CROSSING_MUTATION),ring_bridge,$(BRIDGE_FILES),bridge_state.svh)
 	$(call survivor_run,$(SURVIVORS)/crossing_$(CROSSING_MUTATION),bridge.sby,crossing,$(CROSSING_EXPECT))
 
-# LINE BUFFER, MUTANT 0
+# LINE BUFFER, MUTANTS 0 AND 30
+# The proof holds the near ring empty after a clear and forbids a refetch of a
+# word that a slot holds. The refetch task proves the second alone, since a
+# near_valid mutant fails the first as well.
 LINEBUF_MUTATION ?= none
 LINEBUF_EXPECT ?= pass
 LINEBUF_TASKS ?= prove cover
@@ -109,6 +112,8 @@ survivors-mutants:
 	$(SURVIVOR_MAKE) survivor-bridge BRIDGE_MUTATION=take_busy_inverted BRIDGE_EXPECT=fail BRIDGE_TASKS=prove
 	$(SURVIVOR_MAKE) survivor-crossing CROSSING_MUTATION=ack_in_data CROSSING_EXPECT=fail
 	$(SURVIVOR_MAKE) survivor-linebuf LINEBUF_MUTATION=near_valid_inverted LINEBUF_EXPECT=fail LINEBUF_TASKS=prove
+	$(SURVIVOR_MAKE) survivor-linebuf LINEBUF_MUTATION=near_valid_inverted LINEBUF_EXPECT=fail LINEBUF_TASKS=refetch
+	$(SURVIVOR_MAKE) survivor-linebuf LINEBUF_MUTATION=near_tag_inverted LINEBUF_EXPECT=fail LINEBUF_TASKS=refetch
 	$(SURVIVOR_MAKE) survivor-clkctl CLKCTL_MUTATION=hold_bit_inverted CLKCTL_EXPECT=fail CLKCTL_TASKS=prove
 	$(SURVIVOR_MAKE) survivor-clkctl CLKCTL_MUTATION=scan_pin_inverted CLKCTL_UNIT=c2c_icg CLKCTL_EXPECT=fail \
 	  CLKCTL_TASKS=prove

@@ -8,8 +8,8 @@ CELL_PROBE = ".gate_edges_cell"
 CELL_SUFFIX = ".g_cell.u_cell"
 LANE = re.compile(r"^u_lane(\d+)\.")
 RULE = re.compile(r"^gate-edges rule (\S+) kind (\w+) cycles (\d+) edges (\d+) needs (\d+) "
-                  r"extra (\d+) missing (\d+) unknown (\d+) test (\d+)$")
-COUNTS = ("cycles", "edges", "needs", "extra", "missing", "unknown", "test")
+                  r"extra (\d+) missing (\d+) unknown (\d+) misaligned (\d+) test (\d+)$")
+COUNTS = ("cycles", "edges", "needs", "extra", "missing", "unknown", "misaligned", "test")
 
 
 def relative(path):
@@ -96,6 +96,8 @@ def check_rule(gate, counts, problems):
         problems.append(f"{gate}: loads without an edge ({counts['missing']})")
     if counts["unknown"]:
         problems.append(f"{gate}: unknown load or clock in {counts['unknown']} cycles")
+    if counts["misaligned"]:
+        problems.append(f"{gate}: edges off the rising edge of its clock ({counts['misaligned']})")
     if counts["test"]:
         problems.append(f"{gate}: test pin not low in {counts['test']} functional cycles")
 
@@ -140,7 +142,7 @@ def main():
     else:
         lines.append(f"gate-edges {args.run}: PASS, {len(wrappers)} gates "
                      f"({args.lanes} lanes of {args.lane_gates} and {args.top_gates} at the top), "
-                     f"edges equal needs in every cycle")
+                     f"edges equal needs in every cycle, each on a rising edge of its clock")
     print("\n".join(lines))
     if args.table:
         with open(args.table, "w") as handle:

@@ -18,6 +18,16 @@ MUTATIONS = {
          r"\1 else begin\n            near_valid[r][i] <= near_valid_read[r][i];\n          end"),
     ],
 
+    # near_tag[0][2] bit 2 read inverted at the register's output, its hold path included
+    "near_tag_inverted": [
+        (r"(logic \[1:0\]\[NEAR_SLOTS-1:0\]\[ROW_W-1:0\]\s+near_tag;.*)",
+         r"\1\n  logic [1:0][NEAR_SLOTS-1:0][ROW_W-1:0] near_tag_read;\n  assign near_tag_read = near_tag ^ (64'd1 << 18);"),
+        (r"\(near_tag\[r\]\[i\] ==", r"(near_tag_read[r][i] =="),
+        (r"\(near_tag\[near_sel_ring\]\[near_slot\] ==", r"(near_tag_read[near_sel_ring][near_slot] =="),
+        (r"(near_tag\[r\]\[i\] <= near_ret_row_q\[i\];\s*end)",
+         r"\1 else begin\n          near_tag[r][i] <= near_tag_read[r][i];\n        end"),
+    ],
+
     # the acknowledge toggles in STATE_DATA as in the respond state
     "ack_in_data": [
         (r"(STATE_DATA: begin\s*\n\s*state <= STATE_RESPOND;)", r"\1\n          ack_toggle <= last_req;"),

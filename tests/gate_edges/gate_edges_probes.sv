@@ -8,7 +8,9 @@
 // test pin stuck high must show as extra edges rather than as a gate that is
 // never judged. Each edge is paired with its cycle at the falling edge that
 // follows, so a gate that opens one cycle late fails even when the totals
-// agree.
+// agree. Every edge must also come in the time step of a rising edge of the
+// gate's own clock input. A gate on an inverted clock opens half a cycle early
+// and still pairs each edge with a load, so only its timing shows it.
 module gate_edges_rule #(
   parameter string GATE = "",
   parameter string KIND = ""
@@ -30,6 +32,10 @@ module gate_edges_rule #(
   longint missing = 0;                        // loads without an edge
   longint unknown = 0;
   longint test_high = 0;                      // cycles with the test pin not low
+  longint misaligned = 0;                     // edges away from a rising edge of clk
+  realtime clk_rise = -1.0;
+  realtime gclk_rise = -1.0;
+  bit gclk_waiting = 1'b0;                    // an edge not yet matched to a clk rise
 
   initial begin
     wait (c2c_tb.rst_n === 1'b0);
@@ -37,7 +43,16 @@ module gate_edges_rule #(
     armed = 1'b1;
   end
 
+  // Either edge can be seen first within a time step, so an edge that finds
+  // no clk rise at its own time waits for one in the same step.
   always @(posedge clk) begin
+    clk_rise = $realtime;
+    if (gclk_waiting) begin
+      if (gclk_rise != clk_rise) begin
+        misaligned++;
+      end
+      gclk_waiting = 1'b0;
+    end
     if (armed && c2c_tb.scan_en === 1'b0) begin
       cycles++;
       pending = 1'b1;
@@ -60,6 +75,13 @@ module gate_edges_rule #(
       if (gclk !== 1'b1) begin
         unknown++;
       end
+      if ($realtime != clk_rise) begin
+        if (gclk_waiting) begin
+          misaligned++;
+        end
+        gclk_rise = $realtime;
+        gclk_waiting = 1'b1;
+      end
     end
   end
 
@@ -77,6 +99,9 @@ module gate_edges_rule #(
   final begin
     string scope;
     int cut;
+    if (gclk_waiting) begin
+      misaligned++;
+    end
     if (pending && passed && !needed) begin
       extra++;
     end
@@ -88,8 +113,8 @@ module gate_edges_rule #(
     while (cut > 0 && scope[cut] != ".") begin
       cut--;
     end
-    $display("gate-edges rule %s.%s kind %s cycles %0d edges %0d needs %0d extra %0d missing %0d unknown %0d test %0d",
-             scope.substr(0, cut - 1), GATE, KIND, cycles, edges, needs, extra, missing, unknown, test_high);
+    $display("gate-edges rule %s.%s kind %s cycles %0d edges %0d needs %0d extra %0d missing %0d unknown %0d misaligned %0d test %0d",
+             scope.substr(0, cut - 1), GATE, KIND, cycles, edges, needs, extra, missing, unknown, misaligned, test_high);
   end
 
 endmodule
