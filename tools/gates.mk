@@ -7,7 +7,7 @@ GATE_EDGES_PROBES ?= tests/gate_edges/gate_edges_probes.sv
 GATE_EDGES_RUNS ?= workload regions
 GATE_EDGES_THREADS ?= $(or $(CHECK_THREADS),3)
 GATE_EDGES_TIMEOUT ?= 300
-GATE_EDGES_CASES := held_open held_shut
+GATE_EDGES_CASES := held_open held_shut clock_inverted
 
 .PHONY: gate-edges test-gate-edges
 
@@ -38,8 +38,9 @@ gate-edges: vectors
 	  ( $(call gate_edges_run,$(GATE_EDGES)/files.f,$(GATE_EDGES),$$run,) ) || status=1; \
 	done; exit $$status
 
-# Lane 1's shadow gate held open and lane 2's active gate held shut must
-# each fail the workload run. The same run's log with one rule taken out,
+# Lane 1's shadow gate held open, lane 2's active gate held shut and the
+# gate of lane 3's ring 0, slot 2 on an inverted clock must each fail the
+# workload run. The same run's log with one rule taken out,
 # and its bench lines alone, must fail without a simulation.
 test-gate-edges: vectors
 	rm -rf $(GATE_EDGES)_case
