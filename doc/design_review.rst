@@ -802,3 +802,26 @@ Assumptions and limits
   the workload run's edge count judges the power, and the bench's gate probe
   checks the same table in ``make bench-probes``, which we did not run on
   these mutants.
+
+Survivors of release 1.3's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's draw on release 1.3's top keeps five survivors of 30 against a
+bar of four, so both tops stand in ``tb/pending`` on their mutant item. Four
+are release 1.2's (0, 4 and 19 above, and the control draw's 94 and 95). Two
+are new with the gates:
+
+* 24, a ring slot gate's clock pin inverted. The slot loads on the falling
+  edge, half a cycle early, which a cycle-based bench cannot see.
+  ``make gate-edges`` fails any gated edge that is not in the time step of a
+  rising edge of its gate's clock, and its case ``clock_inverted`` shows
+  that on the same slot gate.
+* 30, one stored ``near_tag`` bit inverted. The slot looks stale and its word
+  is read again, which no output uses. The line-buffer proof of
+  ``make survivors`` now keeps its own record of the row each near slot
+  holds and forbids a near read for a slot that holds its word. It fails on
+  this mutant and on mutant 0 (``make survivors-mutants``).
+
+The longer proof time of sign-off (patience 10 on the tops) settled none of
+them, and the bench is locked, so sign-off's score does not count these
+checks.
