@@ -57,7 +57,7 @@ test-clock-report:
 # gate renamed out of its class must fail the gate checks.
 CLOCK_GATES_CASE := $(REPORT_DIR)/clock_gates_case
 
-test-clock-gates:
+test-clock-gates: clock-report
 	rm -rf $(CLOCK_GATES_CASE)
 	mkdir -p $(CLOCK_GATES_CASE)
 	awk -F '\t' '!($$1 ~ /^gate/ && $$4 == "u_lane2/u_linebuf/u_near_1.u_icg.g_cell.u_cell")' $(REPORT_DIR)/clock/func_slow.tsv \
@@ -85,7 +85,7 @@ hold-classes: flat-timing
 # A lane DEF that lacks one of the lane's hold buffers must fail the report.
 HOLD_CASE := $(REPORT_DIR)/hold_case
 
-test-hold-classes:
+test-hold-classes: hold-classes
 	rm -rf $(HOLD_CASE)
 	mkdir -p $(HOLD_CASE)
 	awk '!done && /^ *- [^ ]*hold[0-9]+ .*TIMING/ {done = 1; next} {print}' $(REPORT_LANE_DEF) > $(HOLD_CASE)/c2c_lane.def
@@ -116,7 +116,7 @@ risk-paths: flat-timing
 # must fail the report.
 RISK_CASE := $(REPORT_DIR)/risk_case
 
-test-risk-gates:
+test-risk-gates: risk-paths
 	rm -rf $(RISK_CASE)
 	mkdir -p $(RISK_CASE)
 	awk '/^@@ PATH / {block = $$3 " " $$4} \
