@@ -5,18 +5,16 @@ These notes are for the chip engineer who places the four copies of
 ``susak_c2c``, one per sensor quadrant. Each copy takes four pixel lanes from
 its deserializer, sends four result lanes to its receiver, and is loaded and
 read over the register ring. The block comes in two speed grades, 1.0 GHz and
-1.1 GHz, from one layout. The figures below come from the release 1.1 run
-(``runs/2026-12-24-release-1.1.rst``), unless a line names another run.
-Release 1.2 hands over the top after ECO 1, whose changes for the chip are
-listed under ECO 1 below.
+1.1 GHz, from one layout. The figures below come from the release 1.3 run
+(``runs/2026-12-25-release-1.3.rst``), unless a line names another run.
+What release 1.3 changes for the chip is listed under Release 1.3 below.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the lane, of the frozen top and of the
-ECO'd top from their routed databases, into ``build/c2c_lane/views``,
-``build/susak_c2c/views`` and ``build/eco1/views``. The chip needs only the
-ECO'd top's, which replace release 1.1's.
+``make views`` writes the views of the lane and of the top from their routed
+databases, into ``build/c2c_lane/views`` and ``build/susak_c2c/views``. The
+chip needs only the top's, which replace release 1.2's.
 
 ==============================  ==========================================================
 File                            Content
@@ -60,19 +58,19 @@ lane 1, the tracker band (y = 195.48 to 261.36 um), lane 2 and lane 3. A
 copy placed mirrored takes its pins with it, so the deserializer and the
 receiver of that quadrant sit on the mirrored edges.
 
-=====================================  ========  ================================
-Pins                                   Edge      Position
-=====================================  ========  ================================
-``pixK_*``, ``scan_in[4K..4K+3]``      west      in the rows of lane K
-``resK_*``, ``scan_out[4K..4K+3]``     east      in the rows of lane K
-``clk``, ``rst_n``, ``ring_clk``,      west      in the band
+==================================  ========  =====================
+Pins                                Edge      Position
+==================================  ========  =====================
+``pixK_*``, ``scan_in[4K..4K+3]``   west      in the rows of lane K
+``resK_*``, ``scan_out[4K..4K+3]``  east      in the rows of lane K
+``clk``, ``rst_n``, ``ring_clk``,   west      in the band
 ``ring_rst_n``, ``ring_in_*``,
 ``pix_rgn_*``, ``scan_en``,
 ``scan_in[16..18]``
-``res_trk_*``, ``ring_out_*``,         east      in the band
+``res_trk_*``, ``ring_out_*``,      east      in the band
 ``scan_out[16..18]``
-``VDD``, ``VSS``                       top face  21 straps each on M9
-=====================================  ========  ================================
+``VDD``, ``VSS``                    top face  21 straps each on M9
+==================================  ========  =====================
 
 All 551 signal pins are on M4. The abstract blocks M1 to M9 over the whole
 outline, so the chip routes nothing over the block. M8 and M9 carry the
@@ -93,19 +91,19 @@ Supply
 The M9 straps run north to south in VDD and VSS pairs, 1.6 um wide with a
 1.2 um gap inside each pair and a pair every 10.8 um, centred over the lanes'
 middle. The chip's grid must land on every one of the 42 straps. On the
-sustained workload at TT the block draws 160.5 mW at 1.0 GHz and 165.6 mW
-at 1.1 GHz (229 and 237 mA at 0.7 V), with 2 mW assumed for each 256x64 SRAM and
-1 mW for the 128x64.
+sustained workload at TT the block draws 116.10 mW at 1.0 GHz and
+118.56 mW at 1.1 GHz (166 and 169 mA at 0.7 V), with 2 mW
+assumed for each 256x64 SRAM and 1 mW for the 128x64.
 
 The static drop limit of 3% per rail is shared out between the levels:
 
-==========  =====  ==============  ==============  =========================================
-Level       Share  1.0 GHz         1.1 GHz         Fed at
-==========  =====  ==============  ==============  =========================================
-lane        1.0%   0.85% (5.9 mV)  0.91% (6.4 mV)  the top's via stacks on the lane's M6 pins
-top         2.0%   1.31% (9.2 mV)  1.34% (9.4 mV)  the block's own M9 pins, each as a source
-chip        0.0%   not analysed    not analysed    what is left of 3% falls to the chip's grid
-==========  =====  ==============  ==============  =========================================
+=====  =====  ===============================  ==============  ===========================================
+Level  Share  1.0 GHz                          1.1 GHz         Fed at
+=====  =====  ===============================  ==============  ===========================================
+lane   1.0%   0.78% (5.4 mV)                   0.83% (5.8 mV)  the top's via stacks on the lane's M6 pins
+top    2.0%   in the release run's last level  0.99% (6.9 mV)  the block's own M9 pins, each as a source
+chip   0.0%   not analysed                     not analysed    what is left of 3% falls to the chip's grid
+=====  =====  ===============================  ==============  ===========================================
 
 The top's figure assumes an ideal supply at each of its M9 pins. The drop in
 the chip's grid from its bumps to those straps comes on top, and must stay
@@ -120,14 +118,14 @@ serves both grades. The trunk inside the block brings ``clk`` to the four
 lane pins and to the band's register tree. The latencies from the block's
 ports, as flat timing of both levels measured them, are:
 
-=======================================  ==========  ==========
-Sinks                                    SS (ps)     FF (ps)
-=======================================  ==========  ==========
-lane ``clk`` pins                        172 to 181  97 to 105
-registers, lanes and band (mean)         405 to 417  220 to 231
-registers and SRAMs (earliest, latest)   363, 424    194, 240
-``ring_clk`` registers                   121 to 122  62 to 64
-=======================================  ==========  ==========
+======================================  ==========  ==========
+Sinks                                   SS (ps)     FF (ps)
+======================================  ==========  ==========
+lane ``clk`` pins                       172 to 181  97 to 105
+registers, lanes and band (mean)        405 to 417  220 to 231
+registers and SRAMs (earliest, latest)  363, 424    194, 240
+``ring_clk`` registers                  121 to 122  62 to 64
+======================================  ==========  ==========
 
 ``doc/clock_report.txt`` lists every partition and every SRAM. The port
 budgets count from the mean register arrival, so the chip must clock the
@@ -145,20 +143,20 @@ The Liberty models leave out these figures of the top's constraints, so the
 chip's constraints must carry them for every copy. A chip that times the
 block from its netlist and SPEF gets them from the mode's SDC instead.
 
-=================================  =============  =============  ========
-Figure                             1.0 GHz grade  1.1 GHz grade  Mode
-=================================  =============  =============  ========
-``clk`` period                     1000 ps        909 ps         ``func``
-``clk`` period                     10 ns          10 ns          ``shift``
-``ring_clk`` period                10 ns          10 ns          both
-setup uncertainty, both clocks     30 ps          30 ps          both
-hold uncertainty, both clocks      10 ps          10 ps          both
-``clk`` latency before the tree    450 ps         450 ps         both
-``ring_clk`` latency before it     200 ps         200 ps         both
-crossing bound, each direction     1000 ps        909 ps         both
-``rst_n`` bound                    1000 ps        909 ps         both
-``ring_rst_n`` bound               10 ns          10 ns          both
-=================================  =============  =============  ========
+===============================  =============  =============  =========
+Figure                           1.0 GHz grade  1.1 GHz grade  Mode
+===============================  =============  =============  =========
+``clk`` period                   1000 ps        909 ps         ``func``
+``clk`` period                   10 ns          10 ns          ``shift``
+``ring_clk`` period              10 ns          10 ns          both
+setup uncertainty, both clocks   30 ps          30 ps          both
+hold uncertainty, both clocks    10 ps          10 ps          both
+``clk`` latency before the tree  450 ps         450 ps         both
+``ring_clk`` latency before it   200 ps         200 ps         both
+crossing bound, each direction   1000 ps        909 ps         both
+``rst_n`` bound                  1000 ps        909 ps         both
+``ring_rst_n`` bound             10 ns          10 ns          both
+===============================  =============  =============  =========
 
 The latencies before the tree are ideal planning figures for the block's
 registers. Once the chip's tree is built both clocks are propagated, and the
@@ -177,18 +175,18 @@ flat timing of the release run met them (``doc/budget_report.txt``). Slacks
 are in ps: setup at SS in each grade, and hold at FF, which does not depend
 on the grade. They are in ``func`` mode unless marked.
 
-================  =============  ============  ============  =========  =========  ==============
-Ports             Delay (ns)     Reference     Driver, load  1.1 GHz    1.0 GHz    Hold
-================  =============  ============  ============  =========  =========  ==============
-``pix*``          0 to 0.45 in   ``clk`` mean  BUFx2         +69.9      +160.9     +11.9
-``res*``          0 to 0.40 out  ``clk`` mean  10 fF         +162.4     +253.4     +72.7
-``ring_in*``      0 to 5.0 in    ring mean     BUFx2         +4802      +4802      +6.1
-``ring_out*``     0 to 5.0 out   ring mean     10 fF         +4572      +4572      +105.8
-``scan_in*``      as ``pix*``    ``clk`` mean  BUFx2         +109.9     +200.9     +14.1 (shift)
-``scan_out*``     as ``res*``    ``clk`` mean  10 fF         +208.3     +299.3     +58.8 (shift)
-``rst_n``         bound          ``clk``       BUFx2         909 ps     1000 ps    asynchronous
-``ring_rst_n``    bound          ``ring_clk``  BUFx2         10 ns      10 ns      asynchronous
-================  =============  ============  ============  =========  =========  ==============
+==============  =============  ============  ============  =======  =======  =============
+Ports           Delay (ns)     Reference     Driver, load  1.1 GHz  1.0 GHz  Hold
+==============  =============  ============  ============  =======  =======  =============
+``pix*``        0 to 0.45 in   ``clk`` mean  BUFx2         +69.9    +160.9   +11.9
+``res*``        0 to 0.40 out  ``clk`` mean  10 fF         +162.4   +253.4   +72.7
+``ring_in*``    0 to 5.0 in    ring mean     BUFx2         +4802    +4802    +6.1
+``ring_out*``   0 to 5.0 out   ring mean     10 fF         +4572    +4572    +105.8
+``scan_in*``    as ``pix*``    ``clk`` mean  BUFx2         +109.9   +200.9   +14.1 (shift)
+``scan_out*``   as ``res*``    ``clk`` mean  10 fF         +208.3   +299.3   +58.8 (shift)
+``rst_n``       bound          ``clk``       BUFx2         909 ps   1000 ps  asynchronous
+``ring_rst_n``  bound          ``ring_clk``  BUFx2         10 ns    10 ns    asynchronous
+==============  =============  ============  ============  =======  =======  =============
 
 Chain 18, on ``ring_clk``, takes the ring ports' budgets instead.
 
@@ -196,15 +194,15 @@ Each lane is built to this budget at its own ports. The slacks are those of
 flat timing through the pins of all four lanes, so they show how the top
 meets it:
 
-================  ==============  ============  ======================  =========  =========  =====
-Lane ports        Delay (ns)      Reference     Driver or load          1.1 GHz    1.0 GHz    Hold
-================  ==============  ============  ======================  =========  =========  =====
-``pix*``          0 to 0.50 in    ``clk`` mean  BUFx2 (west strip)      +101.6     +192.6     +19.1
-``res*``          0 to 0.45 out   ``clk`` mean  10 fF (east strip)      +168.8     +259.8     +72.7
-``bc*``           0 to 0.30 in    ``clk`` mean  BUFx4 (band station)    +432.1     +523.1     +68.2
-``sum*``          0 to 0.30 out   ``clk`` mean  30 fF (band station)    +497.6     +588.6     +35.9
-``rst_n``         0 to 0.30 in    ``clk`` mean  BUFx4                   +188.5     +279.5     +71.8
-================  ==============  ============  ======================  =========  =========  =====
+==========  =============  ============  ====================  =======  =======  =====
+Lane ports  Delay (ns)     Reference     Driver or load        1.1 GHz  1.0 GHz  Hold
+==========  =============  ============  ====================  =======  =======  =====
+``pix*``    0 to 0.50 in   ``clk`` mean  BUFx2 (west strip)    +101.6   +192.6   +19.1
+``res*``    0 to 0.45 out  ``clk`` mean  10 fF (east strip)    +168.8   +259.8   +72.7
+``bc*``     0 to 0.30 in   ``clk`` mean  BUFx4 (band station)  +432.1   +523.1   +68.2
+``sum*``    0 to 0.30 out  ``clk`` mean  30 fF (band station)  +497.6   +588.6   +35.9
+``rst_n``   0 to 0.30 in   ``clk`` mean  BUFx4                 +188.5   +279.5   +71.8
+==========  =============  ============  ====================  =======  =======  =====
 
 The lane's constraints state its ``clk`` pin at 177 ps after the top's port
 at SS. The routed top delivers 172 to 181 ps (the four lanes, measured at the
@@ -223,16 +221,16 @@ Both grades are the same GDS, netlist, abstract and Liberty models, so the
 chip's floorplan, pins and grid do not change. The abstract is held to
 release 1.0's by ``make views``. What changes with the grade:
 
-=============================  ====================  ====================
-Figure                         1.0 GHz               1.1 GHz
-=============================  ====================  ====================
-``clk`` period, ``func``        1000 ps               909 ps
-throughput                     8.0 Gpixel/s          8.8 Gpixel/s
-power at TT, workload          160.5 mW              165.6 mW
-drop, lane and top             0.85% and 1.31%       0.91% and 1.34%
-hand-off constraints           ``*_func_1000.sdc``   ``*_func_1100.sdc``
-crossing and ``rst_n`` bounds  1000 ps               909 ps
-=============================  ====================  ====================
+=============================  ===================  ===================
+Figure                         1.0 GHz              1.1 GHz
+=============================  ===================  ===================
+``clk`` period, ``func``       1000 ps              909 ps
+throughput                     8.0 Gpixel/s         8.8 Gpixel/s
+power at TT, workload          160.5 mW             165.6 mW
+drop, lane and top             0.85% and 1.31%      0.91% and 1.34%
+hand-off constraints           ``*_func_1000.sdc``  ``*_func_1100.sdc``
+crossing and ``rst_n`` bounds  1000 ps              909 ps
+=============================  ===================  ===================
 
 The clock latencies and the hold figures are those of the one layout and
 do not depend on the grade. The budgets in ns do not scale, so the
@@ -274,10 +272,40 @@ flops inverts. Each lane's chains hold 1,199 or 1,200 flops, the top's core
 chains 1,717 and 1,686 after ECO 1 (1,685 and 1,686 in release 1.1), and
 the ring chain 209.
 
-ECO 1
------
+Release 1.3
+-----------
 
-ECO 1 adds one read-only register, ``TSTAT`` at ring address 0x0303, which
+Release 1.3 gates the clocks of all 35 SRAMs and of the lanes' rarely loaded
+registers, with ECO 1's ``TSTAT`` folded into the RTL. Function, the ring
+map, latencies and throughput are release 1.2's. For the chip:
+
+* The outline, every pin, the blockages and the M9 straps are unchanged. The
+  top's abstract reads back equal to release 1.0's.
+* Power on the workload falls from 160.6 to 116.10 mW at 1.0 GHz and
+  from 165.7 to 118.56 mW at 1.1 GHz, and the supply current with it
+  (see Supply). The four copies together draw 178 mW less at 1.0 GHz
+  and 189 mW less at 1.1 GHz. Leakage is unchanged, nearly all of it
+  the SRAMs'.
+* The SRAMs draw their clock current only in cycles with an access, so the
+  supply current follows the traffic more closely than before. The drop
+  figures are in Supply.
+* The lane and the top are new layouts, so every timing arc of the views
+  has moved. The top's largest changes at SS are on ``res_trk_pitch[22]``
+  (clock-to-output +302 ps, to 740 ps) and ``ring_out_data[0]`` (+247 ps,
+  to 856 ps), all within the ports' budgets, which sign-off holds at both
+  grades. ``scripts/lib_compare.py`` lists them against release 1.2's views.
+* Clock insertion is 454.6 ps at SS and 249.0 ps at FF (was 424.8 and
+  239.9 ps), and the flat skew 60.1 and 31.0 ps (was 56.5 and 41.6 ps). The
+  lanes' clock pins see 173 to 181 ps at SS, as the lanes' constraints state
+  (177 ps).
+* Scan is unchanged in shape: 19 chains, with every clock gate open while
+  ``scan_en`` is high. In capture the gates follow their enables, so an ATPG
+  tool must model them as clock gates with their test pin on ``scan_en``.
+
+ECO 1 (release 1.2)
+-------------------
+
+ECO 1 added one read-only register, ``TSTAT`` at ring address 0x0303, which
 counts the Newton updates broadcast to the lanes and the epoch dumps accepted
 for a step (the interface document's Tracker statistics). It was made on
 release 1.1's routed top by a scripted ECO (``runs/2026-12-24-eco1.rst``).
