@@ -272,3 +272,25 @@ rests on the SRAMs' typical-only timing, are estimates.
      - 0
      - 26,346 and 14,571
      - 2026-12-24-release-1.2.rst
+   * - tracker register gates, three layouts (not shipped)
+     - 5fe34a1 with the patch
+     - susak_c2c
+     - GDS, flat timing
+     - 1.1: flat +19.5 to +22.1
+     - 0
+     - flat +5.0 to +7.0; skew 161, 89, 79 ps; hold buffers 14.6%
+     - 0
+     - 
+     - 
+     - 2026-12-25-tracker-gates.rst
+   * - release 1.3: clean clone, empty build, --release (lanes SIGNOFF PASS, tops fail only the mutant bar)
+     - 92fd1c9
+     - four levels
+     - GDS, sign-off, own checks
+     - 1.1: top +32.5, flat +15.0; 1.0: top +123.5, flat +106.0
+     - 0
+     - lane +12.5, top +8.3, flat +7.4
+     - 0
+     - 0
+     - 27,045 and 14,387
+     - 2026-12-25-release-1.3.rst
