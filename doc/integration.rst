@@ -97,13 +97,13 @@ assumed for each 256x64 SRAM and 1 mW for the 128x64.
 
 The static drop limit of 3% per rail is shared out between the levels:
 
-=====  =====  ===============================  ==============  ===========================================
-Level  Share  1.0 GHz                          1.1 GHz         Fed at
-=====  =====  ===============================  ==============  ===========================================
-lane   1.0%   0.78% (5.4 mV)                   0.83% (5.8 mV)  the top's via stacks on the lane's M6 pins
-top    2.0%   in the release run's last level  0.99% (6.9 mV)  the block's own M9 pins, each as a source
-chip   0.0%   not analysed                     not analysed    what is left of 3% falls to the chip's grid
-=====  =====  ===============================  ==============  ===========================================
+=====  =====  ==============  ==============  ===========================================
+Level  Share  1.0 GHz         1.1 GHz         Fed at
+=====  =====  ==============  ==============  ===========================================
+lane   1.0%   0.78% (5.4 mV)  0.83% (5.8 mV)  the top's via stacks on the lane's M6 pins
+top    2.0%   0.97% (6.8 mV)  0.99% (6.9 mV)  the block's own M9 pins, each as a source
+chip   0.0%   not analysed    not analysed    what is left of 3% falls to the chip's grid
+=====  =====  ==============  ==============  ===========================================
 
 The top's figure assumes an ideal supply at each of its M9 pins. The drop in
 the chip's grid from its bumps to those straps comes on top, and must stay

@@ -25,6 +25,6 @@ signoff-checks: vectors
 	$(MAKE) --no-print-directory -k -o vectors own-checks reports
 
 signoff: views clock-report-lane gds-top vectors
-	$(MAKE) --no-print-directory -k -j 2 -o vectors signoff-levels signoff-checks
-	$(MAKE) --no-print-directory power-report
-	@echo "signoff: every step ran"
+	@status=0; $(MAKE) --no-print-directory -k -j 2 -o vectors signoff-levels signoff-checks || status=1; \
+	  $(MAKE) --no-print-directory power-report || status=1; \
+	  echo "signoff: every step ran"; exit $$status

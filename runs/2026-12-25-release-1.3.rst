@@ -12,8 +12,8 @@ their power, and the tops with the groups that give the recorded figures.
 Sign-off lines
 --------------
 
-Release run, commit 92fd1c9, clean clone, empty build folder, on 14 cores,
-the own checks beside the sign-off runs::
+Release run, commit 92fd1c9, clean clone, empty build folder, 107 minutes on
+14 cores, the own checks beside the sign-off runs::
 
     PASS  goals        2 of 2 items passed
     PASS  record       19 of 19 items passed
@@ -27,7 +27,12 @@ the own checks beside the sign-off runs::
     PASS  goals        3 of 3 items passed
     PASS  record       20 of 20 items passed
     SIGNOFF FAIL susak_c2c_1100 (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
-    (susak_c2c was still running when this record was first written)
+    FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent) [open: ...]
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF FAIL susak_c2c (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
 
 The lanes are signed off at release. Each top passes every check but
 ``mutants``, whose row stands in ``tb/pending``: the draw keeps five
@@ -72,7 +77,7 @@ Banks ahead of the lane's register mean, SS  28 to 38 ps               25 to 40 
 Hold buffers, lane / top (8% / 10%)          3.90% / 4.69%             5.08% / 4.80%
 SLVT share, lane / top (35%)                 8.2% / 3.9%               8.3% / 4.4%
 Static drop at 1.1 GHz, lane / top           0.91% / 1.34%             0.83% / 0.99%
-Static drop at 1.0 GHz, lane / top           0.85% / 1.31%             0.78% / see susak_c2c
+Static drop at 1.0 GHz, lane / top           0.85% / 1.31%             0.78% / 0.97%
 Placed cells, lane / top                     26,346 / 14,571           27,045 / 14,387
 Die area, lane / top                         18,270 / 105,289 um2      18,270 / 105,289 um2
 Throughput, latency                          8.801 / 8.0 Gpix/s, 11    8.801 / 8.0 Gpix/s, 11
@@ -104,6 +109,12 @@ Every own check ran in the release build:
   ``test-hold-classes``) ran before the reports they edit, since nothing
   ordered them under the run's two jobs, and failed on the missing tables.
   They now wait for their reports (commit 9775bc9), and run again on the release build after the release run they pass, as ``make -o flat-timing test-clock-gates test-risk-gates test-hold-classes`` with the build folder of the release run.
+
+The power report, which the sign-off target writes after the levels, did not
+run, since the failed levels stopped the target. It was written afterwards
+from the release run's folders with release 1.2's runs beside them
+(``doc/power_report.txt``), and the target now writes it whatever the levels
+give.
 
 The reports are in ``doc/clock_report.txt``, ``doc/budget_report.txt``,
 ``runs/2026-12-25-release-1.3-hold-classes.txt`` and
