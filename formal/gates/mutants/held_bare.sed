@@ -1,0 +1,1 @@
+/posedge held_clk/,/^  end$/s/^    if (region) begin$/    begin/
