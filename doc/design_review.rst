@@ -584,9 +584,11 @@ Status of the findings
 * R4: ``make gate-edges`` now counts the edges of every gate, the slot, write
   word and value set gates included, against the loads that need them, and
   fails with a value set gate held open or shut (``make test-gate-edges``).
-  ``lane_coef`` has no formal proof against its release 1.2 form. The
-  equivalence checker's register comparison (``make eq-release``) covers it,
-  with each gate taken as its enable.
+  Since release 1.3.1 ``make gates-formal`` also proves ``lane_coef`` equal
+  to its release 1.2 form, with an edge count for each of its three gates,
+  and ``make gates-formal-mutants`` kills seven enable mutants of it (see the
+  note Clock gate proofs). The formal proofs still count no edges at the ring
+  slot and write word gates, which ``make gate-edges`` counts in simulation.
 * R5: the tracker's register gates are not in release 1.3. Three layouts
   with them were tried, and none met both the flat skew and the hold buffer
   bound (run record of the tracker gates, 2026-12-25). The top meets its power

@@ -6,7 +6,10 @@ Release 1.3 puts a ``c2c_icg`` in front of the macro in both SRAM wrappers
 ``test_en`` on the test pin. The line buffer gives each ring slot a gate of
 its own, enabled by that slot's ``load``, and its write data register one
 enabled by ``wr_valid`` (``u_wdata_icg``). Each of these registers keeps its
-load condition in its register process. These proofs show that the gates leave the function
+load condition in its register process. ``lane_coef`` gates its shadow,
+active and held value sets (``u_shadow_icg``, ``u_active_icg`` and
+``u_held_icg``), each enabled by its set's own load condition, which for the
+shadow and active sets includes the reset. These proofs show that the gates leave the function
 as it was in release 1.2 (commit 790ab6d), whose wrappers took ``clk``
 straight to the macro.
 
@@ -54,6 +57,13 @@ same inputs.
        twin in the other (ring data, tags and valid bits, bank requests,
        addresses, write data and read data), for any ``scan_en``.
      - smtbmc z3, k-induction
+   * - ``coef``
+     - ``lane_coef`` from rtl/ and release 1.2's ``lane_coef`` give equal
+       outputs in every step from the first edge with ``rst_n`` low, for any
+       inputs. Every register equals its twin, the held set while
+       ``held_valid`` is set. Each gated clock rises exactly at the ``clk``
+       edges at which its set's load condition or ``scan_en`` is high.
+     - smtbmc z3, k-induction
 
 The ``sram`` proof uses the full depth of both macros with one symbolic
 address. The tracked address is a free constant. The words at that address
@@ -63,6 +73,13 @@ free, the proof holds for every address and so for every read. The edge count
 is kept modulo 4 and compared in every step, so a gate left open is caught at
 its first extra edge. Such a gate keeps the function of release 1.2 and
 passes every bench run, so this assertion is the only check of it here.
+
+The ``coef`` proof starts the two units from unrelated states and assumes
+nothing about the inputs, which may change in any step. Induction closes at
+depth 1, and the base case runs 12 steps so that the mutants below find their
+counterexamples. The held set has no reset in either release and is read only
+while ``held_valid`` is set, so it is compared only then. abc pdr proves the
+same in 16 s against 2 s.
 
 The bare slot bank is not equal to the plain one in shift mode. With
 ``test_en`` high the gate is open on every edge, and without ``if (load)``
@@ -80,11 +97,16 @@ are reached:
 * ``linebuf``: after a reset, near ring 1 slot 2 and far slot 5 each load
   through a gate that was shut at the edge before, and the selection then
   hits them (both at step 7).
+* ``coef``: after a reset, with ``scan_en`` low, the shadow set loads by an
+  update (step 5) and by a commit (step 7), the held set by a region load
+  (step 5), and the active set by a commit and at an epoch end (step 7). Each
+  load goes through a gate that was shut at the edge before.
 
 Assumptions
 -----------
 
-* Every input of a unit under proof is a register on ``clk`` in the harness,
+* Except in ``coef``, whose inputs are free in every step, every input of a
+  unit under proof is a register on ``clk`` in the harness,
   so it changes only at a rising edge. This is the rule for the lane's ports
   (Susak-C2C interface, section Lane ports: all are in the ``clk`` domain).
   The lane's bank enables are registers. The top's ``mem_ce`` is
@@ -95,7 +117,8 @@ Assumptions
   Clocks, scan and power).
 * ``clk`` is low in the first step and free afterwards, so any clock pattern
   with any length of high and low phases is covered.
-* Both sides start from the same state: the same word at the tracked
+* Except in ``coef``, whose units start from unrelated states, both sides
+  start from the same state: the same word at the tracked
   address and the same read data for the wrappers, and every register equal
   for the slot banks and the line buffer.
 * In the ``linebuf`` proof the macro model is replaced by a read-data
@@ -127,10 +150,10 @@ Not covered
 * The top's SRAMs in ``trk_memport`` and the source of their ``mem_ce``. The
   wrapper proof covers the wrapper for any synchronous ``ce``, not whether
   ``mem_ce`` is the right enable.
-* Register gates in ``lane_coef``, the ``trk_*`` units and the lane's
-  datapath gate (``lane_clkctl``). Only the ``slot`` pattern proof applies to
+* Register gates in the ``trk_*`` units and the lane's datapath gate
+  (``lane_clkctl``). Only the ``slot`` pattern proof applies to
   them, and only where they keep the same form.
-* Reset values and X propagation. Both sides start equal, and the proofs say
+* Reset values and X propagation. Apart from ``coef``, both sides start equal, and the proofs say
   nothing about a start from unknown values.
 
 Mutants
@@ -154,6 +177,17 @@ slot_bare_in_shift    ``test_en`` low assumption removed               slot bare
 linebuf_far_en_low    far slot gates' ``en`` tied to 0                 linebuf       killed (outputs, registers)
 linebuf_wdata_en_low  write data gate's ``en`` tied to 0               linebuf       killed (registers)
 linebuf_bank_en_late  bank gates' ``en`` from ``ce`` delayed           linebuf       killed (registers)
+coef_held_en_low      held gate ``en`` tied to 0, edge counts removed  coef          killed (outputs)
+coef_shadow_no_commit ``commit`` dropped from the shadow load,         coef          killed (outputs, registers)
+                      edge counts removed
+coef_active_no_reset  ``!rst_n`` dropped from the active load,         coef          killed (outputs)
+                      edge counts removed
+coef_active_en_late   active gate ``en`` delayed one cycle, edge       coef          killed (outputs)
+                      counts removed
+coef_held_en_open     held gate ``en`` tied to 1                       coef          killed (held edge count)
+coef_held_bare        ``if (region)`` removed from the held process    coef          killed (outputs, ``scan_en``
+                                                                                     high)
+coef_held_no_cover    held gate ``en`` tied to 0                       coef cover    killed (cover unreached)
 ===================== ================================================ ============= ===========================
 
 Running
@@ -162,6 +196,12 @@ Running
 ``make gates-formal`` runs every proof and cover, and fails when a task fails,
 a cover is unreached or a call runs past ``GATES_TIMEOUT`` (600 s for each
 proof file). ``make gates-formal-mutants`` fails when any mutant survives.
+The ``coef`` mutants of a shut or late gate also take the edge counts out of
+the harness, since the edge count would otherwise kill them at the first edge
+and the comparison of outputs and registers would never be shown to work on
+its own. ``coef_active_en_late`` is killed at the reset edge, which its
+delayed enable misses, so no run here shows a late opening in mid-traffic
+caught on its own.
 Both work in ``$(BUILD)/formal/gates`` and run up to ``GATES_JOBS`` (4) tasks
 side by side.
 
@@ -184,4 +224,18 @@ linebuf prove       PASS     71 s
 linebuf cover       PASS     6 s
 gates-formal        PASS     76 s
 mutants (10)        killed   7 s
+=================== ======== ===========
+
+The ``coef`` proof was added at release 1.3.1 on the same rtl/. One run of
+``make gates-formal`` and one of ``make gates-formal-mutants`` with
+``GATES_JOBS=4``, on a machine shared with other runs:
+
+=================== ======== ===========
+Task                Result   Wall time
+=================== ======== ===========
+linebuf prove       PASS     58 s
+coef prove          PASS     2 s
+coef cover          PASS     1 s
+gates-formal        PASS     64 s
+mutants (17)        killed   21 s
 =================== ======== ===========
