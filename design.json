@@ -78,7 +78,8 @@
    "+test=ring",
    "+test=resets",
    "+test=xcheck",
-   "+test=tstat_wrap"
+   "+test=tstat_wrap",
+   "+test=ring_timing"
   ]
  },
  "spec": "doc/spec.rst",

@@ -149,6 +149,34 @@ works on one is dropped and reported the same way.
 The response leaves the station when the core access has finished. A read
 response holds the value read. A write response comes after the write.
 
+Response time
+~~~~~~~~~~~~~
+
+A request closes in ring cycle ``a``, the idle cycle after its last word. The
+station passes it to the core half at the ``ring_clk`` edge that ends cycle
+``a + 1``. Counting the rising edges of ``clk`` after that edge, the core half
+takes the request at edge 3 and toggles its acknowledge at edge 5 for a
+write, a register read or an address error, and at edge 7 for a read of the
+recipe, pitch or coefficient table. The read spends one cycle on the grant, one in the SRAM
+and one in the port's read register, and its data are complete one cycle
+before the acknowledge. The response header is presented in the ring cycle
+that begins at the fourth ``ring_clk`` edge after the acknowledge's edge.
+
+A response never comes earlier than this. It comes later only when the
+tracker holds the memory in the grant cycle, or when the station's output is
+still busy with a frame that it forwards. Where an edge of one clock falls at
+the same time as an edge of the other, either count may be taken, and the
+bound uses the earlier one. As in the read window below, the edges are those
+at the registers, so in silicon the bound counted from the ports can be one
+``clk`` edge early by the difference of the two clocks' insertion delays. A
+bench without clock delays sees the rule exactly as stated.
+
+The rule holds at any ratio of the two clocks. With ``clk`` at 1.0 GHz all
+seven core cycles end before the next ring edge, so every response header
+comes in ring cycle ``a + 6`` at the earliest, read or not. When ``clk`` runs
+slower than about 1.43 ns a read's acknowledge can cross a ring edge that a
+write's does not, and its response then comes one ring cycle later.
+
 Address map
 ~~~~~~~~~~~
 

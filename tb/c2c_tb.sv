@@ -55,6 +55,12 @@ module c2c_tb;
       test_name = "";
     end
     test_index = test_number(test_name);
+    // Sign-off appends +period_ns=1 to every run, so this run sets its own
+    // period. At 1.55 ns a table read's acknowledge crosses a ring edge in
+    // part of the accesses, and a write's never does.
+    if (test_name == "ring_timing") begin
+      period_ns = 1.55;
+    end
     seed = seed_arg();
     verbose = $test$plusargs("verbose");
     probes_required = $test$plusargs("probes");
@@ -190,7 +196,8 @@ module c2c_tb;
       "resets":     return 8;
       "xcheck":     return 9;
       "tstat_wrap": return 10;
-      default:      return 11;
+      "ring_timing": return 11;
+      default:      return 12;
     endcase
   endfunction
 
@@ -206,6 +213,7 @@ module c2c_tb;
   `include "c2c_tb_check.svh"
   `include "c2c_tb_gate.svh"
   `include "c2c_tb_ring.svh"
+  `include "c2c_tb_timing.svh"
   `include "c2c_tb_drive.svh"
   `include "c2c_tb_files.svh"
   `include "c2c_tb_tstat.svh"
@@ -235,6 +243,7 @@ module c2c_tb;
       "resets":     test_resets();
       "xcheck":     test_xcheck();
       "tstat_wrap": test_tstat_wrap();
+      "ring_timing": test_ring_timing();
       default:      fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

@@ -1271,3 +1271,81 @@
     expect_min(tstat_exact, 300, "exact TSTAT reads");
     tstat_expect_cases(11'b000_0000_0101);
   endtask
+
+  // RING RESPONSE TIME
+  // clk runs at 1.55 ns here (see c2c_tb.sv), so that a table read's seven
+  // core edges cross a ring edge in about half of the reads. No pixels flow,
+  // so the tracker never holds a memory and every response must come at its
+  // bound.
+  localparam int TIMING_ROUNDS = 20;
+
+  task automatic timing_access(input int addr, input logic [63:0] value);
+    logic [63:0] expected;
+    logic [63:0] mask;
+    ring_write(addr, value);
+    ring_idle($urandom % 4);
+    ring_model(addr, expected, mask);
+    if (mask == '0) begin
+      fail($sformatf("no bench copy of %h after its write", addr));
+    end
+    ring_expect(addr, expected, mask);
+    ring_idle($urandom % 4);
+  endtask
+
+  task automatic test_ring_timing();
+    int requests;
+    int checked;
+    int reads;
+    int crossed;
+    int at_bound;
+    int two_answers;
+    logic [63:0] ctrl;
+    max_cycles = 45000;
+    start_up();
+    timing_exact = 1'b1;
+    requests = timing_requests;
+    checked = timing_checked;
+    reads = timing_table_reads;
+    crossed = timing_crossed;
+    at_bound = timing_at_bound;
+    two_answers = timing_two_answers;
+
+    for (int round = 0; round < TIMING_ROUNDS; round++) begin
+      // MEMORIES
+      // Region 0 is active, and a write to its saved pitch would act as a select.
+      timing_access(A_RECIPE + int'($urandom % 256), {22'h0, 42'({$urandom, $urandom})});
+      timing_access(A_PITCH + 1 + int'($urandom % 255), {$urandom, $urandom});
+      timing_access(A_COEF + int'($urandom % 128), {$urandom, $urandom});
+
+      // REGISTERS
+      ctrl = (round % 2 == 0) ? 64'h2 : 64'h0;
+      ring_write(A_CTRL, ctrl);
+      ring_idle($urandom % 4);
+      ring_expect(A_CTRL, ctrl, '1);
+      expect_status(64'h0, 64'h600);
+      ring_expect(A_TRACK, 64'(P_RESET_FIX), '1);
+      ring_idle($urandom % 4);
+      tstat_check();
+      case (round % 3)
+        0: ring_write(A_STATUS, '1);
+        1: ring_write(A_TRACK, {$urandom, $urandom});
+        default: tstat_write({$urandom, $urandom});
+      endcase
+      ring_idle($urandom % 4);
+    end
+
+    timing_exact = 1'b0;
+    requests = timing_requests - requests;
+    checked = timing_checked - checked;
+    reads = timing_table_reads - reads;
+    crossed = timing_crossed - crossed;
+    at_bound = timing_at_bound - at_bound;
+    two_answers = timing_two_answers - two_answers;
+    $display("ring response time: %0d responses checked, %0d at the bound, %0d of %0d table reads with the acknowledge across a ring edge, %0d with two answers",
+             checked, at_bound, crossed, reads, two_answers);
+    if (checked != requests) begin
+      fail($sformatf("%0d of %0d ring requests had their response time judged", checked, requests));
+    end
+    expect_min(crossed, 10, "table reads across a ring edge");
+    expect_min(reads - crossed, 10, "table reads within a ring cycle");
+  endtask
