@@ -4,7 +4,7 @@
 # without it, since its bench must not look inside the design.
 PROBES = $(CHECKS)/probes
 PROBES_FILE ?= tb/c2c_tb_probes.sv
-PROBES_RUNS ?= workload pitch_ends track flat slew gaps regions ring resets xcheck tstat_wrap
+PROBES_RUNS ?= workload pitch_ends track flat slew gaps regions ring resets xcheck tstat_wrap ring_timing
 PROBES_TIMEOUT ?= 600
 
 .PHONY: bench-probes test-bench-probes
