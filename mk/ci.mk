@@ -1,9 +1,9 @@
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step fails the run on its own.
-CI_CORES ?= 14
+CI_CORES ?= 4
 
 .PHONY: ci vectors model-test signoff-function early-lane early-top \
-  function-top function-lane function-grades
+  function-top function-lane function-grades ci-layout ci-checks
 
 vectors:
 	python3 -m model.gen_vectors
@@ -14,10 +14,9 @@ model-test: vectors
 # FUNCTION
 # Coverage and mutants judge both levels at the 1.0 GHz grade, and the other
 # grades check their lock and design description. The runs go side by side,
-# since each is bound by its longest simulation. The top gets the most
-# threads, since its mutants repeat the 4.2-million-cycle wrap run.
+# since each is bound by its own bench compile and longest simulation.
 function-top: vectors
-	$(SIGNOFF) run signoff/susak_c2c.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_susak_c2c -j 8
+	$(SIGNOFF) run signoff/susak_c2c.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_susak_c2c -j 6
 
 function-lane: vectors
 	$(SIGNOFF) run signoff/c2c_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_c2c_lane -j 4
@@ -27,7 +26,7 @@ function-grades: vectors
 	$(SIGNOFF) run signoff/c2c_lane_1100.toml --only lock,design --out $(BUILD)/signoff/ci_c2c_lane_1100 -j 2
 
 signoff-function: vectors
-	$(MAKE) --no-print-directory -j 3 function-top function-lane function-grades
+	$(MAKE) --no-print-directory -j 3 -o vectors function-top function-lane function-grades
 
 # EARLY RUNS
 early-lane: ci-flow
@@ -38,6 +37,21 @@ early-top: synth-top
 	$(SIGNOFF) run signoff/susak_c2c.toml --early $(BUILD)/susak_c2c/synth/susak_c2c.v --out $(BUILD)/signoff/ci_susak_c2c.early -j $(CI_CORES)
 	$(SIGNOFF) run signoff/susak_c2c_1100.toml --early $(BUILD)/susak_c2c/synth/susak_c2c.v --out $(BUILD)/signoff/ci_susak_c2c_1100.early -j $(CI_CORES)
 
-ci: model-test signoff-function bench-probes ci-flow test-check-floorplan test-check-abstract test-budget-report \
-  test-period-whatif test-eco-clock test-power-report gates-formal gates-formal-mutants survivors survivors-mutants gate-edges test-gate-edges test-gate-test-pins eq-lane test-checks early-lane early-top
+# CHECKS BESIDE THE FUNCTION RUNS
+# The function runs take most of CI's time, so the other steps run beside
+# them in two chains. The layout chain holds every step that reads the placed
+# lane, so that no two makes build it at once. Each chain runs its steps one
+# after another and stops at the first that fails.
+CI_LAYOUT := ci-flow test-check-floorplan eq-lane test-checks early-lane early-top
+CI_CHECKS := bench-probes survivors survivors-mutants gates-formal gates-formal-mutants gate-edges test-gate-edges \
+  test-gate-test-pins test-check-abstract test-budget-report test-period-whatif test-eco-clock test-power-report
+
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 -o vectors $(CI_LAYOUT)
+
+ci-checks:
+	$(MAKE) --no-print-directory -j 1 -o vectors $(CI_CHECKS)
+
+ci: model-test
+	$(MAKE) --no-print-directory -j 3 -o vectors signoff-function ci-layout ci-checks
 	@echo "ci: every step passed"
