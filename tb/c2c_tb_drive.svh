@@ -35,6 +35,11 @@
     bump_amp[5] = 1700.0;
     bump_amp[6] = 2900.0;
     bump_amp[7] = 1200.0;
+
+    // Started here for the same reason as the ring agent.
+    fork
+      core_agent();
+    join_none
   end
 
   // A cell pattern of sharp features, so the autocorrelation peaks at the cell pitch.
@@ -101,13 +106,93 @@
     in_data[l] = junk_idle ? 24'($urandom) : 24'h0;
   endtask
 
+  // CORE AGENT
+  // Stimulus that lasts several clk cycles runs in this one process, so that
+  // it is compiled once and not at every call. The agent has waited on every
+  // falling clk edge since time 0, so it takes each edge before any caller. A
+  // job starts on the first edge after the one it was asked in, where the
+  // caller would have driven its first beat, and the caller counts the same
+  // edges and goes on in its own place once the job is done. Only one process
+  // drives the lanes at a time, so one agent serves them all.
+  localparam int JOB_IDLE = 0;
+  localparam int JOB_ROW = 1;
+  localparam int JOB_SOLO = 2;
+  localparam int JOB_STRAY = 3;
+
+  int core_asked = 0;
+  int core_served = 0;
+  realtime core_ask_time = 0.0;
+  int core_ask_job = JOB_IDLE;
+  int core_ask_beats = 0;
+  int core_ask_gap_pct = 0;
+  int core_ask_gap_max = 1;
+  int core_ask_lane = 0;
+  int core_ask_pause = 0;
+  int core_last_edge = 0;                     // edge of the job that ends it, 0 while unknown
+  string core_random = "";                    // random state that the job draws from
+
+  task automatic core_agent();
+    forever begin
+      @(negedge clk);
+      if (core_served != core_asked && core_ask_time < $realtime) begin
+        `ifndef VERILATOR
+        process::self().set_randstate(core_random);
+        `endif
+        case (core_ask_job)
+          JOB_ROW: row_beats(core_ask_beats, core_ask_gap_pct, core_ask_gap_max);
+          JOB_SOLO: solo_beats(core_ask_lane, core_ask_beats, core_ask_pause);
+          JOB_STRAY: stray_beats(core_ask_beats);
+          default: idle_cycles(core_ask_beats);
+        endcase
+        `ifndef VERILATOR
+        core_random = process::self().get_randstate();
+        `endif
+        core_served = core_asked;
+      end
+    end
+  endtask
+
+  // Hands a job to the agent and waits until it is done. A job that ends on
+  // its first edge is known here, and the agent tells any later last edge one
+  // edge ahead, so the caller never depends on which of the two goes first.
+  // The caller's random state goes with the job, as with the ring agent.
+  task automatic core_call(input int job, input int beats, input int gap_pct, input int gap_max, input int lane,
+                           input int pause);
+    int ticket;
+    int edges;
+    while (core_served != core_asked) begin
+      @(core_served);
+    end
+    core_ask_job = job;
+    core_ask_beats = beats;
+    core_ask_gap_pct = gap_pct;
+    core_ask_gap_max = gap_max;
+    core_ask_lane = lane;
+    core_ask_pause = pause;
+    core_last_edge = (beats <= 1) ? 1 : 0;
+    `ifndef VERILATOR
+    core_random = process::self().get_randstate();
+    `endif
+    core_ask_time = $realtime;
+    core_asked++;
+    ticket = core_asked;
+    edges = 0;
+    do begin
+      @(negedge clk);
+      edges++;
+    end while (core_last_edge == 0 || edges < core_last_edge);
+    while (core_served != ticket) begin
+      @(core_served);
+    end
+    `ifndef VERILATOR
+    process::self().set_randstate(core_random);
+    `endif
+  endtask
+
   // CORE STIMULUS
   task automatic core_idle(input int n);
-    repeat (n) begin
-      @(negedge clk);
-      for (int l = 0; l < LANES; l++) begin
-        lane_idle(l);
-      end
+    if (n > 0) begin
+      core_call(JOB_IDLE, n, 0, 1, 0, 0);
     end
   endtask
 
@@ -126,19 +211,73 @@
 
   // Drives one row on every lane, all starting together. Each lane pauses on its own.
   task automatic drive_row(input int beats, input int gap_pct, input int gap_max);
+    row_pattern_start();
+    core_call(JOB_ROW, beats, gap_pct, gap_max, 0, 0);
+  endtask
+
+  // One row on every lane, where all but one lane pause after their first beat.
+  task automatic drive_row_solo(input int lane, input int beats, input int pause);
+    row_pattern_start();
+    core_call(JOB_SOLO, beats, 0, 1, lane, pause);
+  endtask
+
+  // Drives rows of equal delay back to back.
+  task automatic drive_rows(input int rows, input int beats, input int gap);
+    for (int i = 0; i < rows; i++) begin
+      drive_row(beats, 0, 1);
+      if (gap > 0) begin
+        core_idle(gap);
+      end
+    end
+  endtask
+
+  // Beats that belong to no row.
+  task automatic drive_stray(input int beats);
+    if (beats > 0) begin
+      core_call(JOB_STRAY, beats, 0, 1, 0, 0);
+    end
+  endtask
+
+  // AGENT JOBS
+  // Each starts on the edge on which the agent takes it.
+  task automatic idle_cycles(input int n);
+    for (int edge_count = 1; edge_count <= n; edge_count++) begin
+      if (edge_count > 1) begin
+        @(negedge clk);
+      end
+      for (int l = 0; l < LANES; l++) begin
+        lane_idle(l);
+      end
+      if (edge_count + 1 == n) begin
+        core_last_edge = n;
+      end
+    end
+  endtask
+
+  // Whether the next edge ends a row. A lane sends on it unless it has sent
+  // every beat or holds.
+  function automatic bit row_ends_next(input int sent [LANES], input int hold [LANES], input int beats);
+    for (int l = 0; l < LANES; l++) begin
+      if (sent[l] < beats - 1 || (sent[l] == beats - 1 && hold[l] > 0)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic row_beats(input int beats, input int gap_pct, input int gap_max);
     int sent [LANES];
     int hold [LANES];
     bit busy;
+    int edge_count;
     logic [11:0] p0;
     logic [11:0] p1;
-    row_pattern_start();
     for (int l = 0; l < LANES; l++) begin
       sent[l] = 0;
       hold[l] = 0;
     end
-    busy = 1'b1;
-    while (busy) begin
-      @(negedge clk);
+    edge_count = 1;
+    do begin
       busy = 1'b0;
       drive_stamp = cycle;
       for (int l = 0; l < LANES; l++) begin
@@ -163,24 +302,29 @@
           busy = 1'b1;
         end
       end
-    end
+      if (busy) begin
+        if (row_ends_next(sent, hold, beats)) begin
+          core_last_edge = edge_count + 1;
+        end
+        @(negedge clk);
+        edge_count++;
+      end
+    end while (busy);
   endtask
 
-  // One row on every lane, where all but one lane pause after their first beat.
-  task automatic drive_row_solo(input int lane, input int beats, input int pause);
+  task automatic solo_beats(input int lane, input int beats, input int pause);
     int sent [LANES];
     int hold [LANES];
     bit busy;
+    int edge_count;
     logic [11:0] p0;
     logic [11:0] p1;
-    row_pattern_start();
     for (int l = 0; l < LANES; l++) begin
       sent[l] = 0;
       hold[l] = 0;
     end
-    busy = 1'b1;
-    while (busy) begin
-      @(negedge clk);
+    edge_count = 1;
+    do begin
       busy = 1'b0;
       drive_stamp = cycle;
       for (int l = 0; l < LANES; l++) begin
@@ -205,25 +349,23 @@
           busy = 1'b1;
         end
       end
-    end
-  endtask
-
-  // Drives rows of equal delay back to back.
-  task automatic drive_rows(input int rows, input int beats, input int gap);
-    for (int i = 0; i < rows; i++) begin
-      drive_row(beats, 0, 1);
-      if (gap > 0) begin
-        core_idle(gap);
+      if (busy) begin
+        if (row_ends_next(sent, hold, beats)) begin
+          core_last_edge = edge_count + 1;
+        end
+        @(negedge clk);
+        edge_count++;
       end
-    end
+    end while (busy);
   endtask
 
-  // Beats that belong to no row.
-  task automatic drive_stray(input int beats);
+  task automatic stray_beats(input int beats);
     logic [11:0] p0;
     logic [11:0] p1;
-    repeat (beats) begin
-      @(negedge clk);
+    for (int edge_count = 1; edge_count <= beats; edge_count++) begin
+      if (edge_count > 1) begin
+        @(negedge clk);
+      end
       drive_stamp = cycle;
       for (int l = 0; l < LANES; l++) begin
         next_pixel(l, p0);
@@ -232,6 +374,9 @@
         in_sol[l] = 1'b0;
         in_eol[l] = 1'b0;
         in_data[l] = {p1, p0};
+      end
+      if (edge_count + 1 == beats) begin
+        core_last_edge = beats;
       end
     end
   endtask

@@ -59,6 +59,13 @@
       forward_cycle[i] = 0;
       forward_data[i] = '0;
     end
+
+    // The ring agent is started here rather than in an initial block of its
+    // own. A simulator that seeds each process's random generator by its
+    // place in the source would otherwise give every later process new seeds.
+    fork
+      ring_agent();
+    join_none
   end
 
   // RING MONITOR
@@ -165,30 +172,38 @@
     return w;
   endfunction
 
-  // Drives a frame; words that the station must forward are checked two cycles later.
-  task automatic ring_drive(input logic [15:0] words [8], input int n, input bit forward);
+  // Word i of a frame. Words that the station must forward are checked two cycles later.
+  task automatic frame_word(input logic [15:0] words [8], input int i, input bit forward);
     logic [15:0] w;
-    for (int i = 0; i < n; i++) begin
-      @(negedge ring_clk);
-      ring_in_valid = 1'b1;
-      ring_in_data = words[i];
-      if (i == 0) begin
-        frame_start_ring = ring_cycle;
-      end
-      if (forward) begin
-        w = words[i];
-        if (i == 0 && words[0][11:10] != 2'd2) begin
-          w[15:12] = words[0][15:12] - 4'd1;
-        end
-        forward_cycle[forward_tail] = ring_cycle + 2;
-        forward_data[forward_tail] = w;
-        forward_tail = (forward_tail + 1) % 256;
-      end
+    ring_in_valid = 1'b1;
+    ring_in_data = words[i];
+    if (i == 0) begin
+      frame_start_ring = ring_cycle;
     end
-    @(negedge ring_clk);
+    if (forward) begin
+      w = words[i];
+      if (i == 0 && words[0][11:10] != 2'd2) begin
+        w[15:12] = words[0][15:12] - 4'd1;
+      end
+      forward_cycle[forward_tail] = ring_cycle + 2;
+      forward_data[forward_tail] = w;
+      forward_tail = (forward_tail + 1) % 256;
+    end
+  endtask
+
+  task automatic frame_close();
     ring_in_valid = 1'b0;
     ring_in_data = ring_junk ? 16'($urandom) : 16'h0;
     frame_close_ring = ring_cycle;
+  endtask
+
+  task automatic ring_drive(input logic [15:0] words [8], input int n, input bit forward);
+    for (int i = 0; i < n; i++) begin
+      @(negedge ring_clk);
+      frame_word(words, i, forward);
+    end
+    @(negedge ring_clk);
+    frame_close();
   endtask
 
   task automatic ring_idle(input int n);
@@ -208,7 +223,7 @@
     words = '0;
     len = 0;
     while (response_head == response_tail && t < timeout && ring_resets == resets_before) begin
-      @(negedge ring_clk);
+      ring_edge();
       t++;
     end
     if (response_head == response_tail) begin
@@ -226,8 +241,8 @@
   // ACCESS WINDOW
   // The station starts a request at the ring edge that ends the second ring
   // cycle after its last word, and the core access is in the second or third
-  // core cycle after the first clk edge that follows. This runs beside the
-  // requests, since every request is written out where it is called.
+  // core cycle after the first clk edge that follows. This follows clk as well
+  // as ring_clk, so it runs beside the ring agent, which keeps to one edge.
   initial begin
     realtime edge_time;
     forever begin
@@ -248,62 +263,180 @@
     end
   end
 
-  // One request with its response.
-  task automatic ring_request(input int kind, input int hop, input int addr, input logic [63:0] data,
-                              output int status, output logic [63:0] rdata);
+  // RING AGENT
+  // Every request drives its frame and takes its response in this one
+  // process, so that it is compiled once and not at every call. The agent has
+  // waited on every falling ring_clk edge since time 0, so it takes each edge
+  // before any caller. A request starts on the first edge after the one it was
+  // asked in, where the caller would have driven its first word. The caller
+  // takes and frees the lock and waits on the same edges, so it goes on in its
+  // own place once the request is done, and the lock passes as it did before.
+  localparam int CALL_REQUEST = 0;
+  localparam int CALL_WRITE = 1;              // keeps the bench copies
+  localparam int CALL_WRITE_DONE = 2;         // keeps them and wants the status done
+  localparam int CALL_READ = 3;               // wants the status done
+  localparam int CALL_EXPECT = 4;             // and the data under the mask
+
+  int ring_asked = 0;
+  int ring_served = 0;
+  realtime ring_ask_time = 0.0;
+  realtime ring_edge_time = -1.0;             // last edge that the agent spent on a request
+  int ring_ask_mode = CALL_REQUEST;
+  int ring_ask_kind = 0;
+  int ring_ask_hop = 0;
+  int ring_ask_addr = 0;
+  logic [63:0] ring_ask_data = '0;
+  logic [63:0] ring_ask_expected = '0;
+  logic [63:0] ring_ask_mask = '0;
+  int ring_ask_start = 0;
+  int ring_ask_resets = 0;
+  int ring_answer_status = ST_NONE;
+  logic [63:0] ring_answer_data = '0;
+  string ring_random = "";                    // random state that the request draws from
+
+  task automatic ring_edge();
+    @(negedge ring_clk);
+    ring_edge_time = $realtime;
+  endtask
+
+  task automatic ring_agent();
+    forever begin
+      @(negedge ring_clk);
+      if (ring_served != ring_asked && ring_ask_time < $realtime) begin
+        ring_edge_time = $realtime;
+        `ifndef VERILATOR
+        process::self().set_randstate(ring_random);
+        `endif
+        ring_serve();
+        `ifndef VERILATOR
+        ring_random = process::self().get_randstate();
+        `endif
+        ring_served = ring_asked;
+      end
+    end
+  endtask
+
+  // The request from its first word on.
+  task automatic ring_serve();
     logic [15:0] words [8];
     logic [127:0] resp;
+    logic [63:0] rdata;
+    int status;
     int len;
     int n;
-    int count_before;
     for (int i = 0; i < 8; i++) begin
       words[i] = '0;
     end
-    words[0] = header(hop, kind, 0);
-    words[1] = addr[15:0];
+    words[0] = header(ring_ask_hop, ring_ask_kind, 0);
+    words[1] = ring_ask_addr[15:0];
     n = 2;
-    if (kind == KIND_WRITE) begin
-      words[2] = data[15:0];
-      words[3] = data[31:16];
-      words[4] = data[47:32];
-      words[5] = data[63:48];
+    if (ring_ask_kind == KIND_WRITE) begin
+      words[2] = ring_ask_data[15:0];
+      words[3] = ring_ask_data[31:16];
+      words[4] = ring_ask_data[47:32];
+      words[5] = ring_ask_data[63:48];
       n = 6;
     end
+    for (int i = 0; i < n; i++) begin
+      if (i > 0) begin
+        ring_edge();
+      end
+      frame_word(words, i, 1'b0);
+    end
+    ring_edge();
+    frame_close();
+    ring_wait(ring_timeout, ring_ask_resets, status, resp, len);
+    ring_waiting = 1'b0;
+    tstat_response(status);
+    rdata = resp[79:16];
+    ring_answer_status = status;
+    ring_answer_data = rdata;
+
+    // RESPONSE LENGTH
+    if (status != ST_NONE) begin
+      if (ring_ask_kind == KIND_WRITE && len != 1) begin
+        fail($sformatf("write response to %h has %0d words", ring_ask_addr, len));
+      end
+      if (ring_ask_kind == KIND_READ && (status == ST_DONE || status == ST_DROP) && len != 5) begin
+        fail($sformatf("read response to %h has %0d words", ring_ask_addr, len));
+      end
+      if (ring_ask_kind == KIND_READ && len != 1 && len != 5) begin
+        fail($sformatf("read response to %h has %0d words", ring_ask_addr, len));
+      end
+    end
+
+    // COPIES AND CHECKS OF THE CALLER
+    if (ring_ask_mode == CALL_WRITE || ring_ask_mode == CALL_WRITE_DONE) begin
+      copies_after(ring_ask_addr, ring_ask_data, ring_ask_start, status);
+    end
+    if (ring_ask_mode == CALL_WRITE_DONE && status != ST_DONE) begin
+      fail($sformatf("ring write to %h answered with status %0d", ring_ask_addr, status));
+    end
+    if ((ring_ask_mode == CALL_READ || ring_ask_mode == CALL_EXPECT) && status != ST_DONE) begin
+      fail($sformatf("ring read of %h answered with status %0d", ring_ask_addr, status));
+    end
+    if (ring_ask_mode == CALL_EXPECT && (rdata & ring_ask_mask) != (ring_ask_expected & ring_ask_mask)) begin
+      fail($sformatf("ring read of %h gave %h, expected %h under mask %h", ring_ask_addr, rdata, ring_ask_expected,
+                     ring_ask_mask));
+    end
+  endtask
+
+  // Hands a request to the agent and waits until it is done. A simulator that
+  // gives each process its own random generator needs the caller's random
+  // state handed over, so that the request draws the numbers that the caller
+  // would have drawn. Under Verilator every process shares one generator.
+  task automatic ring_call(input int mode, input int kind, input int hop, input int addr, input logic [63:0] data,
+                           input logic [63:0] expected, input logic [63:0] mask, input int start,
+                           output int status, output logic [63:0] rdata);
+    int ticket;
     while (ring_lock) begin
       @(negedge ring_clk);
     end
     ring_lock = 1'b1;
     tstat_request_begin(kind, addr, data);
-    count_before = ring_resets;
+    ring_ask_resets = ring_resets;
     ring_waiting = 1'b1;
     ring_requests++;
-    ring_drive(words, n, 1'b0);
-    ring_wait(ring_timeout, count_before, status, resp, len);
-    ring_waiting = 1'b0;
+    ring_ask_mode = mode;
+    ring_ask_kind = kind;
+    ring_ask_hop = hop;
+    ring_ask_addr = addr;
+    ring_ask_data = data;
+    ring_ask_expected = expected;
+    ring_ask_mask = mask;
+    ring_ask_start = start;
+    `ifndef VERILATOR
+    ring_random = process::self().get_randstate();
+    `endif
+    ring_ask_time = $realtime;
+    ring_asked++;
+    ticket = ring_asked;
+
+    // The agent has handled the edge before this process looks, except on a
+    // simulator that orders the two differently.
+    while (ring_served != ticket) begin
+      @(negedge ring_clk);
+      if (ring_edge_time != $realtime) begin
+        @(ring_edge_time);
+      end
+    end
+    `ifndef VERILATOR
+    process::self().set_randstate(ring_random);
+    `endif
     ring_lock = 1'b0;
-    tstat_response(status);
-    rdata = resp[79:16];
-    if (status == ST_NONE) begin
-      return;
-    end
-    if (kind == KIND_WRITE && len != 1) begin
-      fail($sformatf("write response to %h has %0d words", addr, len));
-    end
-    if (kind == KIND_READ && (status == ST_DONE || status == ST_DROP) && len != 5) begin
-      fail($sformatf("read response to %h has %0d words", addr, len));
-    end
-    if (kind == KIND_READ && len != 1 && len != 5) begin
-      fail($sformatf("read response to %h has %0d words", addr, len));
-    end
+    status = ring_answer_status;
+    rdata = ring_answer_data;
+  endtask
+
+  // One request with its response.
+  task automatic ring_request(input int kind, input int hop, input int addr, input logic [63:0] data,
+                              output int status, output logic [63:0] rdata);
+    ring_call(CALL_REQUEST, kind, hop, addr, data, '0, '0, 0, status, rdata);
   endtask
 
   // WRITES WITH THE BENCH COPIES KEPT
-  task automatic ring_write_status(input int addr, input logic [63:0] data, output int status);
-    logic [63:0] unused;
+  task automatic copies_before(input int addr, input logic [63:0] data, input int start);
     int k;
-    int r;
-    int start;
-    start = cycle;
     if (addr >= A_COEF && addr < A_COEF + 128) begin
       k = addr - A_COEF;
       coef_old[k] = coef_new[k];
@@ -322,7 +455,10 @@
       end
       disturb();
     end
-    ring_request(KIND_WRITE, 0, addr, data, status, unused);
+  endtask
+
+  task automatic copies_after(input int addr, input logic [63:0] data, input int start, input int status);
+    int r;
     if (status == ST_DONE || status == ST_DROP) begin
       if (addr >= A_RECIPE && addr < A_RECIPE + 256) begin
         recipe[addr - A_RECIPE] = data;
@@ -365,28 +501,32 @@
     end
   endtask
 
+  task automatic ring_write_status(input int addr, input logic [63:0] data, output int status);
+    logic [63:0] unused;
+    int start;
+    start = cycle;
+    copies_before(addr, data, start);
+    ring_call(CALL_WRITE, KIND_WRITE, 0, addr, data, '0, '0, start, status, unused);
+  endtask
+
   task automatic ring_write(input int addr, input logic [63:0] data);
+    logic [63:0] unused;
     int status;
-    ring_write_status(addr, data, status);
-    if (status != ST_DONE) begin
-      fail($sformatf("ring write to %h answered with status %0d", addr, status));
-    end
+    int start;
+    start = cycle;
+    copies_before(addr, data, start);
+    ring_call(CALL_WRITE_DONE, KIND_WRITE, 0, addr, data, '0, '0, start, status, unused);
   endtask
 
   task automatic ring_read(input int addr, output logic [63:0] data);
     int status;
-    ring_request(KIND_READ, 0, addr, '0, status, data);
-    if (status != ST_DONE) begin
-      fail($sformatf("ring read of %h answered with status %0d", addr, status));
-    end
+    ring_call(CALL_READ, KIND_READ, 0, addr, '0, '0, '0, 0, status, data);
   endtask
 
   task automatic ring_expect(input int addr, input logic [63:0] expected, input logic [63:0] mask);
     logic [63:0] data;
-    ring_read(addr, data);
-    if ((data & mask) != (expected & mask)) begin
-      fail($sformatf("ring read of %h gave %h, expected %h under mask %h", addr, data, expected, mask));
-    end
+    int status;
+    ring_call(CALL_EXPECT, KIND_READ, 0, addr, '0, expected, mask, 0, status, data);
   endtask
 
   // Expected read-back of an address from the bench copies; mask 0 when unknown.

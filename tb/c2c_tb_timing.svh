@@ -4,9 +4,9 @@
   localparam int REQUEST_EXIT = 4;            // ring cycles after a reset rises from which requests are served
   localparam int A_TABLE_END = 32'h0280;      // reads below take seven core edges to their acknowledge
 
-  realtime clk_edge_time [CLK_HISTORY];
+  realtime clk_edge_at [CLK_HISTORY];
   int clk_edges = 0;
-  realtime ring_edge_time [RING_HISTORY];
+  realtime ring_edge_at [RING_HISTORY];
   int timing_cycle = 0;                       // ring cycle that the next ring_clk edge ends
   bit timing_exact = 1'b0;                    // every response must come at its bound
 
@@ -50,15 +50,15 @@
 
   initial begin
     for (int i = 0; i < CLK_HISTORY; i++) begin
-      clk_edge_time[i] = 0.0;
+      clk_edge_at[i] = 0.0;
     end
     for (int i = 0; i < RING_HISTORY; i++) begin
-      ring_edge_time[i] = 0.0;
+      ring_edge_at[i] = 0.0;
     end
   end
 
   always @(posedge clk) begin
-    clk_edge_time[clk_edges % CLK_HISTORY] = $realtime;
+    clk_edge_at[clk_edges % CLK_HISTORY] = $realtime;
     clk_edges++;
   end
 
@@ -125,18 +125,18 @@
     if (r < timing_close + 3) begin
       return -1;
     end
-    handoff = ring_edge_time[(timing_close + 1) % RING_HISTORY];
+    handoff = ring_edge_at[(timing_close + 1) % RING_HISTORY];
     first = clk_edges;
-    while (first > 0 && first > clk_edges - CLK_HISTORY && edge_after(clk_edge_time[(first - 1) % CLK_HISTORY], handoff, at_once)) begin
+    while (first > 0 && first > clk_edges - CLK_HISTORY && edge_after(clk_edge_at[(first - 1) % CLK_HISTORY], handoff, at_once)) begin
       first--;
     end
     if (first + timing_edges - 1 >= clk_edges) begin
       return -1;
     end
-    ack = clk_edge_time[(first + timing_edges - 1) % CLK_HISTORY];
+    ack = clk_edge_at[(first + timing_edges - 1) % CLK_HISTORY];
     count = 0;
     for (int i = timing_close + 2; i < r; i++) begin
-      if (edge_after(ring_edge_time[i % RING_HISTORY], ack, at_once)) begin
+      if (edge_after(ring_edge_at[i % RING_HISTORY], ack, at_once)) begin
         count++;
         if (count == 4) begin
           return i + 1;
@@ -154,7 +154,7 @@
   task automatic timing_step();
     int r;
     r = timing_cycle;
-    ring_edge_time[r % RING_HISTORY] = $realtime;
+    ring_edge_at[r % RING_HISTORY] = $realtime;
     if (core_rise_open && $realtime > core_rise_time) begin
       core_rise_open = 1'b0;
       core_rise_cycle = r;
