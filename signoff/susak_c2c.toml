@@ -1,7 +1,7 @@
 include = "signoff/susak_c2c.limits.toml"
 design = "design.json"
-# The mutants' equivalence proofs on the whole top need more than three times
-# the usual time before they are given up as undecided.
+# The gate-level runs of tstat_wrap on the top's final netlist take about
+# five minutes each.
 patience = 10
 
 [files]
