@@ -26,7 +26,7 @@ TOP_CHECK_STAGE ?= $(CHECK_STAGE)
 .PHONY: eq-lane test-eq-lane eq-lane-inputs scan-lane scan-top test-scan-lane xcheck test-xcheck \
   check-cells test-check-cells test-checks
 
-test-checks: test-eq-lane test-scan-lane test-xcheck test-bench-probes test-check-cells
+test-checks: test-eq-lane test-scan-lane test-xcheck test-bench-probes test-check-cells test-ring-timing
 
 # LAYOUT TO DEF AND NETLIST
 # $(call layout_def,LEVEL,STAGE,DEF)

@@ -7,7 +7,7 @@ PROBES_FILE ?= tb/c2c_tb_probes.sv
 PROBES_RUNS ?= workload pitch_ends track flat slew gaps regions ring resets xcheck tstat_wrap ring_timing
 PROBES_TIMEOUT ?= 600
 
-.PHONY: bench-probes test-bench-probes
+.PHONY: bench-probes test-bench-probes test-ring-timing
 
 # $(call probes_run,FOLDER,RUN,EXTRA_TOPS)
 define probes_run
@@ -36,3 +36,23 @@ test-bench-probes: vectors
 	while IFS= read -r line; do \
 	  grep -q -F "$$line" $(PROBES)_case/gaps.log || { echo "missing: $$line"; exit 1; }; \
 	done < tests/cases/probes/expected.txt
+
+# The ring output reaches the bench one ring cycle late, so every response of
+# ring_timing comes after its bound and the exact-time check must fail.
+RING_LATE = $(CHECKS)/ring_late
+
+test-ring-timing: vectors
+	rm -rf $(RING_LATE)
+	mkdir -p $(RING_LATE)
+	sed -f tests/cases/ring_timing/late_out.sed tb/c2c_tb.sv > $(RING_LATE)/c2c_tb.sv
+	test $$(grep -c 'dut_ring_out' $(RING_LATE)/c2c_tb.sv) -eq 6
+	python3 scripts/bench_files.py --design $(BENCH_DESIGN) | sed 's|^tb/c2c_tb.sv$$|$(RING_LATE)/c2c_tb.sv|' > $(RING_LATE)/files.f
+	grep -q -x -F '$(RING_LATE)/c2c_tb.sv' $(RING_LATE)/files.f
+	! ( timeout $(PROBES_TIMEOUT) $(SIM) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	  --timescale 1ns/1ps --seed 1 -f $(RING_LATE)/files.f --top c2c_tb +test=ring_timing +period_ns=1.0 \
+	  > $(RING_LATE)/ring_timing.log 2>&1; sim=$$?; \
+	  python3 scripts/sim_verdict.py --log $(RING_LATE)/ring_timing.log --exit-code $$sim --pass-line 'BENCH PASS' )
+	grep -v '^warning:' $(RING_LATE)/ring_timing.log | grep -m 3 'ring response'
+	while IFS= read -r line; do \
+	  grep -q -F "$$line" $(RING_LATE)/ring_timing.log || { echo "missing: $$line"; exit 1; }; \
+	done < tests/cases/ring_timing/expected.txt
