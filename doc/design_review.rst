@@ -809,9 +809,9 @@ Survivors of release 1.3's draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's draw on release 1.3's top keeps five survivors of 30 against a
-bar of four, so both tops stand in ``tb/pending`` on their mutant item. Four
-are release 1.2's (0, 4 and 19 above, and the control draw's 94 and 95). Two
-are new with the gates:
+bar of four, so both tops stood in ``tb/pending`` on their mutant item. Three
+of them are release 1.2's (0, 4 and 19 above), as are the control draw's 94
+and 95. Two are new with the gates:
 
 * 24, a ring slot gate's clock pin inverted. The slot loads on the falling
   edge, half a cycle early, which a cycle-based bench cannot see.
@@ -825,5 +825,65 @@ are new with the gates:
   this mutant and on mutant 0 (``make survivors-mutants``).
 
 The longer proof time of sign-off (patience 10 on the tops) settled none of
-them, and the bench is locked, so sign-off's score does not count these
+them, and the bench was locked, so sign-off's score did not count these
 checks.
+
+Survivors at release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 keeps release 1.3's RTL, so sign-off draws the same mutants.
+The bench is the project's again and gains one check, the ring response time
+of the interface (section Response time), in every run, with a run of its
+own, ``ring_timing``, that clocks the core at 1.55 ns. At 1.0 GHz a read's
+seven core cycles end before the next ring edge, so an acknowledge one core
+cycle early never changes the ring cycle of the response. At 1.55 ns it does
+in about half of the table reads. Sign-off's function groups on the top catch
+26 of 30 drawn mutants and 18 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 16 24
+
+   * - Mutant
+     - Analysis
+     - Verdict
+     - Caught by
+   * - 4
+     - The acknowledge of a table read toggles in ``STATE_DATA``, one core
+       cycle early. In ``ring_timing`` the response then comes one ring cycle
+       before its bound: "ring response to the read of 015f closed in ring
+       cycle 271 came in ring cycle 277, the earliest is 278".
+     - caught
+     - ``ring_timing`` (``mutants.csv``: caught, test=ring_timing)
+   * - 0
+     - As for release 1.2: a toggling valid bit of lane 2's near ring 1,
+       slot 0. The slot is read again from a bank that still holds the same
+       word, and a fetch is late by one cycle at most against a lead of four
+       words, so no port changes.
+     - survives, power only
+     - ``make survivors`` (refetch rule)
+   * - 19
+     - The datapath gate of an idle lane delivers four of every five edges.
+       The registers behind it are at rest, so no port changes.
+     - survives, power only
+     - ``make survivors`` (every edge against the gate's table of causes)
+   * - 24
+     - A near slot of lane 3 loads at the falling edge with the word that it
+       would load at the next rising edge. A slot reloads only after the
+       reader has left its old word, so nothing reads it in that half cycle.
+     - survives, timing only
+     - ``make gate-edges`` (edges at rising edges of ``clk``)
+   * - 30
+     - A stored tag bit of lane 1's near ring 0, slot 2, reads inverted. The
+       slot looks stale and is read again, with the same word.
+     - survives, power only
+     - ``make survivors`` (refetch rule)
+
+The rules that would catch 0, 19, 24 and 30 (no bank read of a word that a
+slot holds, no gate edge beyond its causes, gated edges only at rising edges
+of ``clk``) can only be seen inside the design, at the SRAM pins or at the
+gate cells, and sign-off's bench must not look there. They stay in the own
+checks named above, which fail on each of these mutants
+(``make survivors-mutants``, ``make test-gate-edges``). The control draw's
+94 and 95 are equivalent under the interface's rules, as proved for
+release 1.2.
