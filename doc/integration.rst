@@ -8,6 +8,7 @@ read over the register ring. The block comes in two speed grades, 1.0 GHz and
 1.1 GHz, from one layout. The figures below come from the release 1.3 run
 (``runs/2026-12-25-release-1.3.rst``), unless a line names another run.
 What release 1.3 changes for the chip is listed under Release 1.3 below.
+Release 1.3.1 changes no view (Release 1.3.1 below).
 
 Hand-off views
 --------------
@@ -271,6 +272,17 @@ scan flops have only an inverted output, so a chain with an odd number of
 flops inverts. Each lane's chains hold 1,199 or 1,200 flops, the top's core
 chains 1,717 and 1,686 after ECO 1 (1,685 and 1,686 in release 1.1), and
 the ring chain 209.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3's RTL, constraints, flow and layout with a
+stronger testbench, and no view changes. The routed DEFs of the lane and the
+top are the same files as release 1.3's, the GDS files hold the same layout
+(they differ only in the dates that the writer stamps), and the top's LEF,
+Liberty, netlist, SPEF and SDC files are byte for byte release 1.3's. The
+interface document now states the earliest ring cycle of each register ring
+response (section Response time), which release 1.3 already met.
 
 Release 1.3
 -----------
