@@ -294,3 +294,14 @@ rests on the SRAMs' typical-only timing, are estimates.
      - 0
      - 27,045 and 14,387
      - 2026-12-25-release-1.3.rst
+   * - release 1.3.1: clean clone, empty build, --release (all four levels SIGNOFF PASS); CI 8 min 28 s
+     - 46a8fd3
+     - four levels
+     - GDS, sign-off, own checks
+     - 1.1: top +32.5, flat +15.0; 1.0: top +123.5, flat +106.0
+     - 0
+     - lane +12.5, top +8.3, flat +7.4
+     - 0
+     - 0
+     - 27,045 and 14,387
+     - 2026-12-25-release-1.3.1.rst
