@@ -132,19 +132,21 @@ CI passed in 8 min 28 s (``real``) on a clean clone of 9d0b749, with an empty
 HOME, on a machine with nothing else running (``.ci/run``, exit 0). Where it
 went:
 
-===================================  ============  =========
-Step                                 From (min)    Took
-===================================  ============  =========
-vectors and the model's tests        0.0           25 s
-top's function groups                0.4           8.0 min
-  bench and coverage (compile, runs)               2.0 min
-  mutants                                          8.0 min
-lane's function groups               0.4           5.3 min
-layout chain (flow to placement,     0.4           4.8 min
-equivalence, case tests, early runs)
-check chain (probes, survivors,      0.4           6.0 min
-gate proofs and edges, report cases)
-===================================  ============  =========
+====================================  ==========  =========
+Step                                  From (min)  Took
+====================================  ==========  =========
+vectors and the model's tests         0.0         25 s
+top's function groups                 0.4         8.0 min
+top's bench and coverage                          2.0 min
+top's mutants                                     8.0 min
+lane's function groups                0.4         5.3 min
+layout chain                          0.4         4.8 min
+check chain                           0.4         6.0 min
+====================================  ==========  =========
+
+The layout chain holds the lane's flow to placement, its equivalence check,
+the case tests and the early runs, and the check chain the probes, the
+survivors, the gate proofs and edges and the report cases.
 
 The top's mutant run now sets CI's time. Its survivors each repeat the
 twelve runs, the 42 s wrap run among them, and the bridge miter of ``make
