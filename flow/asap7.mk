@@ -38,6 +38,10 @@ export PIN_PLAN_SCRIPT = $(REPO_DIR)/scripts/pin_plan.py
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# Spare groups go in after the grid and the taps, before the logic is placed.
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/spare_grid.tcl
+export SPARE_CLOCK_PORT = clk
+export SPARE_BESIDE_EXCLUDE =
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl

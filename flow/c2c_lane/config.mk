@@ -23,6 +23,12 @@ export BANK_CHANNEL = 5
 export BANK_NEAR_PATTERN = u_linebuf*near*
 export BANK_FAR_PATTERN = u_linebuf*far*
 
+# SPARE CELLS
+# No register farther than 15 um from a group. One flop of each group is on
+# the datapath gate's clock and one on the free branch.
+export SPARE_DISTANCE = 15
+export SPARE_CLOCKS = gated free
+
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = clk:0 clk:1 clk:2 clk:3

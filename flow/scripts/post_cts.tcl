@@ -9,3 +9,15 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# SPARE FLOPS
+# The tree, the chains and hold repair have reached them, so they are kept
+# from here on like the other spares.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "spare flops kept from repair: $kept"

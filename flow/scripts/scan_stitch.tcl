@@ -95,7 +95,8 @@ foreach inst [$block getInsts] {
 # CHAINS
 # Each clock's flops are cut into bands from south to north, one band for
 # each of its chains, so every chain starts near the west edge and ends near
-# the east edge. A chain never ends on a synchronizer flop.
+# the east edge. A chain never ends on a synchronizer flop, nor on a spare
+# flop, whose state the four-state run would read at the scan output.
 set chains {}
 foreach entry $::env(SCAN_CHAINS) {
   lassign [split $entry :] clock index
@@ -118,10 +119,10 @@ dict for {clock indexes} $chains {
     set order [snake [lrange $flops $first $last]]
 
     set tail [lindex [lsearch -all [lmap flop $order {
-      string match $::env(SCAN_SYNC_PATTERN) [$flop getName]
-    }] 0] end]
+      expr {![string match $::env(SCAN_SYNC_PATTERN) [$flop getName]] && ![string match spare_* [$flop getName]]}
+    }] 1] end]
     if {$tail eq ""} {
-      error "chain $chain of $clock holds only synchronizer flops"
+      error "chain $chain of $clock holds only synchronizer and spare flops"
     }
     set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
 

@@ -1,3 +1,7 @@
+# SPARE GROUPS BESIDE CONTROL LOGIC
+# Placed now, since they follow the registers that they serve.
+source [file join [file dirname [info script]] susak_c2c_spares.tcl]
+
 # The buffers of the ports at the band, outside the strip fence, may be sized
 # from now on.
 foreach bterm [[ord::get_db_block] getBTerms] {

@@ -27,6 +27,19 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/susak_c2c_pins.tcl
 export PIN_PLAN = $(REPO_DIR)/doc/susak_c2c_1.0_abstract.json
 export PDN_TCL = $(FLOW_DIR)/scripts/susak_c2c_pdn.tcl
 
+# SPARE CELLS
+# Groups on a grid over the band, no register farther than 25 um from one,
+# and one beside each control block and broadcast station. The ring's groups
+# have their flops on ring_clk.
+export SPARE_DISTANCE = 25
+export SPARE_CLOCKS = free free
+export SPARE_BESIDE_EXCLUDE = c2c_lane
+export SPARE_NEAR = bridgering:u_ring_bridge/*:ring_clk bridgecore:u_ring_bridge/*:clk \
+  station:u_ring_station/*:ring_clk newton:u_trk_newton/*:clk region:u_trk_region/*:clk \
+  bcastnear:u_trk_coef/u_bcast_near/*:clk bcastcopy:u_trk_coef/u_bcast_copy/*:clk \
+  bcastlane0:u_trk_coef/g_lane*0*.u_bcast_lane/*:clk bcastlane1:u_trk_coef/g_lane*1*.u_bcast_lane/*:clk \
+  bcastlane2:u_trk_coef/g_lane*2*.u_bcast_lane/*:clk bcastlane3:u_trk_coef/g_lane*3*.u_bcast_lane/*:clk
+
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/susak_c2c_strips.tcl
