@@ -35,7 +35,7 @@ RTL_SOURCES ?= $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard rtl/
 LANE_SOURCES ?= $(RTL_PACKAGE) $(addprefix rtl/,c2c_icg.sv c2c_sram_256x64.sv c2c_sync.sv) \
   $(sort $(wildcard rtl/lane_*.sv)) rtl/c2c_lane.sv
 FLOW_COMMON := flow/asap7.mk tools/tools.mk scripts/pin_plan.py $(addprefix flow/scripts/,tapcell.tcl scan_swap.tcl \
-  scan_stitch.tcl post_cts.tcl export_place.tcl save_image.tcl place_pin_plan.tcl)
+  scan_stitch.tcl spare_cells.tcl spare_grid.tcl post_cts.tcl export_place.tcl save_image.tcl place_pin_plan.tcl)
 LANE_FLOW := $(FLOW_COMMON) flow/c2c_lane/config.mk doc/c2c_lane_1.0_abstract.json \
   $(addprefix flow/scripts/c2c_lane_,outline.tcl macros.tcl pins.tcl pdn.tcl)
 TOP_FLOW := $(FLOW_COMMON) flow/susak_c2c/config.mk doc/susak_c2c_1.0_abstract.json \
@@ -258,7 +258,9 @@ check_floorplan = openroad -python -exit scripts/check_floorplan.py --level $(1)
 check-floorplan: $(BUILD)/c2c_lane/place.done
 	$(call check_floorplan,c2c_lane,$(SRAM_256_LEF))
 
-# The check must fail on a lane with a rotated bank and a misplaced clock pin.
+# The check must fail on a lane with a rotated bank and a misplaced clock pin,
+# and on a placed lane cut down to its spare groups, with one fault for each
+# spare check and no other spare failure.
 test-check-floorplan:
 	! openroad -python -exit scripts/check_floorplan.py --level c2c_lane \
 	  --def tests/cases/check_floorplan/lane_rotated_bank.def --config flow/c2c_lane/config.mk \
@@ -266,6 +268,11 @@ test-check-floorplan:
 	  > $(BUILD)/check_floorplan_case.log 2>&1
 	grep -F -x -f tests/cases/check_floorplan/expected.txt $(BUILD)/check_floorplan_case.log \
 	  | diff - tests/cases/check_floorplan/expected.txt
+	! openroad -python -exit scripts/check_floorplan.py --level c2c_lane \
+	  --def tests/cases/check_floorplan/lane_spare_faults.def --config flow/c2c_lane/config.mk \
+	  --limits signoff/c2c_lane.limits.toml $(foreach lef,$(FLOORPLAN_LEFS) $(SRAM_256_LEF),--lef $(lef)) \
+	  > $(BUILD)/check_floorplan_spares.log 2>&1
+	grep '^FAIL: spare' $(BUILD)/check_floorplan_spares.log | diff - tests/cases/check_floorplan/lane_spare_faults.txt
 
 check-floorplan-top: $(BUILD)/susak_c2c/place.done
 	$(call check_floorplan,susak_c2c,$(TOP_MACRO_LEFS))
@@ -441,6 +448,18 @@ flat-timing-1000: $(addprefix $(FLAT_1000_DIR)/,$(addsuffix .done,$(FLAT_RUNS)))
 
 pictures-top: $(BUILD)/susak_c2c/final/6_final.gds
 	$(call top_picture,6_final,$(BUILD)/susak_c2c/susak_c2c_final.png)
+
+# Maps of the spare groups and their reach, over the placed lane and the
+# routed top
+.PHONY: pictures-spares
+spare_distance = $(shell sed -n 's/^export SPARE_DISTANCE = //p' flow/$(1)/config.mk)
+SPARE_MAP = python3 flow/scripts/spare_map.py $(foreach lef,$(FLOORPLAN_LEFS) $(SRAM_256_LEF) $(SRAM_128_LEF),--lef $(lef))
+
+pictures-spares: $(BUILD)/c2c_lane/place.done $(BUILD)/susak_c2c/final/6_final.gds
+	$(SPARE_MAP) --def $(LANE_RESULTS)/3_place.def --distance $(call spare_distance,c2c_lane) --scale 8 \
+	  --output $(BUILD)/c2c_lane/c2c_lane_spares.png
+	$(SPARE_MAP) --lef $(LANE_VIEW_LEF) --def $(BUILD)/susak_c2c/final/6_final.def \
+	  --distance $(call spare_distance,susak_c2c) --scale 4 --output $(BUILD)/susak_c2c/susak_c2c_spares.png
 
 signoff-top: signoff-top-1100 signoff-top-1000
 

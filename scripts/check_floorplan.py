@@ -1,5 +1,6 @@
 import argparse
 import fnmatch
+import math
 import re
 import sys
 import tomllib
@@ -24,6 +25,11 @@ TARGETS = {
         "centre": ["clk"],
         "chains": {0: "clk", 1: "clk", 2: "clk", 3: "clk"},
         "supply_layer": "M6",
+        "spare_groups": 27,
+        "spare_clocks": [
+            ("*", "sdfh_0", "clk", True),
+            ("*", "sdfh_1", "clk", False),
+        ],
     },
     "susak_c2c": {
         "utilization": (0.0, 100.0),
@@ -37,8 +43,27 @@ TARGETS = {
         "centre": [],
         "chains": {16: "clk", 17: "clk", 18: "ring_clk"},
         "supply_layer": "M9",
+        "spare_groups": 25,
+        "spare_clocks": [
+            ("bridgering", "sdfh_*", "ring_clk", False),
+            ("station", "sdfh_*", "ring_clk", False),
+            ("*", "sdfh_*", "clk", False),
+        ],
     },
 }
+
+# Members of every spare group and their masters, all RVT. The AO22 and an
+# inverter make the group's 2:1 mux.
+SPARE_MEMBERS = {
+    "inv_0": "INVx1", "inv_1": "INVx1",
+    "nand2_0": "NAND2x1", "nand2_1": "NAND2x1",
+    "nor2_0": "NOR2x1", "nor2_1": "NOR2x1",
+    "aoi22_0": "AOI22x1", "oai22_0": "OAI22x1", "xor2_0": "XOR2x1", "ao22_0": "AO22x1",
+    "buf_0": "BUFx2", "buf_1": "BUFx4",
+    "sdfh_0": "SDFHx1", "sdfh_1": "SDFHx1",
+    "tielo_0": "TIELOx1",
+}
+SPARE_NAME = re.compile(r"^spare_([^_]+)_([a-z0-9]+_[0-9]+)$")
 
 LAYER_LEVEL = {f"M{level}": level for level in range(1, 10)}
 
@@ -254,6 +279,228 @@ def check_top_lanes(block, report):
             report.check(share < 1 / 3, f"{name} is in the west of the band")
 
 
+# SPARE CELLS
+def is_register(inst):
+    master = inst.getMaster()
+    return (not master.isBlock() and master.findMTerm("CLK") is not None
+            and master.findMTerm("GCLK") is None)
+
+
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
+
+
+# The port behind an input pin, through buffers, pairs of inverters and
+# clock gates, and the gates passed on the way. Anything else on the path
+# ends the trace, as does an odd number of inverters.
+def trace_to_port(iterm):
+    gates = []
+    inverted = False
+    net = iterm.getNet()
+    seen = set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
+        bterms = list(net.getBTerms())
+        if bterms:
+            port = real_name(bterms[0].getName())
+            if inverted:
+                return f"{port} inverted", gates, False
+            return port, gates, True
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if len(drivers) != 1:
+            return f"{len(drivers)} drivers on {real_name(net.getName())}", gates, False
+        inst = drivers[0].getInst()
+        if drivers[0].getMTerm().getName() == "GCLK":
+            gates.append(inst)
+            net = inst.findITerm("CLK").getNet()
+        elif is_buffer(inst):
+            inverted ^= inst.getMaster().getName().startswith("INV")
+            net = inst.findITerm("A").getNet()
+        else:
+            return f"{real_name(inst.getName())} ({inst.getMaster().getName()})", gates, False
+    return "a loop" if net is not None else "no net", gates, False
+
+
+def register_sinks(net):
+    count = 0
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "CLK" and is_register(inst) and not is_spare(inst):
+                count += 1
+            elif is_buffer(inst) and iterm.isInputSignal():
+                pending.append(inst.findITerm("Y").getNet())
+    return count
+
+
+# The clock gate fed straight from a port whose output reaches the most
+# registers. In the lane this is the datapath gate.
+def busiest_gate(block, port):
+    best = None
+    most = 0
+    for inst in block.getInsts():
+        output = inst.findITerm("GCLK")
+        if output is None or output.getNet() is None:
+            continue
+        source, gates, found = trace_to_port(inst.findITerm("CLK"))
+        if not found or source != port or gates:
+            continue
+        sinks = register_sinks(output.getNet())
+        if sinks > most:
+            best = inst
+            most = sinks
+    return best
+
+
+def clock_path(source, gates):
+    if not gates:
+        return source
+    return f"{source} through {', '.join(real_name(gate.getName()) for gate in gates)}"
+
+
+def setting_number(report, settings, name):
+    value = settings.get(name)
+    try:
+        return float(value)
+    except (TypeError, ValueError):
+        report.check(False, f"spare setting {name} is a number in the flow settings ({value})")
+        return None
+
+
+def check_spares(block, report, target, settings):
+    spares = [inst for inst in block.getInsts() if is_spare(inst)]
+    groups = {}
+    misnamed = []
+    for inst in spares:
+        match = SPARE_NAME.match(inst.getName())
+        if match and match.group(2) in SPARE_MEMBERS:
+            groups.setdefault(match.group(1), {})[match.group(2)] = inst
+        else:
+            misnamed.append(inst.getName())
+
+    # GROUPS AND MEMBERS
+    expected = target["spare_groups"]
+    report.check(len(groups) == expected, f"spare group count {len(groups)} is the expected {expected}")
+    if not groups:
+        report.check(False, "spare checks find no group to check")
+        return
+    report.check(not misnamed, f"spare cells are named spare_<group>_<kind>_<n> with a planned kind {misnamed[:5]}")
+    wrong = []
+    for group, members in sorted(groups.items()):
+        wrong += [f"{group} lacks {name}" for name in SPARE_MEMBERS if name not in members]
+        wrong += [f"{group} {name} is {inst.getMaster().getName()}" for name, inst in sorted(members.items())
+                  if inst.getMaster().getName() != f"{SPARE_MEMBERS[name]}_ASAP7_75t_R"]
+    report.check(not wrong, f"spare groups hold their {len(SPARE_MEMBERS)} cells with the planned RVT masters {wrong[:5]}")
+    split = []
+    for group, members in sorted(groups.items()):
+        floors = sorted({inst.getBBox().yMin() for inst in members.values()})
+        height = max(inst.getMaster().getHeight() for inst in members.values())
+        if len(floors) != 2 or floors[1] - floors[0] != height:
+            split.append(group)
+    report.check(not split, f"spare groups stand on two adjacent rows each {split[:5]}")
+    # The DEF reader gives a FIXED component the status FIRM.
+    loose = [inst.getName() for inst in spares if inst.getPlacementStatus() not in ("FIXED", "FIRM", "LOCKED")]
+    report.check(not loose, f"spare cells are all FIXED ({len(loose)} are not) {loose[:5]}")
+
+    # FLOP CLOCKS AND SCAN ENABLE
+    flops = [(group, name, inst) for group, members in sorted(groups.items())
+             for name, inst in sorted(members.items()) if name.startswith("sdfh_")]
+    for group_pattern, flop_pattern, port, gated in target["spare_clocks"]:
+        rule = [(group, name, inst) for group, name, inst in flops
+                if fnmatch.fnmatchcase(group, group_pattern) and fnmatch.fnmatchcase(name, flop_pattern)]
+        flops = [flop for flop in flops if flop not in rule]
+        gates = []
+        if gated:
+            gate = busiest_gate(block, port)
+            if gate is None:
+                report.check(False, f"spare flops {flop_pattern} find a clock gate on {port}")
+                continue
+            gates = [gate]
+        way = clock_path(port, gates)
+        offenders = []
+        for group, name, inst in rule:
+            source, passed, found = trace_to_port(inst.findITerm("CLK"))
+            if not found or source != port or [gate.getId() for gate in passed] != [gate.getId() for gate in gates]:
+                offenders.append(f"{inst.getName()} on {clock_path(source, passed)}")
+        report.check(rule and not offenders,
+                     f"spare flops {flop_pattern} of groups {group_pattern} take {way} ({len(rule)} flops) {offenders[:5]}")
+    enables = []
+    for group, members in sorted(groups.items()):
+        for name, inst in sorted(members.items()):
+            if name.startswith("sdfh_"):
+                source, passed, found = trace_to_port(inst.findITerm("SE"))
+                if not found or source != "scan_en" or passed:
+                    enables.append(f"{inst.getName()} on {clock_path(source, passed)}")
+    report.check(not enables, f"spare flops take scan_en on SE {enables[:5]}")
+
+    # TIE NETS AND OPEN OUTPUTS
+    untied = []
+    driven = []
+    for group, members in sorted(groups.items()):
+        tie = members.get("tielo_0")
+        net = tie.findITerm("L").getNet() if tie else None
+        if net is None:
+            untied.append(f"{group} has no tie net")
+            continue
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or list(net.getBTerms()):
+            untied.append(f"{real_name(net.getName())} has drivers besides {tie.getName()}")
+        inputs = []
+        for name, inst in sorted(members.items()):
+            for iterm in inst.getITerms():
+                pin = iterm.getMTerm().getName()
+                if name.startswith("sdfh_"):
+                    if pin == "D":
+                        inputs.append(iterm)
+                elif iterm.isInputSignal():
+                    inputs.append(iterm)
+                elif iterm.isOutputSignal() and not name.startswith("tielo_") and iterm.getNet() is not None:
+                    other = [term for term in iterm.getNet().getITerms() if term.getId() != iterm.getId()]
+                    if other or list(iterm.getNet().getBTerms()):
+                        driven.append(f"{inst.getName()}/{pin}")
+        off = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in inputs
+               if iterm.getNet() is None or iterm.getNet().getId() != net.getId()]
+        untied += off
+        loads = len([iterm for iterm in net.getITerms() if iterm.isInputSignal()])
+        if loads != len(inputs) - len(off):
+            untied.append(f"{real_name(net.getName())} has {loads - len(inputs) + len(off)} loads outside {group}")
+    report.check(not untied, f"spare inputs are on their group's tie net, driven by its tielo alone {untied[:5]}")
+    report.check(not driven, f"spare combinational outputs float {driven[:5]}")
+
+    # DISTANCE TO REGISTERS
+    limit = setting_number(report, settings, "SPARE_DISTANCE")
+    if limit is None:
+        return
+    centres = {}
+    for group, members in groups.items():
+        boxes = [inst.getBBox() for inst in members.values()]
+        centres[group] = (microns(block, min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) / 2,
+                          microns(block, min(box.yMin() for box in boxes) + max(box.yMax() for box in boxes)) / 2)
+    registers = [inst for inst in block.getInsts() if is_register(inst) and not is_spare(inst)]
+    if not registers:
+        report.check(False, "spare distance finds registers to measure")
+        return
+    worst = (-1.0, None, None)
+    for inst in registers:
+        box = inst.getBBox()
+        x = microns(block, box.xMin() + box.xMax()) / 2
+        y = microns(block, box.yMin() + box.yMax()) / 2
+        group = min(centres, key=lambda name: (centres[name][0] - x) ** 2 + (centres[name][1] - y) ** 2)
+        distance = math.hypot(centres[group][0] - x, centres[group][1] - y)
+        if distance > worst[0]:
+            worst = (distance, real_name(inst.getName()), group)
+    distance, name, group = worst
+    report.check(distance <= limit,
+                 f"spare groups lie within {limit:g} um of all {len(registers)} registers "
+                 f"(worst {name} at {distance:.2f} um from {group})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
@@ -364,6 +611,9 @@ def main():
 
     # SCAN CHAINS
     check_chains(block, report, target, settings.get("SCAN_SYNC_PATTERN", "*sync_q*"))
+
+    # SPARE CELLS
+    check_spares(block, report, target, settings)
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
