@@ -478,3 +478,4 @@ include mk/gates_formal.mk
 include mk/survivors.mk
 include mk/gates.mk
 include mk/power.mk
+include mk/base.mk
