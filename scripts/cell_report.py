@@ -73,6 +73,7 @@ def main():
                         help="instance names that hold repair gives its buffers")
     parser.add_argument("--tree-pattern", default="clkbuf*",
                         help="instance names that the clock tree builder gives its buffers")
+    parser.add_argument("--spares", help="the spare cells and masters listed at insertion")
     arguments = parser.parse_args(sys.argv[1:])
     target = TARGETS[arguments.level]
 
@@ -91,6 +92,10 @@ def main():
         return 1
 
     # CELLS BY KIND
+    # Spare cells are counted apart, so that the shares stay comparable with
+    # a layout that has none.
+    spares = {}
+    spare_area = 0.0
     logic_area = 0.0
     placed_area = 0.0
     hold_area = 0.0
@@ -108,6 +113,10 @@ def main():
             continue
         placed_area += area
         if master.getType() in PHYSICAL:
+            continue
+        if real_name(inst.getName()).startswith("spare_"):
+            spares[real_name(inst.getName())] = master.getName()
+            spare_area += area
             continue
         logic_area += area
         logic_count += 1
@@ -137,6 +146,31 @@ def main():
     slvt_share = 100.0 * slvt_count / logic_count
     table.judge("SLVT cells", f"{slvt_share:.2f} % ({slvt_count} of {logic_count})",
                 f"<= {target['slvt_share_pct']:g} %", slvt_share <= target["slvt_share_pct"])
+
+    # SPARE CELLS
+    groups = {name.split("_")[1] for name in spares}
+    table.add("spare cells", f"{len(spares)} in {len(groups)} groups, {spare_area:.2f} um2, "
+              f"{100.0 * spare_area / logic_area:.2f} % of the logic area", "-", "report")
+    if arguments.spares:
+        inserted = {}
+        try:
+            with open(arguments.spares) as listing:
+                for line in listing:
+                    words = line.split()
+                    if len(words) == 2 and words[0].startswith("spare_"):
+                        inserted[words[0]] = words[1]
+        except OSError as error:
+            print(f"cell report: {error}")
+            return 1
+        changed = sorted(name for name in inserted if spares.get(name) != inserted[name])
+        extra = sorted(set(spares) - set(inserted))
+        table.judge("spare cells with their inserted master",
+                    f"{len(inserted) - len(changed)} of {len(inserted)}"
+                    + (f", {changed[0]} is {spares.get(changed[0], 'gone')}" if changed else "")
+                    + (f", {extra[0]} not inserted" if extra else ""),
+                    "all", bool(inserted) and not changed and not extra)
+    elif spares:
+        table.judge("spare cells with their inserted master", "no insertion list", "all", False)
 
     # OUTLINE
     # Rows under macros are cut, so the core is the union of rows and macros.

@@ -141,17 +141,26 @@ def groups_of(sinks):
     """Sink groups in report order, each a list of sinks."""
     groups = {}
     for lane in LANES:
-        groups[f"{lane} registers"] = [s for s in sinks if s["partition"] == lane and s["kind"] == "register"]
+        registers = [s for s in sinks if s["partition"] == lane and s["kind"] == "register"]
+        groups[f"{lane} registers"] = registers
+        groups[f"  {lane} spare flops"] = [s for s in registers if is_spare(s)]
         groups[f"{lane} SRAMs"] = [s for s in sinks if s["partition"] == lane and s["kind"] == "sram"]
     top_core = [s for s in sinks if s["partition"] == "top" and s["kind"] == "register" and s["clock"] == "clk"]
     groups["top registers, all"] = top_core
     groups["  broadcast stations"] = [s for s in top_core if s["station"] == "broadcast"]
     groups["  receive stations"] = [s for s in top_core if s["station"] == "receive"]
     groups["  other band registers"] = [s for s in top_core if s["station"] == "-"]
+    groups["  spare flops"] = [s for s in top_core if is_spare(s)]
     groups["top SRAMs"] = [s for s in sinks if s["partition"] == "top" and s["kind"] == "sram"]
     groups["core domain, all sinks"] = [s for s in sinks if s["clock"] == "clk"]
     groups["ring_clk registers"] = [s for s in sinks if s["clock"] == "ring_clk"]
+    groups["  ring_clk spare flops"] = [s for s in groups["ring_clk registers"] if is_spare(s)]
     return groups
+
+
+def is_spare(sink):
+    """Spare flops, which are sinks of the trees like every register."""
+    return sink["pin"].split("/")[-2].startswith("spare_")
 
 
 def check_session(name, sinks, lane_pins, groups):
