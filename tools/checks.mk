@@ -233,14 +233,16 @@ test-xcheck: vectors
 	done < tests/cases/xcheck/expected.txt
 
 # CELL FIGURES
-# $(call cell_report,LEVEL,DEF,LEFS,LOG)
+# $(call cell_report,LEVEL,DEF,LEFS,LOG[,SPARES])
 define cell_report
-openroad -python -exit scripts/cell_report.py --level $(1) --def $(2) $(call lef_args,$(3)) > $(4) 2>&1; \
+openroad -python -exit scripts/cell_report.py --level $(1) --def $(2) $(call lef_args,$(3)) $(if $(5),--spares $(5)) > $(4) 2>&1; \
   report=$$?; grep -v -E '^(\[INFO|\[WARNING ORD-0039|OpenROAD |Features |This program|license|Components of)' $(4); \
   test $$report -eq 0
 endef
 
 CELLS_LANE_LEFS = $(CHECK_LEFS)
+# The spare cells and their masters as the layout's insertion step listed them
+spare_list = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/$(if $(filter susak_c2c,$(1)),$(TOP_VARIANT),base)/spare_cells.txt
 CELLS_TOP_LEFS = $(CHECK_LEFS) $(CHECK_LANE_LEF)
 CELLS_CASE_LEFS = $(CHECK_TECH_LEF) $(CHECK_CELL_LEFS)
 CELLS_CASE_TOP_LEFS = $(CELLS_CASE_LEFS) tests/cases/check_cells/lanes.lef
@@ -251,18 +253,18 @@ check-cells:
 	$(call layout_def,c2c_lane,$(LANE_CHECK_STAGE),$(CHECKS)/cells/c2c_lane.def)
 	$(call layout_def,susak_c2c,$(TOP_CHECK_STAGE),$(CHECKS)/cells/susak_c2c.def)
 	@status=0; \
-	( $(call cell_report,c2c_lane,$(CHECKS)/cells/c2c_lane.def,$(CELLS_LANE_LEFS),$(CHECKS)/cells/c2c_lane.log) ) \
+	( $(call cell_report,c2c_lane,$(CHECKS)/cells/c2c_lane.def,$(CELLS_LANE_LEFS),$(CHECKS)/cells/c2c_lane.log,$(call spare_list,c2c_lane)) ) \
 	  || status=1; \
-	( $(call cell_report,susak_c2c,$(CHECKS)/cells/susak_c2c.def,$(CELLS_TOP_LEFS),$(CHECKS)/cells/susak_c2c.log) ) \
+	( $(call cell_report,susak_c2c,$(CHECKS)/cells/susak_c2c.def,$(CELLS_TOP_LEFS),$(CHECKS)/cells/susak_c2c.log,$(call spare_list,susak_c2c)) ) \
 	  || status=1; \
 	exit $$status
 
-# A crowded lane of the wrong shape, and a top with a wide channel and a cell
-# in the other one
+# A crowded lane of the wrong shape that lost a spare cell, and a top with a
+# wide channel and a cell in the other one
 test-check-cells:
 	rm -rf $(CELLS_CASE)
 	mkdir -p $(CELLS_CASE)
-	! ( $(call cell_report,c2c_lane,tests/cases/check_cells/lane_crowded.def,$(CELLS_CASE_LEFS),$(CELLS_CASE)/lane.log) )
+	! ( $(call cell_report,c2c_lane,tests/cases/check_cells/lane_crowded.def,$(CELLS_CASE_LEFS),$(CELLS_CASE)/lane.log,tests/cases/check_cells/lane_spares.txt) )
 	! ( $(call cell_report,susak_c2c,tests/cases/check_cells/top_wide_channel.def,$(CELLS_CASE_TOP_LEFS),$(CELLS_CASE)/top.log) )
 	grep '^miss:' $(CELLS_CASE)/lane.log | diff - tests/cases/check_cells/expected_lane.txt
 	grep '^miss:' $(CELLS_CASE)/top.log | diff - tests/cases/check_cells/expected_top.txt
