@@ -887,3 +887,86 @@ checks named above, which fail on each of these mutants
 (``make survivors-mutants``, ``make test-gate-edges``). The control draw's
 94 and 95 are equivalent under the interface's rules, as proved for
 release 1.2.
+
+Release 1.4
+-----------
+
+Release 1.4 adds spare cells to the base layers of the lane and the top
+(specification, Spare cells). The plan was read against the requirements and
+the flow before the insertion script was written, and the five cases below
+were worked through it. The ids are this section's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A lane spare flop on the datapath gate's clock, used for a flag that
+       ``bc_load`` sets between rows, gets no edge once the stream has idled
+       past the pipeline depth. The next row runs with the old flag, and
+       equivalence fails against an RTL register on the free branch. A top
+       spare flop on ``clk`` cannot serve a fix in the ring half of the
+       bridge.
+     - serious
+     - Each lane group has one flop on the datapath gate's clock and one on
+       the free branch. The groups beside the ring station and the bridge's
+       ring half have ``ring_clk`` flops, spliced into chain 18.
+     - ``make ci-flow`` (floorplan check: each spare flop's clock, in CI);
+       ``make check-floorplan-top`` in ``make signoff``; the clock report's
+       spare rows; the release record lists the clocks of every group
+   * - S2
+     - A tool update or another thread count moves some cells when release
+       1.4 is rebuilt for a change. A ``frozen`` check with ``base_layers``
+       kept then passes against a start that was never released.
+     - serious
+     - Each level's base layers are committed as a digest of the final
+       layout (master, status, place and orientation of every instance,
+       taps and fill included), and ``make check-base`` stops when a rebuilt
+       start differs from it.
+     - ``make check-base`` in ``make signoff``; ``make test-check-base``
+       fails on the built lane with one cell moved a site, on a DEF cut
+       short and on a missing digest
+   * - S3
+     - A dont-touch spare flop cannot be hung on a clock leaf by the tree
+       builder, nor stitched, nor given a hold buffer at its scan input,
+       because the database refuses to reconnect a pin of a dont-touch
+       instance.
+     - serious
+     - Combinational spares, tie cells and tie nets are dont-touch from
+       insertion. Spare flops are fixed but editable until the tree,
+       stitching and hold repair are done, and dont-touch before routing.
+     - Both levels built to GDS with the spare flops connected; the cell
+       report holds every spare to the master listed at insertion in
+       ``make signoff``
+   * - S4
+     - A new ring register bit that the lanes must see can be built from the
+       top's spares, but no lane pin can carry it, and a new pin changes the
+       lane's RTL and pins.
+     - limit
+     - None in release 1.4, since spare ports would change the lane's RTL
+       and redraw sign-off's mutants, whose bar the tops meet with no
+       margin. The specification states that a metal-only change stays
+       within one level.
+     - Specification, Spare cells (Limit)
+   * - S5
+     - Spares inserted after detailed placement are invisible to CI, which
+       runs the lane's flow through global placement only, so a floorplan
+       check of spare groups finds none at every landing and its bad case
+       cannot be shown.
+     - serious
+     - Spares are inserted after the macros, grid and taps and before the
+       logic is placed, as fixed cells. The top's spare check runs in
+       ``make signoff``.
+     - ``make ci-flow`` and ``make test-check-floorplan`` in CI (a placed
+       lane cut down with one fault for each spare check)
+
+Also noted: the spare flops add a little clock load (under 0.2 mW a level is
+expected), and sign-off's equivalence should pass with unused spare flops in
+the netlist. The placed lane's trial showed that before the whole layout was
+built: equiv and rtl passed with the 54 spare flops present (run record of
+the spare trial, 2026-12-25).
