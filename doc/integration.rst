@@ -269,9 +269,59 @@ The block has 19 chains: four in each lane (``scan_in[4K..4K+3]``), two on
 100 MHz on both clocks, with ``scan_en`` high. ``scan_en`` must change only
 while both clocks are stopped. It holds the lanes' clock gates open. The
 scan flops have only an inverted output, so a chain with an odd number of
-flops inverts. Each lane's chains hold 1,199 or 1,200 flops, the top's core
-chains 1,717 and 1,686 after ECO 1 (1,685 and 1,686 in release 1.1), and
-the ring chain 209.
+flops inverts. From release 1.4 each lane's chains hold 1,213 flops, the
+54 spare flops among them, and the top's core chains 1,727 and 1,722 with
+46 spare flops, and the ring chain 213 with the four spare flops on
+``ring_clk`` (release 1.3.1: 1,199 or 1,200 in a lane, 1,717 and 1,686,
+and 209).
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3.1 with spare cells in the base layers of the lane
+and the top, so that the next functional change can be made in metal and
+vias alone (specification, Spare cells). The RTL, bench, constraints,
+function, ring map, latencies and throughput are release 1.3.1's. For the
+chip:
+
+* The top's outline, every pin, the blockages and the M9 straps are
+  unchanged. Its abstract reads back equal to release 1.0's, and the LEF
+  files of the lane and the top are byte for byte release 1.3.1's.
+* The Liberty, netlist, SPEF and GDS of both levels change, because every
+  cell was placed again around the spares. The netlists hold the spare cells
+  (``spare_*``), whose outputs float and whose inputs are tied low, and the
+  scan chains hold the spare flops (see Scan). The SDC files keep every
+  value and name other reference registers for the port delays, since the
+  register nearest the mean clock arrival has moved.
+* The GDS of the top holds the lanes' new layout, with 27 spare groups in
+  each lane and 25 in the top.
+
+A metal-only change on release 1.4 is made as follows.
+
+* Rebuild release 1.4 from its commit with the same tool versions (tools
+  README) and run ``make check-base``. It compares every instance's master,
+  status, place and orientation in both final layouts with the committed
+  digests and stops on any difference. Nothing is edited on a start that
+  fails it.
+* Pick the spares in the level that the change touches. The build's
+  ``spare_cells.txt`` (in each level's reports folder) lists every group with
+  its place, the clock nets of its flops and its cells. In the lane, a new
+  register that must load while the stream is idle (from ``bc_load``, say)
+  takes the group's ``sdfh_1`` on the free branch, and one in the datapath
+  takes ``sdfh_0``. At the top, a fix in the ring station or the ring half
+  of the bridge takes the ``bridgering`` or ``station`` group, whose flops
+  are on ``ring_clk``.
+* Reconnect the spares on the routed database in an ECO script: take each
+  used input off its group's tie net, connect the new nets, destroy the
+  wires of every touched net, and route incrementally. A spare flop keeps
+  its clock and its place in the scan chain.
+* Sign the change off with a configuration of its own whose ``[frozen]``
+  table keeps ``base_layers``, ``pins`` and ``outline`` against release
+  1.4's final layout. No cell is added, moved or resized.
+
+A change stays within one level. The lane has no spare ports, so a signal
+that must cross the lane boundary needs new base layers. A change in the
+lane changes all four copies, since they share one layout.
 
 Release 1.3.1
 -------------

@@ -810,6 +810,108 @@ Floorplan
   M6 straps, since stacks along a whole M6 and M8 overlap left no vertical M7
   tracks over the lanes and M7 pads wider than the layer allows.
 
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells in their base layers, so that
+a later functional change can be made in metal and vias alone. Spares sit in
+groups of 15 cells, placed together over two adjacent rows and named
+``spare_<group>_<kind>_<n>`` (``spare_g07_nand2_0``, for example).
+
+======  =====  ==================  =====================================================
+Kind    Count  Cell (RVT)          Use
+======  =====  ==================  =====================================================
+inv     2      INVx1               inversion, and the select of the mux
+nand2   2      NAND2x1             gating and decode
+nor2    2      NOR2x1              gating and decode
+aoi22   1      AOI22x1             a two-term sum of products in one stage
+oai22   1      OAI22x1             its dual
+xor2    1      XOR2x1              parity, compare and toggle
+ao22    1      AO22x1              a 2:1 mux with one inverter
+buf     2      BUFx2, BUFx4        hold repair (BUFx2) and long wires (BUFx4)
+sdfh    2      SDFHx1              the design's scan flop, a new register bit
+tielo   1      TIELOx1             holds every input of the group low
+======  =====  ==================  =====================================================
+
+A group is 7.34 um wide and covers 1.98 um2. Every input is tied low, the
+combinational outputs float, and the flops' D pins are tied too.
+
+Amount. No register may be farther than 15 um from a group in the lane and
+25 um at the top, measured from its centre to the centre of the nearest
+group. The groups stand on a regular grid over the rows that can hold
+registers, and the grid is the one with the fewest groups whose cells have a
+half diagonal of at most nine tenths of that distance. The tenth is left for
+groups that must step aside from a tap cell or a macro.
+
+* Lane: the rows below the banks are 187.92 x 49.95 um. At 13.5 um the
+  fewest groups are 9 x 3 = 27 (cells of 20.9 x 16.7 um, half diagonal
+  13.35 um), since 8 x 3 and 12 x 2 reach 14.4 and 14.8 um. That is 53.5 um2,
+  1.3% of the lane's standard-cell area.
+* Top: registers sit only in the band, since the strips hold port buffers and
+  the channels hold no cells. Its rows are 226.15 x 59.40 um, and at 22.5 um
+  the fewest groups are 7 x 2 = 14 (half diagonal 21.9 um). Eleven more sit
+  beside the logic where a fix is most likely: the ring bridge's core half
+  and its ring half, the ring station, the Newton step, the region control
+  and the six broadcast stations (near, copy and one for each lane). The 25
+  groups cover 49.6 um2, 2.2% of the top's standard-cell area.
+
+Measured on the placed registers of release 1.4, the farthest register is
+13.1 um from a group in the lane and 20.9 um at the top.
+
+Places. The grid groups are placed after the macros, the power grid and the
+tap cells and before the logic, as fixed cells that placement works around,
+each on the free sites nearest its grid point. Rows exist only outside the
+macro halos and the bank pin channels, so no group lands there, and at the
+top the rows beside the lanes and in the channels between them are left out
+of the grid. The groups beside the top's control logic are placed after
+global placement, at the centre of the registers that each serves, because
+only then is it known where that logic lies. We kept no row clear for the
+lane's SRAM read and first-multiply paths: with the groups in place the
+routed lane's setup slack is within a picosecond of release 1.3.1's (run
+record of release 1.4).
+
+Clocks and chains. The spare flops are scan flops on the chains, so a flop
+that a later change uses is scanned with no change to scan. They are sinks
+of the clock trees from the start, so the tree, insertion and flat skew
+count them like any register.
+
+* Lane: each group has ``sdfh_0`` on the datapath gate's clock and
+  ``sdfh_1`` on the free branch, which the broadcast capture, sums, port and
+  clock control registers use. A flag loaded by ``bc_load`` between rows
+  must sit on the free branch, since the datapath gate stops once the stream
+  has idled.
+* Top: both flops are on ``clk``, except in the groups beside the ring half
+  of the bridge and the ring station, whose flops are on ``ring_clk`` and
+  join chain 18.
+
+The grid groups' flops are stitched by location like the others. The
+control groups come after stitching, so each of their flops is spliced in
+ahead of the nearest flop on its clock. No chain ends on a spare flop,
+because the four-state run reads ``scan_out`` and a spare flop holds no
+reset value. The lane's four chains hold 1,213 flops each.
+
+Protection. The combinational spares, the tie cells and the tie nets are
+dont-touch from insertion. The spare flops are fixed from insertion but stay
+editable until the tree, stitching and hold repair have connected their
+clock and scan pins, since a dont-touch instance refuses new connections.
+They are dont-touch from the end of the post-tree repair, before routing.
+Every spare keeps the master that it was inserted with, which the cell
+report checks against the insertion list. Fill goes in after the spares.
+
+Base layers. Release 1.4 commits a digest of each level's base layers
+(``doc/c2c_lane_1.4_base.txt``, ``doc/susak_c2c_1.4_base.txt``), written by
+``make release-digest`` from the final layouts: a hash over the sorted list
+of every instance's master, placement status, place and orientation, taps,
+fill and blocks included. A metal-only change rebuilds release 1.4 with the
+same tool versions and 14 threads and first runs ``make check-base``, which
+stops on any difference, so that the change is judged against the base that
+was released and not against a rebuild that moved a cell.
+
+Limit. A metal-only change stays within one level. The lane has no spare
+ports, so a change whose signal must cross the lane boundary (a new ring
+register bit that the lanes must see, for example) needs new base layers.
+Spare ports would change the lane's RTL and pins.
+
 Speed grades
 ------------
 
