@@ -46,7 +46,7 @@ susak_c2c,exceptions,8
 susak_c2c,hold_slack_ns,0.012849
 susak_c2c,max_delays_ns,11
 susak_c2c,period_ns,1
-susak_c2c,power_mw,116.105
+susak_c2c,power_mw,116.25
 susak_c2c,setup_slack_ns,0.119672
 susak_c2c,synth_cells,11357
 susak_c2c,timed_endpoints,16498
@@ -64,7 +64,7 @@ susak_c2c_1100,exceptions,8
 susak_c2c_1100,hold_slack_ns,0.012849
 susak_c2c_1100,max_delays_ns,10.909
 susak_c2c_1100,period_ns,0.909
-susak_c2c_1100,power_mw,118.555
+susak_c2c_1100,power_mw,118.729
 susak_c2c_1100,setup_slack_ns,0.028672
 susak_c2c_1100,synth_cells,11357
 susak_c2c_1100,timed_endpoints,16498
