@@ -768,8 +768,10 @@ four carried no access. The top's three SRAMs ran on the free clock with
 and the register gates the clock power of registers that hold. Leakage is
 about 1.06 mW a lane, nearly all of it the banks', so no threshold voltage
 was traded. Release 1.3 draws 26.62 mW in a lane and 118.56 mW
-in the block at 1.1 GHz, and 26.15 and 116.10 mW at 1.0 GHz
-(``doc/power_report.txt`` gives each by unit and kind).
+in the block at 1.1 GHz, and 26.15 and 116.10 mW at 1.0 GHz. Release 1.4,
+with its spare cells, draws the same in a lane and 118.73 and 116.25 mW in
+the block (``doc/power_report.txt`` gives each by unit and kind against
+release 1.3.1).
 
 Floorplan
 ---------

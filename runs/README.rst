@@ -305,3 +305,36 @@ rests on the SRAMs' typical-only timing, are estimates.
      - 0
      - 27,045 and 14,387
      - 2026-12-25-release-1.3.1.rst
+   * - spare trial: placed lane with 27 spare groups
+     - 3116404
+     - c2c_lane
+     - placement, sign-off design and logic
+     - 1.1: placed -6.9 (release 1.3.1 placed +56.0); flow final +15.9
+     - -12.0
+     - placed +1.5 at FF
+     - 
+     - 
+     - 24,471 placed
+     - 2026-12-25-spare-trial.rst
+   * - spare layout, make -k signoff in the development build (lanes SIGNOFF PASS, tops fail only record)
+     - 3116404 to ed3be88
+     - four levels
+     - GDS, sign-off
+     - 1.1: top +28.7, flat +15.9; 1.0: top +119.7, flat +106.9
+     - 0
+     - lane +11.0, top +12.8, flat +11.5
+     - 0
+     - 0
+     - 27,336 and 15,077
+     - 2026-12-25-release-1.4.rst
+   * - release 1.4: clean clone, empty build, --release (all four levels SIGNOFF PASS)
+     - bed2101
+     - four levels
+     - GDS, sign-off, own checks
+     - 1.1: top +28.7, flat +15.9; 1.0: top +119.7, flat +106.9
+     - 0
+     - lane +11.0, top +12.8, flat +11.5
+     - 0
+     - 0
+     - 27,336 and 15,077
+     - 2026-12-25-release-1.4.rst
