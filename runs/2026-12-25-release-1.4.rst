@@ -81,7 +81,7 @@ Clocks of the spare flops, from the insertion list and the floorplan check:
 * Lane, all 27 groups: ``sdfh_0`` on the datapath gate's output
   (``u_clkctl/u_icg``), ``sdfh_1`` on the free ``clk`` branch. The clock
   report lists the 54 spare flops of each lane copy among its registers, at
-  393 to 442 ps at SS.
+  389 to 442 ps at SS.
 * Top, 23 groups on ``clk``: the grid groups ``g00`` to ``g13``, and
   ``bridgecore``, ``newton``, ``region``, ``bcastnear``, ``bcastcopy`` and
   ``bcastlane0`` to ``bcastlane3``.
@@ -152,8 +152,12 @@ the 100 ps limit, and the lane's banks lead its register mean by 31.6 to
 38.4 ps at SS, within the spread of release 1.3.1 (25.3 to 39.8 ps). In
 lane 0 the spare flops arrive at 393.4 to 431.6 ps at SS, inside its
 registers' 393.4 to 449.5 ps, and the earliest register of each lane copy is
-a spare flop. The flat skew is set by a bank and a write-word register, not
-by a spare.
+a spare flop. At SS the flat skew lies between a bank of lane 1 (earliest)
+and a write-word register of lane 2. At FF its earliest pin is a spare flop
+of lane 1 on the free branch (``spare_g01_sdfh_1``, 188.8 ps against the
+latest 231.6 ps, middles of early and late arrival), so a spare flop sets
+the early end of the FF skew. We did not measure how far it leads the
+earliest function register.
 
 Runs before the release
 -----------------------
