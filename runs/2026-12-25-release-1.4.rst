@@ -70,11 +70,28 @@ Farthest register from a group          13.1 um (limit 15)  20.9 um (limit 25)
 Spares with their inserted master       405 of 405          375 of 375
 ======================================  ==================  ==================
 
-Each group holds two INVx1, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1,
-an XOR2x1, an AO22x1, a BUFx2 and a BUFx4, two SDFHx1 and a TIELOx1, all
-RVT. The cell report compares every spare's master in the final layout with
-the list that the insertion step wrote, so no repair step resized or removed
-one.
+Masters at insertion (the insertion step's list) and in the final layout
+(the release run's final DEFs), counted over all groups:
+
+==========================  ===================  ==============  ==============
+Members                     Master at insertion  Final, lane     Final, top
+==========================  ===================  ==============  ==============
+``inv_0``, ``inv_1``        INVx1_ASAP7_75t_R    54 INVx1        50 INVx1
+``nand2_0``, ``nand2_1``    NAND2x1_ASAP7_75t_R  54 NAND2x1      50 NAND2x1
+``nor2_0``, ``nor2_1``      NOR2x1_ASAP7_75t_R   54 NOR2x1       50 NOR2x1
+``aoi22_0``                 AOI22x1_ASAP7_75t_R  27 AOI22x1      25 AOI22x1
+``oai22_0``                 OAI22x1_ASAP7_75t_R  27 OAI22x1      25 OAI22x1
+``xor2_0``                  XOR2x1_ASAP7_75t_R   27 XOR2x1       25 XOR2x1
+``ao22_0``                  AO22x1_ASAP7_75t_R   27 AO22x1       25 AO22x1
+``buf_0``                   BUFx2_ASAP7_75t_R    27 BUFx2        25 BUFx2
+``buf_1``                   BUFx4_ASAP7_75t_R    27 BUFx4        25 BUFx4
+``sdfh_0``, ``sdfh_1``      SDFHx1_ASAP7_75t_R   54 SDFHx1       50 SDFHx1
+``tielo_0``                 TIELOx1_ASAP7_75t_R  27 TIELOx1      25 TIELOx1
+==========================  ===================  ==============  ==============
+
+Every final master is RVT and the one inserted. The cell report makes the
+same comparison instance by instance in ``make signoff``, so no repair step
+resized or removed a spare.
 
 Clocks of the spare flops, from the insertion list and the floorplan check:
 
