@@ -176,6 +176,17 @@ latest 231.6 ps, middles of early and late arrival), so a spare flop sets
 the early end of the FF skew. We did not measure how far it leads the
 earliest function register.
 
+CI
+--
+
+CI passed in 8 min 54 s (``real``) on a clean clone of 3b92b5d, with an
+empty HOME, on a machine with nothing else running (``.ci/run``, exit 0,
+"ci: every step passed"). Release 1.3.1's took 8 min 28 s. The lane's flow
+through global placement now inserts the spare groups, the floorplan check
+holds them to their targets, and its spare bad case and the cell report's
+lost-spare case run with the other case tests. Nothing that CI checked
+before left it.
+
 Runs before the release
 -----------------------
 

@@ -327,7 +327,7 @@ rests on the SRAMs' typical-only timing, are estimates.
      - 0
      - 27,336 and 15,077
      - 2026-12-25-release-1.4.rst
-   * - release 1.4: clean clone, empty build, --release (all four levels SIGNOFF PASS)
+   * - release 1.4: clean clone, empty build, --release (all four levels SIGNOFF PASS); CI 8 min 54 s
      - bed2101
      - four levels
      - GDS, sign-off, own checks
