@@ -46,9 +46,16 @@ all 19 chains and ``make check-base`` among them::
     PASS: susak_c2c masters 183, every count as in the digest
     PASS: susak_c2c sha256 0318b12b95c2047d17a5c227f97bb83f978b33eeb3d290a629d1ffa8bca1ca61
 
-The clean clone's rebuild is the committed base at both levels. The
-sign-off lines of the bench give 36.6 s for the twelve runs of
-``susak_c2c`` (``rtl_simulation_s``), under sign-off's guidance of 40 s.
+The clean clone's rebuild is the committed base at both levels. In the same
+run the bad case moved one cell of the built lane a site east, and the
+comparison failed as it must::
+
+    FAIL: c2c_lane sha256: the placement differs from the digest
+    FAIL: c2c_lane instances that differ from the digest's list: 1
+    FAIL: c2c_lane instance _1022_: location differs
+
+Sign-off's bench figure gives 36.6 s for the twelve runs of ``susak_c2c``
+(``rtl_simulation_s``), under its guidance of 40 s.
 
 Spare groups
 ------------
@@ -106,6 +113,21 @@ Clocks of the spare flops, from the insertion list and the floorplan check:
   229.2 um) on ``ring_clk``. Their four flops are spliced into chain 18,
   which now holds 213 flops, ahead of ``u_ring_bridge/resp_data[41]``,
   ``u_ring_bridge/resp_data[40]`` and ``u_ring_station/req_wdata[59]``.
+
+The floorplan check's spare lines, for the lane from CI's run on 3b92b5d
+and for the top from the release run::
+
+    PASS: spare group count 27 is the expected 27
+    PASS: spare flops sdfh_0 of groups * take clk through u_clkctl/u_icg.g_cell.u_cell (27 flops) []
+    PASS: spare flops sdfh_1 of groups * take clk (27 flops) []
+    PASS: spare inputs are on their group's tie net, driven by its tielo alone []
+    PASS: spare groups lie within 15 um of all 4798 registers (worst u_next_interp/high_q[41]$_DFF_P_ at 13.11 um from g15)
+
+    PASS: spare group count 25 is the expected 25
+    PASS: spare flops sdfh_* of groups bridgering take ring_clk (2 flops) []
+    PASS: spare flops sdfh_* of groups station take ring_clk (2 flops) []
+    PASS: spare flops sdfh_* of groups * take clk (46 flops) []
+    PASS: spare groups lie within 25 um of all 3612 registers (worst u_trk_sum/first_lo[115]$_DFF_P_ at 20.88 um from g02)
 
 The scan shift simulation runs every chain with the spare flops in it: the
 lane's chains hold 1,213 flops each and the top's 1,727, 1,722 and 213, with
