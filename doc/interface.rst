@@ -213,6 +213,7 @@ Register  Bits     Field
 ========  =======  ==============================================================
 CTRL      [0]      ``TRACK_EN``: Newton steps allowed, reset 0
 CTRL      [1]      ``PAR_FLIP``: every lane stores pixel ``4w``'s parity inverted, reset 0
+CTRL      [2]      ``PERR_USE``: dumps with a lane's parity error are accepted as others, reset 0 (release 1.5)
 STATUS    [7:0]    active region
 STATUS    [8]      a region select is waiting for its row start
 STATUS    [9]      sticky: a lane reported a parity error
@@ -252,8 +253,9 @@ Count                      Event cycle, shown from      Event
                                                         ``E + 7``, when it leaves the second receive station, the
                                                         dumped generation and the generation of the pitch measured in
                                                         the epoch both equal the active generation, ``TRACK_EN`` is 1,
-                                                        and no region select presented in ``E + 6`` or earlier still
-                                                        waits (below).
+                                                        no region select presented in ``E + 6`` or earlier still
+                                                        waits (below), and either ``PERR_USE`` is 1 or no lane's
+                                                        second receive station holds ``sum_perr`` for the dump.
 ``UPDATES``                ``E + 20``, ``E + 21``       The broadcast stations present a Newton update (not a region
                                                         load) to the lanes: ``bc_load`` of an update, in cycle
                                                         ``E + 20`` for the dump of ``E``, 15 cycles after ``sum_valid``.
@@ -273,6 +275,10 @@ step clamped to the recipe's range                 counts              counts
 ``TRACK_EN`` written 0 after ``E + 7``             counts              counts if a step is taken: a step
                                                                        accepted goes on
 generation differs (``STATUS[10]`` set)            no                  no
+parity error in one lane or more, ``PERR_USE`` 0   no                  no
+in ``E + 7`` (``STATUS[9]`` set)
+parity error in one lane or more, ``PERR_USE`` 1   counts              counts if a step is taken
+in ``E + 7`` (``STATUS[9]`` set)
 select presented in ``E + 7`` (the dump's cycle)   counts              no: cancelled
 select presented in ``E + 8`` to ``E + 17``        counts              no: cancelled
 select presented in ``E + 18`` or later            counts              counts: already broadcast
@@ -285,6 +291,8 @@ A ring write to the active region's saved pitch acts as a select presented
 in the cycle in which the bridge's write to the pitch memory is granted. A ``CTRL``
 write takes effect in the cycle after its core access, so ``TRACK_EN`` is 1 in
 ``E + 7`` when the write that set it had its access in ``E + 6`` or earlier.
+The same holds for ``PERR_USE``: a write whose access is in ``E + 7`` or later
+does not change the rule for the dump of ``E``.
 A write's access is placed as a read's (Read window below), counted from its
 last data word.
 A select waits from the cycle after it is presented up to and including the
@@ -342,7 +350,7 @@ ring request while ``rst_n`` is low                    reset error response
 ``rst_n`` while a ring request is open                 reset error response, or the request's result if its access was already done
 ``ring_rst_n`` while a ring request is open            no response, the core abandons the request
 frame during ``ring_rst_n``, or cut by its end          dropped whole, never half taken, and so is a frame that starts in the ring cycle in which ``ring_rst_n`` rises or the next. One that starts two or three ring cycles after it may be dropped (Resets in the specification)
-parity error                                           ``resK_perr`` on the beat, ``sum_perr`` on the epoch's dump, ``STATUS[9]``
+parity error                                           ``resK_perr`` on the beat, ``sum_perr`` on the epoch's dump, ``STATUS[9]``. While ``PERR_USE`` is 0 the dump is not accepted for a Newton step (release 1.4 accepted it)
 =====================================================  ==================================================
 
 Reset entry

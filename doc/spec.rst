@@ -365,6 +365,14 @@ lane's bus make all lanes equal, and a two-level adder tree forms 34-bit sums
 ``S-``, ``S0`` and ``S+`` (lags ``C - 1``, ``C``, ``C + 1``) and a 10-bit count.
 Sums whose generation differs from the tracker's are discarded, and so are all
 sums while ``TRACK_EN`` is low or a region select is waiting for its row start.
+A dump is also discarded when any lane's second receive station holds
+``sum_perr`` for it and ``PERR_USE`` (``CTRL[2]``) is 0, because its sums rest
+on pixels read with a wrong parity. ``STATUS[9]`` is set for it as for any
+dump with a parity error. With ``PERR_USE`` at 1 such a dump is treated as any
+other. Release 1.4 had no ``PERR_USE`` and accepted these dumps, so one lane's
+error could move the pitch of all four lanes. Release 1.5 adds the rule in
+metal only (Metal-only change of release 1.5), and its reset value gives the
+rule to host software written for release 1.4, which writes ``CTRL[2]`` as 0.
 
 The tracker keeps ``A``, the 12.16 pitch active in the lanes during the
 measured epoch, and ``C = A[27:16] + A[15]``. A step is taken as follows, with
@@ -536,7 +544,9 @@ the broadcast gains logic in front of its register:
 * ``ACCEPTS`` counts the cycles in which ``pair_valid``, the valid register of
   the adder tree's first level in ``trk_sum``, is high. It is loaded with the
   acceptance of a dump (generation, ``TRACK_EN``, no select waiting or
-  starting) one cycle after the dump leaves the second receive station.
+  starting, and no lane's parity error while ``PERR_USE`` is 0) one cycle
+  after the dump leaves the second receive station. In release 1.4 a dump
+  with a parity error was counted as any other.
 * ``UPDATES`` counts the cycles in which the copy station of the broadcast in
   ``trk_coef`` presents a load (``copy_load``) whose region bit
   (``copy_region``) is 0. The copy station is loaded in the same cycles as the
