@@ -197,3 +197,34 @@ eco-picture: $(ECO_DIR)/final/6_final.gds
 	$(call top_picture,6_final,$(ECO_DIR)/susak_c2c_eco2_final.png,FLOW_VARIANT=$(ECO_VARIANT))
 
 -include mk/eco_checks.mk
+
+# The small case must count its one moved neighbour, and each damaged input
+# must fail with its own message: a DEF cut inside its nets, a net that the
+# ECO lost, and a report whose counts disagree with its lists.
+ECO_FROZEN_CASE = $(BUILD)/eco_frozen_case
+ECO_CASES_DIR := tests/cases/eco_frozen
+
+.PHONY: test-eco-frozen
+test-eco-frozen:
+	rm -rf $(ECO_FROZEN_CASE)
+	mkdir -p $(ECO_FROZEN_CASE)
+	cp $(ECO_CASES_DIR)/report.txt $(ECO_FROZEN_CASE)/report.txt
+	python3 scripts/eco_nets.py --start $(ECO_CASES_DIR)/start.def --eco $(ECO_CASES_DIR)/eco.def \
+	  --report $(ECO_FROZEN_CASE)/report.txt
+	python3 scripts/eco_frozen.py --report $(ECO_FROZEN_CASE)/report.txt --start $(ECO_CASES_DIR)/start.def \
+	  --output $(ECO_FROZEN_CASE)/frozen.toml
+	grep -x 'max = 3' $(ECO_FROZEN_CASE)/frozen.toml
+	grep -x 'rerouted b' $(ECO_FROZEN_CASE)/report.txt
+
+	sed '/^END NETS/,$$d' $(ECO_CASES_DIR)/eco.def > $(ECO_FROZEN_CASE)/cut.def
+	! python3 scripts/eco_nets.py --start $(ECO_CASES_DIR)/start.def --eco $(ECO_FROZEN_CASE)/cut.def \
+	  --report $(ECO_FROZEN_CASE)/report.txt 2> $(ECO_FROZEN_CASE)/cut.log
+	grep -q 'no complete NETS section' $(ECO_FROZEN_CASE)/cut.log
+	sed '/^    - a /,/;$$/d' $(ECO_CASES_DIR)/eco.def > $(ECO_FROZEN_CASE)/lost.def
+	! python3 scripts/eco_nets.py --start $(ECO_CASES_DIR)/start.def --eco $(ECO_FROZEN_CASE)/lost.def \
+	  --report $(ECO_FROZEN_CASE)/report.txt 2> $(ECO_FROZEN_CASE)/lost.log
+	grep -q 'nets of the start are gone' $(ECO_FROZEN_CASE)/lost.log
+	grep -v '^net eco2_b' $(ECO_FROZEN_CASE)/report.txt > $(ECO_FROZEN_CASE)/short.txt
+	! python3 scripts/eco_frozen.py --report $(ECO_FROZEN_CASE)/short.txt --start $(ECO_CASES_DIR)/start.def \
+	  --output $(ECO_FROZEN_CASE)/short.toml 2> $(ECO_FROZEN_CASE)/short.log
+	grep -q 'the counts disagree' $(ECO_FROZEN_CASE)/short.log

@@ -5,7 +5,7 @@
 .PHONY: power-report
 
 BUILD ?= build
-POWER_LEVELS ?= c2c_lane_1100 c2c_lane susak_c2c_1100 susak_c2c
+POWER_LEVELS ?= c2c_lane_1100 c2c_lane susak_c2c_1100 susak_c2c susak_c2c_1100_eco2 susak_c2c_eco2
 POWER_RUNS ?= $(addprefix $(BUILD)/signoff/,$(POWER_LEVELS))
 POWER_SOURCE ?= sign-off runs in $(BUILD)/signoff
 POWER_OUTPUT ?= $(BUILD)/power/power_report.txt
