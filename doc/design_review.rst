@@ -894,7 +894,7 @@ Release 1.4
 Release 1.4 adds spare cells to the base layers of the lane and the top
 (specification, Spare cells). The plan was read against the requirements and
 the flow before the insertion script was written, and the five cases below
-were worked through it. The ids are this section's own.
+(SP1 to SP5) were worked through it.
 
 .. list-table::
    :header-rows: 1
@@ -905,7 +905,7 @@ were worked through it. The ids are this section's own.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - SP1
      - A lane spare flop on the datapath gate's clock, used for a flag that
        ``bc_load`` sets between rows, gets no edge once the stream has idled
        past the pipeline depth. The next row runs with the old flag, and
@@ -919,7 +919,7 @@ were worked through it. The ids are this section's own.
      - ``make ci-flow`` (floorplan check: each spare flop's clock, in CI);
        ``make check-floorplan-top`` in ``make signoff``; the clock report's
        spare rows; the release record lists the clocks of every group
-   * - S2
+   * - SP2
      - A tool update or another thread count moves some cells when release
        1.4 is rebuilt for a change. A ``frozen`` check with ``base_layers``
        kept then passes against a start that was never released.
@@ -931,7 +931,7 @@ were worked through it. The ids are this section's own.
      - ``make check-base`` in ``make signoff``; ``make test-check-base``
        fails on the built lane with one cell moved a site, on a DEF cut
        short and on a missing digest
-   * - S3
+   * - SP3
      - A dont-touch spare flop cannot be hung on a clock leaf by the tree
        builder, nor stitched, nor given a hold buffer at its scan input,
        because the database refuses to reconnect a pin of a dont-touch
@@ -943,7 +943,7 @@ were worked through it. The ids are this section's own.
      - Both levels built to GDS with the spare flops connected; the cell
        report holds every spare to the master listed at insertion in
        ``make signoff``
-   * - S4
+   * - SP4
      - A new ring register bit that the lanes must see can be built from the
        top's spares, but no lane pin can carry it, and a new pin changes the
        lane's RTL and pins.
@@ -953,7 +953,7 @@ were worked through it. The ids are this section's own.
        margin. The specification states that a metal-only change stays
        within one level.
      - Specification, Spare cells (Limit)
-   * - S5
+   * - SP5
      - Spares inserted after detailed placement are invisible to CI, which
        runs the lane's flow through global placement only, so a floorplan
        check of spare groups finds none at every landing and its bad case
@@ -970,3 +970,72 @@ expected), and sign-off's equivalence should pass with unused spare flops in
 the netlist. The placed lane's trial showed that before the whole layout was
 built: equiv and rtl passed with the 54 spare flops present (run record of
 the spare trial, 2026-12-25).
+
+ECO 2 and release 1.5
+---------------------
+
+ECO 2 adds ``PERR_USE`` (``CTRL[2]``) on release 1.4's routed top, in metal and
+vias only, so that a dump with a lane's parity error no longer steps the
+tracker (specification, Sums and Newton step and Metal-only change of
+release 1.5). The plan was read against the requirements, the bench, the
+sign-off checks and release 1.4's record before the patch was written, and
+the five cases below (F1 to F5) were worked through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The bench already lists twelve runs, sign-off's largest number, and
+       takes 36.6 s against its 40 s guidance. A thirteenth run for the new
+       cases fails the ``design`` check at both ECO levels and in CI.
+     - serious
+     - No run is added. The new cases go into the ring run (one-lane
+       parity case) and the resets run, and the new rule is checked in
+       every run.
+     - The ECO levels' ``design`` and ``bench`` groups in CI; the bench time
+       in the release 1.5 record
+   * - F2
+     - A spare gate after the accept cone's last gate puts 20 to 50 ps at SS,
+       and a detour of up to 25 um to a group, on every path of the cone.
+       If the cone's worst path were near the top's +28.7 ps at 909 ps, the
+       ECO would miss setup, and no cell can be sized.
+     - serious
+     - The slack at each input of the cone is read on release 1.4's routed
+       top first, and the term enters at the earliest input that feeds
+       ``accept`` alone (the ``dump`` pin from ``second_valid[0]``). A
+       second spare flop one cycle earlier stays the fallback.
+     - The ECO stage's cone slack list; the ECO levels' setup at 909 ps;
+       ``make eco-paths`` (paths through the patch at both grades)
+   * - F3
+     - The combinational spares and tie nets are dont-touch from insertion
+       and the spare flops from before routing, so the first disconnect from
+       ``spare_<group>_tie`` is refused by the database.
+     - serious
+     - The ECO script clears dont-touch on each used cell and its tie net,
+       edits them and sets it again.
+     - The ECO stage's log; ``make check-floorplan-eco`` on the ECO'd top
+       and its bad cases
+   * - F4
+     - "Spares used" is no figure of a sign-off run, so a goal on it cannot
+       run and fails.
+     - moderate
+     - Sign-off's goals bound only the ``frozen`` figures (cells added,
+       removed, moved and resized at 0, nets rerouted by the ECO report's
+       count). The floorplan check and the cell report count the spares
+       used.
+     - ``goals`` at both ECO levels; ``make check-floorplan-eco`` and
+       ``make check-cells`` on the ECO'd top
+   * - F5
+     - The specification lists the only reasons a dump is discarded and the
+       conditions that load ``pair_valid``, and the bench and model are
+       written from it, so both would check release 1.4's rule.
+     - serious
+     - The specification and the interface document describe release 1.5
+       and say what release 1.4 did differently.
+     - The bench's new cases, written from those sections

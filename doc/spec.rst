@@ -924,6 +924,70 @@ ports, so a change whose signal must cross the lane boundary (a new ring
 register bit that the lanes must see, for example) needs new base layers.
 Spare ports would change the lane's RTL and pins.
 
+Metal-only change of release 1.5
+--------------------------------
+
+Release 1.5 adds ``PERR_USE`` (Sums and Newton step) to release 1.4's routed
+top by reconnecting 14 of its spares. No cell is added, removed, moved or
+resized, the lanes are untouched, and the change is made by
+``flow/scripts/eco_spares.tcl`` as a stage of its own on the rebuilt top,
+after ``make check-base``. The RTL change is ``eco/rtl.patch``.
+
+Where the term enters. A spare gate costs 20 to 50 ps at SS and nothing can
+be sized, so the term must not follow the last gate of the accept cone. The
+ECO stage reads the slack at every input of the cone on release 1.4's routed
+top at 909 ps before it edits anything. The cone's worst path has +377 ps,
+and the ``dump`` input from ``second_valid[0]`` arrives first, with +644 ps
+at the NOR2 that joins it to the tracker's reset. That input feeds
+``accept`` alone, while the same register's other load reaches
+``sticky_old_gen``. The term therefore enters at that one pin, found by
+query as the load of ``second_valid[0]`` whose cone reaches ``pair_valid``
+and not ``sticky_old_gen``. The fallback of a second spare flop that
+registers the term a cycle earlier was not needed.
+
+Logic. ``PERR_USE`` is ``spare_bridgecore_sdfh_0`` on ``clk``, which keeps its
+clock, scan pins and place in its chain. It has only ``QN``, which the gates
+below take as the inverted bit.
+
+==================  =====  ==================================================
+Role                Kind   Function
+==================  =====  ==================================================
+hold term           nor2   not the CTRL write enable, and ``PERR_USE``
+next state          ao22   hold term and the core reset, or the write enable and ``core_wdata[2]``
+CTRL select         nand2  access cycle and ``target[1:0]`` of ``CTRL``
+read                nand2  not ``target[2]`` and not ``core_write``
+CTRL read           nor2   a read of ``CTRL`` in its access cycle
+``PERR_USE``        inv    the true bit
+read mux            aoi22  the old next state of ``core_data[2]``, or the CTRL read of ``PERR_USE``
+read mux output     inv    the new next state of ``core_data[2]``
+parity, lanes 0, 1  nand2  ``second_perr[0]`` or ``second_perr[1]``
+parity, lanes 2, 3  nand2  ``second_perr[2]`` or ``second_perr[3]``
+parity held         ao22   any lane's parity error while ``PERR_USE`` is 0
+dump accepted       nor2   ``second_valid[0]`` and no parity held
+dump pin            inv    its inverse, into the ``dump`` pin of the cone
+==================  =====  ==================================================
+
+The existing nets are found from the registers that the RTL names: the
+write enable, the access-cycle and decode terms and the core reset are the
+inputs of the mux in front of ``track_en``, checked against ``core_write``
+and ``target[2]``. Each cluster's spares are the free ones of each kind
+nearest the mean place of the cells on the nets it reads and drives. For
+the bridge that is the ``bridgecore`` group and for the accept term the
+``station`` group, whose ring-clock flops the change does not use.
+
+Protection and routing. Each used cell and its group's tie net lose
+dont-touch for the edit and get it back, and every spare and tie net is
+dont-touch at the end. The wires of the nets whose pins changed are removed
+and routed again incrementally. The stage writes ``eco_report.txt``, which
+lists the spares used, the nets touched and the wire rerouted, and its
+count of rerouted nets bounds sign-off's ``nets_rerouted``
+(``signoff/eco2_frozen.toml``).
+
+Next change. Release 1.5 leaves 361 of the top's 375 spares free. The
+insertion list of release 1.4 and the ECO report together give which are
+left, and the floorplan check on the ECO'd top lists the used ones and
+confirms that every unused input is still on its tie net.
+
 Speed grades
 ------------
 

@@ -162,7 +162,13 @@ if {[$block findInst {u_trk_sum/sticky_old_gen$_SDFFE_PP0P_}] eq "NULL"} {
 # written before the patch so that the record shows where the term enters.
 set stream [open $::env(ECO_CONE_SLACK) w]
 puts $stream "pin slack_ps arrival_ps"
-foreach cell [get_fanin -to [get_pins {u_trk_sum/pair_valid$_SDFF_PP0_/D}] -flat -only_cells -levels 3] {
+set accept_d [get_pins {u_trk_sum/pair_valid$_SDFF_PP0_/D}]
+puts $stream [format "%s %.1f %.1f" [get_full_name $accept_d] [get_property $accept_d slack_max] \
+  [get_property $accept_d arrival_max_rise]]
+foreach cell [get_fanin -to $accept_d -flat -only_cells -levels 3] {
+  if {[string match SDF* [get_property $cell ref_name]]} {
+    continue
+  }
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     set slack [get_property $pin slack_max]
     if {$slack eq "INF"} {
