@@ -33,7 +33,8 @@ clock-report: flat-timing
 
 # A top netlist without lane 3 must fail the report, which shows that an
 # empty group is caught, and so must the routed sessions held to a lane
-# latency 30 ps off the one its constraints state.
+# latency 30 ps off the one its constraints state, and the FF session without
+# the core domain's spare flops, whose lead the report then cannot give.
 CLOCK_CASE := $(REPORT_DIR)/clock_case
 
 test-clock-report:
@@ -52,6 +53,14 @@ test-clock-report:
 	! python3 scripts/clock_report.py --dir $(REPORT_DIR)/clock --sessions func_slow --output $(CLOCK_CASE)/stated.txt \
 	  --lane-sdc $(CLOCK_CASE)/c2c_lane.sdc --generator "make test-clock-report" > $(CLOCK_CASE)/stated.log 2>&1
 	grep -c "the lane's constraints state" $(CLOCK_CASE)/stated.log | grep -qx 4
+	mkdir -p $(CLOCK_CASE)/spares
+	awk -F '\t' '!($$1 == "sink" && $$8 == "clk" && $$4 ~ /(^|\/)spare_[^\/]*\/CLK$$/)' $(REPORT_DIR)/clock/func_fast.tsv \
+	  > $(CLOCK_CASE)/spares/func_fast.tsv
+	! cmp -s $(REPORT_DIR)/clock/func_fast.tsv $(CLOCK_CASE)/spares/func_fast.tsv
+	! python3 scripts/clock_report.py --dir $(CLOCK_CASE)/spares --sessions func_fast --output $(CLOCK_CASE)/spares.txt \
+	  --lane-sdc constraints/c2c_lane.sdc --generator "make test-clock-report" > $(CLOCK_CASE)/spares.log 2>&1
+	grep -F -x -f tests/cases/clock_report/spares_expected.txt $(CLOCK_CASE)/spares.log \
+	  | diff - tests/cases/clock_report/spares_expected.txt
 
 # The SS session's table with one bank gate's rows taken out and a value set
 # gate renamed out of its class must fail the gate checks.

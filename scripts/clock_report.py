@@ -184,7 +184,18 @@ def check_session(name, sinks, lane_pins, groups):
             problems.append(f"{name}: no clock arrival at {lane}/clk")
     if len(groups["top SRAMs"]) != TOP_SRAMS:
         problems.append(f"{name}: {len(groups['top SRAMs'])} top SRAM clock pins, expected {TOP_SRAMS}")
+    spares, functions = core_registers(groups)
+    if not spares:
+        problems.append(f"{name}: no spare flop in the core domain, so the spare flops' lead cannot be given")
+    if not functions:
+        problems.append(f"{name}: no function register in the core domain, so the spare flops' lead cannot be given")
     return problems
+
+
+def core_registers(groups):
+    """Registers of the core domain, split into spare flops and function registers."""
+    registers = [s for s in groups["core domain, all sinks"] if s["kind"] == "register"]
+    return [s for s in registers if is_spare(s)], [s for s in registers if not is_spare(s)]
 
 
 def middle(sink):
@@ -270,6 +281,23 @@ def main():
     lines += table(["session", "skew", "latest", "latest pin", "earliest", "earliest pin"], rows)
     lines.append("")
     lines.append("Latest and earliest are the middle of early and late arrival at the pin.")
+    lines.append("")
+
+    # SPARE FLOPS
+    lines.append("Earliest spare flop against the earliest function register of the core domain (ps)")
+    lines.append("")
+    rows = []
+    for mode, corner in chosen:
+        spares, functions = core_registers(sessions[(mode, corner)][2])
+        spare = min(spares, key=middle)
+        function = min(functions, key=middle)
+        rows.append([f"{mode} {CORNER_NAMES[corner]}", f"{middle(spare):.2f}", spare["pin"],
+                     f"{middle(function):.2f}", function["pin"], f"{middle(function) - middle(spare):.2f}"])
+    lines += table(["session", "spare", "spare pin", "function", "function pin", "lead"], rows)
+    lines.append("")
+    lines.append("Arrivals are middles, as for the skew. The lead is the function register's")
+    lines.append("arrival less the spare flop's, positive where a spare flop is the earliest register.")
+    lines.append("SRAM clock pins are left out here, and the skew table names one where it is earlier.")
     lines.append("")
 
     # LANE CLOCK PINS
