@@ -9,6 +9,9 @@ read over the register ring. The block comes in two speed grades, 1.0 GHz and
 (``runs/2026-12-25-release-1.3.rst``), unless a line names another run.
 What release 1.3 changes for the chip is listed under Release 1.3 below.
 Release 1.3.1 changes no view (Release 1.3.1 below).
+What releases 1.4 and 1.5 change is listed under their own headings.
+Release 1.5 is the hand-off, and its top is release 1.4's with a metal-only
+change.
 
 Hand-off views
 --------------
@@ -274,6 +277,44 @@ flops inverts. From release 1.4 each lane's chains hold 1,213 flops, the
 46 spare flops, and the ring chain 213 with the four spare flops on
 ``ring_clk`` (release 1.3.1: 1,199 or 1,200 in a lane, 1,717 and 1,686,
 and 209).
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with ECO 2, a metal-only change of the top: a
+dump in which any lane reported a parity error no longer steps the tracker
+(specification, Sums and Newton step and Metal-only change of release 1.5).
+For the chip:
+
+* The lanes' views are release 1.4's, since no lane was touched. The top's
+  LEF is release 1.4's byte for byte, so the outline, every pin, the
+  blockages and the M9 straps are unchanged.
+* The top's Liberty, netlist, SPEF and GDS change. The netlist gains the
+  ``PERR_USE`` register in the spare flop ``spare_bridgecore_sdfh_0`` and 13
+  reconnected spare gates, and 29 nets are routed again. No cell was added,
+  removed, moved or resized, and the scan chains and the clock tree are
+  release 1.4's.
+* Host software sees a new field ``CTRL[2]`` ``PERR_USE``, reset 0, read and
+  written with the rest of ``CTRL`` (interface document, Control and
+  status). While it is 0, a dump with a lane's parity error is not accepted
+  for a Newton step, so ``TSTAT``'s ``ACCEPTS`` does not count it and
+  ``UPDATES`` does not follow. ``STATUS[9]`` is set as before. Host software
+  written for release 1.4 writes the bit as 0 and gets the new rule without a
+  change. A host that wants release 1.4's behaviour, for a diagnosis, writes
+  the bit as 1, and a read of ``CTRL`` now returns it.
+
+The next metal-only change starts from release 1.5's top. It rebuilds
+release 1.4 from the release 1.5 commit, runs ``make check-base`` and the
+ECO 2 stage (``make eco``), and makes its own edits on the ECO'd database.
+The spares left are those of release 1.4's insertion list
+(``spare_cells.txt`` in the top's reports folder) that the ECO report
+(``build/eco2/eco_report.txt``) does not name: 361 of the top's 375, and all
+of the lane's. ``make check-floorplan-eco`` lists the used ones and confirms
+that every other spare input is still on its tie net. Of the groups beside
+the bridge's core half and the ring station, ``bridgecore`` has its second
+flop, both buffers, the OAI22 and the XOR2 left, and ``station`` both its
+``ring_clk`` flops, an inverter, a NOR2, the AOI22, the OAI22, the XOR2 and
+both buffers.
 
 Release 1.4
 -----------
