@@ -43,6 +43,18 @@ fi
 tail -c 100 $(3) | grep -q 'END DESIGN' || { echo "$(3) is cut short"; exit 1; }
 endef
 
+# $(call db_export,DB,DEF[,DONT_TOUCH]) also lists the dont-touch objects,
+# which DEF does not carry.
+define db_export
+mkdir -p $(dir $(2))
+DB=$(1) DEF=$(2) $(if $(3),DONT_TOUCH=$(3)) $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/db_to_def.tcl \
+  > $(2).log 2>&1 || { tail -n 5 $(2).log; exit 1; }
+tail -c 100 $(2) | grep -q 'END DESIGN' || { echo "$(2) is cut short"; exit 1; }
+endef
+
+# $(call db_script,SCRIPT,LOG,VARIABLES) runs a script on a database.
+db_script = env $(3) $(PNR) -exit -no_init -threads $(CHECK_THREADS) $(1) > $(2) 2>&1 || { tail -n 5 $(2); exit 1; }
+
 # $(call def_netlist,DEF,VERILOG,LEFS)
 define def_netlist
 DEF=$(1) VERILOG=$(2) LEFS='$(3)' timeout 600 openroad -exit -no_init scripts/def_to_verilog.tcl \
@@ -233,9 +245,10 @@ test-xcheck: vectors
 	done < tests/cases/xcheck/expected.txt
 
 # CELL FIGURES
-# $(call cell_report,LEVEL,DEF,LEFS,LOG[,SPARES])
+# $(call cell_report,LEVEL,DEF,LEFS,LOG[,SPARES[,ECO_REPORT]])
 define cell_report
-openroad -python -exit scripts/cell_report.py --level $(1) --def $(2) $(call lef_args,$(3)) $(if $(5),--spares $(5)) > $(4) 2>&1; \
+openroad -python -exit scripts/cell_report.py --level $(1) --def $(2) $(call lef_args,$(3)) $(if $(5),--spares $(5)) \
+  $(if $(6),--eco-report $(6)) > $(4) 2>&1; \
   report=$$?; grep -v -E '^(\[INFO|\[WARNING ORD-0039|OpenROAD |Features |This program|license|Components of)' $(4); \
   test $$report -eq 0
 endef
@@ -247,6 +260,7 @@ CELLS_TOP_LEFS = $(CHECK_LEFS) $(CHECK_LANE_LEF)
 CELLS_CASE_LEFS = $(CHECK_TECH_LEF) $(CHECK_CELL_LEFS)
 CELLS_CASE_TOP_LEFS = $(CELLS_CASE_LEFS) tests/cases/check_cells/lanes.lef
 CELLS_CASE = $(CHECKS)/cells_case
+CELLS_CASES = tests/cases/check_cells
 
 check-cells:
 	rm -rf $(CHECKS)/cells
@@ -259,8 +273,9 @@ check-cells:
 	  || status=1; \
 	exit $$status
 
-# A crowded lane of the wrong shape that lost a spare cell, and a top with a
-# wide channel and a cell in the other one
+# A crowded lane of the wrong shape that lost a spare cell, a top with a
+# wide channel and a cell in the other one, and an ECO'd lane whose used
+# spare changed master and whose report names a spare that it lacks
 test-check-cells:
 	rm -rf $(CELLS_CASE)
 	mkdir -p $(CELLS_CASE)
@@ -268,3 +283,5 @@ test-check-cells:
 	! ( $(call cell_report,susak_c2c,tests/cases/check_cells/top_wide_channel.def,$(CELLS_CASE_TOP_LEFS),$(CELLS_CASE)/top.log) )
 	grep '^miss:' $(CELLS_CASE)/lane.log | diff - tests/cases/check_cells/expected_lane.txt
 	grep '^miss:' $(CELLS_CASE)/top.log | diff - tests/cases/check_cells/expected_top.txt
+	! ( $(call cell_report,c2c_lane,$(CELLS_CASES)/lane_eco.def,$(CELLS_CASE_LEFS),$(CELLS_CASE)/eco.log,$(CELLS_CASES)/lane_spares.txt,$(CELLS_CASES)/lane_eco_report.txt) )
+	grep '^miss:' $(CELLS_CASE)/eco.log | diff - $(CELLS_CASES)/expected_eco.txt
