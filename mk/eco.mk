@@ -155,7 +155,7 @@ eco-flat-timing: $(ECO_DIR)/final/6_final.gds
 eco-own-checks: eco-flat-timing check-eco-frozen eco-src
 	@status=0; \
 	$(call eco_check,scan-top) || status=1; \
-	$(call eco_check,check-cells) || status=1; \
+	$(MAKE) --no-print-directory check-cells-eco || status=1; \
 	$(call eco_check,xcheck) || status=1; \
 	$(call eco_check,bench-probes) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-eco || status=1; \

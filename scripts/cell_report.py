@@ -64,6 +64,24 @@ def real_name(name):
     return name.replace("\\", "")
 
 
+ECO_REPORT_KEYS = {"net": 2, "rerouted": 2, "dump_pin": 2, "nets_touched": 2, "spares_used": 2,
+                   "nets_rerouted": 2, "wire_rerouted_um": 2, "spare": 7}
+
+
+def read_used_spares(path):
+    used = set()
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            words = line.split()
+            if words and ECO_REPORT_KEYS.get(words[0]) != len(words):
+                raise ValueError(f"{path} line {number} is not understood: {line.strip()}")
+            if words and words[0] == "spare":
+                used.add(words[2])
+    if not used:
+        raise ValueError(f"{path} names no used spare")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
@@ -74,8 +92,17 @@ def main():
     parser.add_argument("--tree-pattern", default="clkbuf*",
                         help="instance names that the clock tree builder gives its buffers")
     parser.add_argument("--spares", help="the spare cells and masters listed at insertion")
+    parser.add_argument("--eco-report", help="the ECO's report, whose spare lines name the used spares")
     arguments = parser.parse_args(sys.argv[1:])
     target = TARGETS[arguments.level]
+
+    used = set()
+    if arguments.eco_report:
+        try:
+            used = read_used_spares(arguments.eco_report)
+        except (OSError, ValueError) as error:
+            print(f"cell report: {error}")
+            return 1
 
     tech = openroad.Tech()
     for lef in arguments.lef:
@@ -149,8 +176,15 @@ def main():
 
     # SPARE CELLS
     groups = {name.split("_")[1] for name in spares}
+    table.add("function cells", f"{logic_count}, {logic_area:.2f} um2", "-", "report")
     table.add("spare cells", f"{len(spares)} in {len(groups)} groups, {spare_area:.2f} um2, "
               f"{100.0 * spare_area / logic_area:.2f} % of the logic area", "-", "report")
+    if arguments.eco_report:
+        found = sorted(used & set(spares))
+        missing = sorted(used - set(spares))
+        table.add("used spare cells", f"{len(found)}, {len(spares) - len(found)} unused", "-", "report")
+        table.judge("used spares in the layout", f"{len(found)} of {len(used)}"
+                    + (f", {missing[0]} is gone" if missing else ""), "all", not missing)
     if arguments.spares:
         inserted = {}
         try:

@@ -373,7 +373,7 @@ def setting_number(report, settings, name):
         return None
 
 
-def check_spares(block, report, target, settings):
+def check_spares(block, report, target, settings, used=None):
     spares = [inst for inst in block.getInsts() if is_spare(inst)]
     groups = {}
     misnamed = []
@@ -440,6 +440,9 @@ def check_spares(block, report, target, settings):
     report.check(not enables, f"spare flops take scan_en on SE {enables[:5]}")
 
     # TIE NETS AND OPEN OUTPUTS
+    # Spares that an ECO has used are left out, and the ECO checks judge them.
+    used = used or {}
+    kind = "unused spare" if used else "spare"
     untied = []
     driven = []
     for group, members in sorted(groups.items()):
@@ -453,6 +456,8 @@ def check_spares(block, report, target, settings):
             untied.append(f"{real_name(net.getName())} has drivers besides {tie.getName()}")
         inputs = []
         for name, inst in sorted(members.items()):
+            if inst.getName() in used:
+                continue
             for iterm in inst.getITerms():
                 pin = iterm.getMTerm().getName()
                 if name.startswith("sdfh_"):
@@ -470,8 +475,8 @@ def check_spares(block, report, target, settings):
         loads = len([iterm for iterm in net.getITerms() if iterm.isInputSignal()])
         if loads != len(inputs) - len(off):
             untied.append(f"{real_name(net.getName())} has {loads - len(inputs) + len(off)} loads outside {group}")
-    report.check(not untied, f"spare inputs are on their group's tie net, driven by its tielo alone {untied[:5]}")
-    report.check(not driven, f"spare combinational outputs float {driven[:5]}")
+    report.check(not untied, f"{kind} inputs are on their group's tie net, driven by its tielo alone {untied[:5]}")
+    report.check(not driven, f"{kind} combinational outputs float {driven[:5]}")
 
     # DISTANCE TO REGISTERS
     limit = setting_number(report, settings, "SPARE_DISTANCE")
@@ -501,6 +506,150 @@ def check_spares(block, report, target, settings):
                  f"(worst {name} at {distance:.2f} um from {group})")
 
 
+# ECO INPUTS
+# Each reader raises ValueError on a line that it cannot place, so that a
+# damaged input fails the check.
+ECO_REPORT_KEYS = {"net": 2, "rerouted": 2, "dump_pin": 2, "nets_touched": 2, "spares_used": 2,
+                   "nets_rerouted": 2, "wire_rerouted_um": 2, "spare": 7}
+
+
+def read_eco_report(path):
+    used = {}
+    nets = set()
+    counts = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words:
+                continue
+            if ECO_REPORT_KEYS.get(words[0]) != len(words):
+                raise ValueError(f"{path} line {number} is not understood: {line.strip()}")
+            if words[0] == "spare":
+                group, cell, role = words[1:4]
+                used[cell] = (group, role)
+            elif words[0] == "net":
+                nets.add(words[1])
+            elif words[0] in ("nets_touched", "spares_used", "nets_rerouted"):
+                counts[words[0]] = int(words[1])
+    return used, nets, counts
+
+
+def read_spare_list(path):
+    masters = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0] == "grid":
+                continue
+            if line.startswith(" ") and len(words) == 2 and words[0].startswith("spare_"):
+                masters[words[0]] = words[1]
+            elif line.startswith(" ") and len(words) == 4 and words[1:3] == ["ahead", "of"]:
+                continue
+            elif not line.startswith(" ") and len(words) >= 3:
+                float(words[1])
+                float(words[2])
+            else:
+                raise ValueError(f"{path} line {number} is not understood: {line.strip()}")
+    return masters
+
+
+def read_dont_touch(path):
+    found = {"inst": set(), "net": set()}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if len(words) != 2 or words[0] not in found:
+                raise ValueError(f"{path} line {number} is not understood: {line.strip()}")
+            found[words[0]].add(real_name(words[1]))
+    return found["inst"], found["net"]
+
+
+DEF_COMPONENT = re.compile(r"^\s*-\s+(spare_\S+)\s+(\S+)\s+\+\s+(PLACED|FIXED|COVER|UNPLACED)\s*"
+                           r"(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+))?")
+
+
+def read_def_spares(path):
+    places = {}
+    with open(path) as stream:
+        for line in stream:
+            match = DEF_COMPONENT.match(line)
+            if match:
+                places[match.group(1)] = match.groups()[1:]
+    return places
+
+
+# ECO SPARES
+def check_used_spare(block, report, cell, group, role, report_nets):
+    inst = block.findInst(cell)
+    if inst is None or not cell.startswith(f"spare_{group}_"):
+        report.check(False, f"used spare {group} {cell} ({role}) is a cell of group {group}")
+        return
+    tie = f"spare_{group}_tie"
+    flop = inst.getMaster().findMTerm("CLK") is not None
+    faults = []
+    outputs = []
+    for iterm in inst.getITerms():
+        if not (iterm.isInputSignal() or iterm.isOutputSignal()):
+            continue
+        pin = iterm.getMTerm().getName()
+        net = iterm.getNet()
+        name = real_name(net.getName()) if net else None
+        if net is None:
+            faults.append(f"{pin} is open")
+        elif name == tie:
+            faults.append(f"{pin} is on {tie}")
+        elif iterm.isOutputSignal():
+            loads = [term for term in net.getITerms() if term.isInputSignal()] + list(net.getBTerms())
+            outputs.append(f"{name} ({len(loads)} {'load' if len(loads) == 1 else 'loads'})")
+            if not loads:
+                faults.append(f"{pin} drives nothing")
+        if net is not None and (pin == "D" or not flop) and name not in report_nets:
+            faults.append(f"{pin} is on {name}, which the report does not name")
+    report.check(not faults, f"used spare {group} {cell} ({role}) has its inputs off {tie} "
+                             f"and drives {', '.join(outputs)} {faults[:5]}")
+
+
+def check_eco(block, report, def_file, eco, dont_touch, masters, base_places):
+    used, report_nets, counts = eco
+    listed = counts.get("spares_used")
+    report.check(listed == len(used) and used,
+                 f"the ECO report lists {len(used)} used spares, as its spares_used line says ({listed})")
+    for cell, (group, role) in sorted(used.items()):
+        check_used_spare(block, report, cell, group, role, report_nets)
+
+    # PROTECTION
+    touch_cells, touch_nets = dont_touch
+    spares = sorted(inst.getName() for inst in block.getInsts() if is_spare(inst))
+    loose = [name for name in spares if name not in touch_cells]
+    report.check(spares and not loose, f"spare cells are dont-touch in the database "
+                                       f"({len(spares) - len(loose)} of {len(spares)}) {loose[:5]}")
+    groups = sorted({match.group(1) for match in map(SPARE_NAME.match, spares) if match})
+    ties = [f"spare_{group}_tie" for group in groups]
+    loose = [name for name in ties if block.findNet(name) is None or name not in touch_nets]
+    report.check(ties and not loose,
+                 f"spare tie nets exist and are dont-touch in the database "
+                 f"({len(ties) - len(loose)} of {len(ties)}) {loose[:5]}")
+
+    # PLACES AGAINST THE START LAYOUT
+    eco_places = read_def_spares(def_file)
+    moved = []
+    for name, master in sorted(masters.items()):
+        before = base_places.get(name)
+        after = eco_places.get(name)
+        if after is None:
+            moved.append(f"{name} is gone")
+        elif before is None:
+            moved.append(f"{name} is not in the start layout")
+        elif after[0] != master or before[0] != master:
+            moved.append(f"{name} is {after[0]}, listed {master}")
+        elif after != before:
+            moved.append(f"{name} stands at {' '.join(map(str, after[1:]))}, was {' '.join(map(str, before[1:]))}")
+    moved += [f"{name} is not listed" for name in sorted(set(eco_places) - set(masters))]
+    report.check(masters and not moved,
+                 f"listed spares keep their master and place from the start layout "
+                 f"({len(masters) - len(moved)} of {len(masters)}) {moved[:5]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
@@ -508,7 +657,14 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--eco-report", help="the ECO's report of used spares and touched nets")
+    parser.add_argument("--spares", help="the insertion list of the start layout")
+    parser.add_argument("--dont-touch", help="dont-touch instances and nets, as written from the database")
+    parser.add_argument("--base-def", help="the start layout of the ECO")
     arguments = parser.parse_args(sys.argv[1:])
+    eco_files = (arguments.eco_report, arguments.spares, arguments.dont_touch, arguments.base_def)
+    if any(eco_files) and not all(eco_files):
+        parser.error("an ECO check needs --eco-report, --spares, --dont-touch and --base-def")
 
     target = TARGETS[arguments.level]
     settings = read_config(arguments.config)
@@ -526,6 +682,19 @@ def main():
         print("0 passed, 1 failed")
         return 1
     report = Report()
+
+    # ECO INPUTS
+    eco = None
+    if arguments.eco_report:
+        try:
+            eco = read_eco_report(arguments.eco_report)
+            masters = read_spare_list(arguments.spares)
+            dont_touch = read_dont_touch(arguments.dont_touch)
+            base_places = read_def_spares(arguments.base_def)
+        except (OSError, ValueError) as error:
+            print(f"FAIL: the ECO inputs can be read ({error})")
+            print("0 passed, 1 failed")
+            return 1
 
     # OUTLINE AND UTILIZATION
     # Rows under macros are cut, so the core is the union of rows and macros.
@@ -613,7 +782,9 @@ def main():
     check_chains(block, report, target, settings.get("SCAN_SYNC_PATTERN", "*sync_q*"))
 
     # SPARE CELLS
-    check_spares(block, report, target, settings)
+    check_spares(block, report, target, settings, eco[0] if eco else None)
+    if eco:
+        check_eco(block, report, arguments.def_file, eco, dont_touch, masters, base_places)
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
