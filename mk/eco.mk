@@ -197,6 +197,7 @@ eco-picture: $(ECO_DIR)/final/6_final.gds
 	$(call top_picture,6_final,$(ECO_DIR)/susak_c2c_eco2_final.png,FLOW_VARIANT=$(ECO_VARIANT))
 
 -include mk/eco_checks.mk
+include mk/eco_bench.mk
 
 # The small case must count its one moved neighbour, and each damaged input
 # must fail with its own message: a DEF cut inside its nets, a net that the
