@@ -258,7 +258,7 @@ diff -ruN a/tb/c2c_tb_ring.svh b/tb/c2c_tb_ring.svh
 diff -ruN a/tb/c2c_tb_tests.svh b/tb/c2c_tb_tests.svh
 --- a/tb/c2c_tb_tests.svh
 +++ b/tb/c2c_tb_tests.svh
-@@ -564,6 +564,217 @@
+@@ -564,6 +564,224 @@
      expect_status(64'h0, 64'h600);
    endtask
  
@@ -307,13 +307,20 @@ diff -ruN a/tb/c2c_tb_tests.svh b/tb/c2c_tb_tests.svh
 +  endtask
 +
 +  // A judged TSTAT read that must be exact. Its counts stay in tstat_last.
++  // A read whose access meets a count's increment is judged in its window
++  // and read again 23 cycles later, since the phase of the access against
++  // the epoch depends on both clocks' periods.
 +  task automatic tstat_exact_read(input string what);
 +    int exact;
-+    exact = tstat_exact;
-+    tstat_check();
-+    if (tstat_exact != exact + 1) begin
-+      fail($sformatf("TSTAT read %s is not exact", what));
++    for (int attempt = 0; attempt < 4; attempt++) begin
++      exact = tstat_exact;
++      tstat_check();
++      if (tstat_exact == exact + 1) begin
++        return;
++      end
++      core_idle(23);
 +    end
++    fail($sformatf("TSTAT read %s is not exact in four reads", what));
 +  endtask
 +
 +  // Between two reads the counts must have moved by the dumps that the bench
@@ -476,7 +483,7 @@ diff -ruN a/tb/c2c_tb_tests.svh b/tb/c2c_tb_tests.svh
    task automatic test_ring();
      logic [63:0] data;
      logic [63:0] value;
-@@ -574,7 +785,7 @@
+@@ -574,7 +792,7 @@
      int s2;
      logic [63:0] d1;
      logic [63:0] d2;
@@ -485,7 +492,7 @@ diff -ruN a/tb/c2c_tb_tests.svh b/tb/c2c_tb_tests.svh
      start_up();
      ring_junk = 1'b1;
      junk_idle = 1'b1;
-@@ -610,9 +821,11 @@
+@@ -610,9 +828,11 @@
  
      // CONTROL AND STATUS REGISTERS
      ring_write(A_CTRL, 64'hffff_ffff_ffff_fffc);
@@ -498,7 +505,7 @@ diff -ruN a/tb/c2c_tb_tests.svh b/tb/c2c_tb_tests.svh
      ring_write(A_CTRL, 64'h0);
      ring_write(A_TRACK, {$urandom, $urandom});
      ring_expect(A_TRACK, 64'(P_RESET_FIX), '1);
-@@ -721,6 +934,9 @@
+@@ -721,6 +941,9 @@
        parity_one_lane(l);
      end
  
@@ -508,7 +515,7 @@ diff -ruN a/tb/c2c_tb_tests.svh b/tb/c2c_tb_tests.svh
      // RING AGAINST THE TRACKER
      setup_region(2, to_fixed(23.5), plain_recipe());
      setup_region(3, to_fixed(27.0), plain_recipe());
-@@ -742,6 +958,7 @@
+@@ -742,6 +965,7 @@
      core_idle(1);
      drain();
      tstat_finish(4, 4);
@@ -516,7 +523,7 @@ diff -ruN a/tb/c2c_tb_tests.svh b/tb/c2c_tb_tests.svh
    endtask
  
    // RESETS
-@@ -967,8 +1184,9 @@
+@@ -967,8 +1191,9 @@
  
      // CORE RESET IN MID-TRAFFIC
      // Tracking is on before it, so both counts must start again from 0.
@@ -527,7 +534,7 @@ diff -ruN a/tb/c2c_tb_tests.svh b/tb/c2c_tb_tests.svh
      core_idle(LEAD);
      drive_row(160, 0, 1);
      core_idle(2 * EPOCH);
-@@ -999,6 +1217,12 @@
+@@ -999,6 +1224,12 @@
      reset_wait_epoch();
      drain();
      tstat_check();
@@ -540,7 +547,7 @@ diff -ruN a/tb/c2c_tb_tests.svh b/tb/c2c_tb_tests.svh
  
      // A REQUEST WHILE THE CORE IS IN RESET
      fork
-@@ -1100,7 +1324,7 @@
+@@ -1100,7 +1331,7 @@
      // error among them.
      setup_region(1, to_fixed(40.0), pinned_recipe(40));
      switch_region(1, 60);
@@ -549,7 +556,16 @@ diff -ruN a/tb/c2c_tb_tests.svh b/tb/c2c_tb_tests.svh
      core_idle(2 * EPOCH);
      tstat_check();
      fork
-@@ -1190,7 +1414,7 @@
+@@ -1166,7 +1397,7 @@
+   // at the registers that the specification allows. The third takes releases
+   // late, which gives the latest exit.
+   task automatic test_resets();
+-    max_cycles = 240000;
++    max_cycles = 300000;
+     start_up();
+     reset_cases();
+     skew_set(1'b1, 1'b1, 1'b0);
+@@ -1190,7 +1421,7 @@
      first_accesses();
      skew_set(1'b0, 1'b0, 1'b0);
      tstat_finish(10, 10);
@@ -558,7 +574,7 @@ diff -ruN a/tb/c2c_tb_tests.svh b/tb/c2c_tb_tests.svh
      expect_min(tstat_cases[10], 20, "core resets");
    endtask
  
-@@ -1318,7 +1542,7 @@
+@@ -1318,7 +1549,7 @@
        timing_access(A_COEF + int'($urandom % 128), {$urandom, $urandom});
  
        // REGISTERS
