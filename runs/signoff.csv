@@ -69,3 +69,39 @@ susak_c2c_1100,setup_slack_ns,0.028672
 susak_c2c_1100,synth_cells,11357
 susak_c2c_1100,timed_endpoints,16498
 susak_c2c_1100,wire_length_um,150931
+susak_c2c_1100_eco2,bench_flat_drift_px,0
+susak_c2c_1100_eco2,bench_gpixels_per_s,8.801
+susak_c2c_1100_eco2,bench_latency_cycles,11
+susak_c2c_1100_eco2,bench_steady_from_ns,20186.2
+susak_c2c_1100_eco2,bench_steady_to_ns,29260.7
+susak_c2c_1100_eco2,cell_area_um2,2385.42
+susak_c2c_1100_eco2,core_area_um2,102338
+susak_c2c_1100_eco2,die_area_um2,105289
+susak_c2c_1100_eco2,excepted_endpoints,592
+susak_c2c_1100_eco2,exceptions,8
+susak_c2c_1100_eco2,hold_slack_ns,0.012854
+susak_c2c_1100_eco2,max_delays_ns,10.909
+susak_c2c_1100_eco2,period_ns,0.909
+susak_c2c_1100_eco2,power_mw,118.729
+susak_c2c_1100_eco2,setup_slack_ns,0.028672
+susak_c2c_1100_eco2,synth_cells,11329
+susak_c2c_1100_eco2,timed_endpoints,16500
+susak_c2c_1100_eco2,wire_length_um,151158
+susak_c2c_eco2,bench_flat_drift_px,0
+susak_c2c_eco2,bench_gpixels_per_s,8
+susak_c2c_eco2,bench_latency_cycles,11
+susak_c2c_eco2,bench_steady_from_ns,20280
+susak_c2c_eco2,bench_steady_to_ns,30263
+susak_c2c_eco2,cell_area_um2,2385.42
+susak_c2c_eco2,core_area_um2,102338
+susak_c2c_eco2,die_area_um2,105289
+susak_c2c_eco2,excepted_endpoints,592
+susak_c2c_eco2,exceptions,8
+susak_c2c_eco2,hold_slack_ns,0.012854
+susak_c2c_eco2,max_delays_ns,11
+susak_c2c_eco2,period_ns,1
+susak_c2c_eco2,power_mw,116.25
+susak_c2c_eco2,setup_slack_ns,0.119672
+susak_c2c_eco2,synth_cells,11329
+susak_c2c_eco2,timed_endpoints,16500
+susak_c2c_eco2,wire_length_um,151158
