@@ -185,10 +185,10 @@ eco-paths: $(ECO_PATHS)
 .PHONY: signoff-eco signoff-eco-1100 signoff-eco-1000
 signoff-eco: signoff-eco-1100 signoff-eco-1000
 
-signoff-eco-1100: eco check-eco-frozen eco-src vectors
+signoff-eco-1100: eco eco-synth check-eco-frozen eco-src vectors
 	$(SIGNOFF) run signoff/susak_c2c_1100_eco2.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
-signoff-eco-1000: eco check-eco-frozen eco-src vectors
+signoff-eco-1000: eco eco-synth check-eco-frozen eco-src vectors
 	$(SIGNOFF) run signoff/susak_c2c_eco2.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # PICTURE

@@ -27,7 +27,7 @@ signoff-levels: vectors
 signoff-checks: vectors
 	$(MAKE) --no-print-directory -k -o vectors own-checks reports eco-reports
 
-signoff: views clock-report-lane gds-top eco check-eco-frozen eco-src vectors
+signoff: views clock-report-lane gds-top eco eco-synth check-eco-frozen eco-src vectors
 	@status=0; $(MAKE) --no-print-directory -k -j 2 -o vectors signoff-levels signoff-checks || status=1; \
 	  $(MAKE) --no-print-directory power-report || status=1; \
 	  echo "signoff: every step ran"; exit $$status
