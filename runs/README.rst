@@ -338,3 +338,25 @@ rests on the SRAMs' typical-only timing, are estimates.
      - 0
      - 27,336 and 15,077
      - 2026-12-25-release-1.4.rst
+   * - ECO 2 stage on the rebuilt release 1.4 top, development build (frozen and equivalence pass in partial runs)
+     - ccfd68a
+     - susak_c2c_eco2
+     - metal-only ECO, routing, sign-off logic
+     - 1.1: top +28.7 (flow report equal to release 1.4's); through the patch +114.0
+     - 0
+     - top +12.8; through the patch +48.8
+     - 0
+     - 0
+     - 15,077, none added
+     - 2026-12-26-release-1.5.rst
+   * - recording runs of the release 1.5 sources, six levels (the first ECO level run failed its bench at 909 ps, fixed in 890b3be)
+     - 627ad2a to 890b3be
+     - six levels
+     - GDS, sign-off --record
+     - 1.1: top +28.7; 1.0: top +119.7
+     - 0
+     - lane +11.0, top +12.8
+     - 0
+     - 0
+     - 27,336 and 15,077
+     - 2026-12-26-release-1.5.rst
