@@ -37,8 +37,27 @@ and the ECO levels' targets depend on ``eco-synth``, and the release was
 run again from a clean clone. Every other figure of the first run equals
 the second's.
 
-Second release run, commit 77287f7, clean clone, empty build folder: under
-way at the time of this commit. Its sign-off lines are added when it ends.
+Second release run, commit 77287f7, clean clone, empty build folder, 14
+cores (the last lines of each level; the run was still signing off
+``susak_c2c_eco2`` at the time of this commit)::
+
+    PASS  mutants      2 of 2 items passed, 465 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS c2c_lane_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS c2c_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  mutants      2 of 2 items passed, 952 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS susak_c2c_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS susak_c2c: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  frozen       9 of 9 items passed, 64 s
+    PASS  mutants      2 of 2 items passed, 1197 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS susak_c2c_1100_eco2: 31 passed; not applicable: antenna, rebuilt, faults
 
 ECO 2 on the routed top
 -----------------------
