@@ -37,9 +37,9 @@ and the ECO levels' targets depend on ``eco-synth``, and the release was
 run again from a clean clone. Every other figure of the first run equals
 the second's.
 
-Second release run, commit 77287f7, clean clone, empty build folder, 14
-cores (the last lines of each level; the run was still signing off
-``susak_c2c_eco2`` at the time of this commit)::
+Second release run, commit 77287f7, clean clone, empty build folder,
+95 min 4 s on 14 cores, the own checks beside the sign-off runs (the last
+lines of each level)::
 
     PASS  mutants      2 of 2 items passed, 465 s
     PASS  goals        2 of 2 items passed, 0 s
@@ -58,6 +58,19 @@ cores (the last lines of each level; the run was still signing off
     PASS  goals        8 of 8 items passed, 0 s
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS susak_c2c_1100_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  frozen       9 of 9 items passed, 92 s
+    PASS  mutants      2 of 2 items passed, 1183 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS susak_c2c_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: every step ran
+
+All six levels are signed off at release in this one run. make printed no
+failed recipe, so every own check and report passed in it, those of the
+ECO'd top included, ``make check-base`` before the ECO stage among them.
+The ECO levels' tops catch 26 of 30 drawn mutants and 18 of 20 in control
+logic.
 
 ECO 2 on the routed top
 -----------------------
@@ -244,7 +257,11 @@ written and read back with each of bits 1 and 2). Every run holds the new
 rule in its ``TSTAT`` and pitch expectations.
 
 Sign-off's bench figure (``rtl_simulation_s``) for the twelve runs, in the
-release runs with the other levels' checks beside them: 43.7 s at ``susak_c2c_1100_eco2`` in the first release run, against the guidance of about 40 s.
+release runs with the other levels' checks beside them: 43.7 s at ``susak_c2c_1100_eco2`` in the first release run, and 52.9 s
+at ``susak_c2c_1100_eco2`` and 43.9 s at ``susak_c2c_eco2`` in the second,
+against the guidance of about 40 s. The load of the machine moves the
+figure: in the second run release 1.4's unchanged bench took 58.3 s at
+``susak_c2c`` and 42.6 s at ``susak_c2c_1100``, while CI ran beside it.
 The frozen bench of release 1.4's top took 35.3 s in the first release run.
 The patched bench adds the new cases to three runs, and at 909 ps the ring
 side takes more core cycles, so the 1.1 GHz level's time is the larger.

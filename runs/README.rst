@@ -360,3 +360,14 @@ rests on the SRAMs' typical-only timing, are estimates.
      - 0
      - 27,336 and 15,077
      - 2026-12-26-release-1.5.rst
+   * - release 1.5: clean clone, empty build, --release (all six levels SIGNOFF PASS, every own check passing); the run of d9eb962 before it failed the ECO levels for want of the patched synthesis
+     - 77287f7
+     - six levels
+     - GDS, metal-only ECO, sign-off, own checks
+     - 1.1: top +28.7, flat +15.9; 1.0: top +119.7, flat +106.9; through the patch +114.0
+     - 0
+     - lane +11.0, top +12.9, flat +11.5
+     - 0
+     - 0
+     - 27,336 and 15,077
+     - 2026-12-26-release-1.5.rst
