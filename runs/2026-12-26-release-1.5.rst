@@ -484,6 +484,9 @@ What failed or went unchecked
   access window that starts at ``E + 6`` may fall in either of two cycles
   under the interface, so that case accepts either outcome, and only the
   starts at ``E + 5`` and ``E + 7`` are judged exactly.
+* Sign-off's bench time at the 1.1 GHz ECO level is over its guidance of
+  about 40 s in both release runs (43.7 and 52.9 s), with other runs on the
+  machine. It was not measured on an idle machine.
 * No hold repair was needed, so the ECO's rule of repairing hold with spare
   ``BUFx2`` cells alone was not exercised. The lane's spares and the top's
   ring clock flops have never been used.
