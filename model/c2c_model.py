@@ -285,11 +285,18 @@ class Lane:
         self.dropped_beats = 0
         self.truncated_pairs = 0
         self.offset = None
+        self.perr = 0
         self.restart()
 
+    # A region load restarts the sums but not the parity flag.
     def restart(self):
         self.sums = [0, 0, 0]
         self.count = 0
+
+    def take_perr(self):
+        perr = self.perr
+        self.perr = 0
+        return perr
 
     def dump(self):
         sums = (self.sums[0], self.sums[1], self.sums[2], self.count)
@@ -381,6 +388,7 @@ class Lane:
             if next_ok:
                 assert m + pitch_int + taps // 2 < len(pixels)
                 nxt[bit] = next_reference(pixels, m, pitch_int, values.row)
+        self.perr |= perr
 
         # correlator
         if triggered and in_reach:
@@ -425,6 +433,8 @@ class C2CModel:
         self.table = {}
         self.track_enable = 0
         self.par_flip = 0
+        self.perr_use = 0
+        self.ctrl_next = None
         self.active = Active(P_RESET << FRACTION_BITS, unit_row(taps), 0, 0)
         self.tracked = self.active.pitch
         self.recipe = None
@@ -433,6 +443,8 @@ class C2CModel:
         self.blocked = []
         self.pending = {}
         self.dumps = {}
+        self.dump_perr = {}
+        self.barred = {}
         self.pulses = []
         self.switches = []
         self.steps = []
@@ -458,10 +470,22 @@ class C2CModel:
                 ((data >> (8 * i)) & 0xFF) - (256 if (data >> (8 * i)) & 0x80 else 0)
                 for i in range(taps))
         elif address == CTRL_ADDRESS:
-            self.track_enable = data & 1
-            self.par_flip = (data >> 1) & 1
+            self.ctrl_next = (offset + 1, data)
+
+            # Writes before the stream apply at once.
+            if self.offset is None:
+                self.apply_ctrl(offset + 1)
         else:
             raise ValueError("address %04x not modelled" % address)
+
+    # A CTRL write is modelled at its core access and takes effect in the next cycle.
+    def apply_ctrl(self, offset):
+        if self.ctrl_next is not None and self.ctrl_next[0] <= offset:
+            data = self.ctrl_next[1]
+            self.track_enable = data & 1
+            self.par_flip = (data >> 1) & 1
+            self.perr_use = (data >> 2) & 1
+            self.ctrl_next = None
 
     def select(self, offset, region):
         self.selected.append(offset)
@@ -485,6 +509,7 @@ class C2CModel:
     def step(self, offset, beats, select=None, ring=None):
         assert self.offset is None or offset == self.offset + 1
         self.offset = offset
+        self.apply_ctrl(offset)
         if ring is not None:
             self.ring_write(offset, *ring)
         if select is not None:
@@ -499,6 +524,7 @@ class C2CModel:
                 for index, value in enumerate(lane.dump()):
                     totals[index] += value
             self.dumps[ended] = (tuple(totals), self.active.pitch)
+            self.dump_perr[ended] = tuple(lane.take_perr() for lane in self.lanes)
             if offset in self.pending:
                 self.active = self.pending.pop(offset)
 
@@ -531,7 +557,8 @@ class C2CModel:
         if self.track_enable and is_boundary(start) and epoch_of(start) - 1 in self.dumps:
             measured = epoch_of(start) - 1
             (minus, centre, plus, count), pitch = self.dumps[measured]
-            if not self.stepping_blocked(start, offset) and self.recipe is not None:
+            blocked = self.stepping_blocked(start, offset) or self.barred.get(start, False)
+            if not blocked and self.recipe is not None:
                 new = newton_step(minus, centre, plus, count, pitch, self.recipe)
                 self.steps.append((measured, pitch, new, (minus, centre, plus, count)))
                 if new is not None:
@@ -548,6 +575,8 @@ class C2CModel:
     def count_stats(self, offset):
         start = offset - ACCEPT_CYCLE
         if is_boundary(start) and epoch_of(start) - 1 in self.dumps:
+            # A dump that any lane flagged is held off the tracker unless PERR_USE is set in E + 7.
+            self.barred[start] = any(self.dump_perr[epoch_of(start) - 1]) and not self.perr_use
             self.accept(start)
         start = offset - CANCEL_LAST - 1
         if start in self.accepted:
@@ -559,7 +588,7 @@ class C2CModel:
         judged = start + ACCEPT_CYCLE
         switched = any(start <= switch <= judged for switch in self.switches)
         waiting = self.waiting is not None and self.waiting_since < judged
-        accepted = bool(self.track_enable) and not switched and not waiting
+        accepted = bool(self.track_enable) and not switched and not waiting and not self.barred[start]
         unsure = self.ring_near(judged, judged)
         if accepted or unsure:
             self.stats.append((start + ACCEPT_SHOWN, ACCEPTS, unsure))

@@ -31,6 +31,7 @@ module ring_bridge
   output logic [REGION_W-1:0] ring_pitch_id,
   output logic                track_en,
   output logic                par_flip,
+  output logic                perr_use,
   output logic                sticky_clear,
   input  logic [REGION_W-1:0] active_id,
   input  logic                waiting,
@@ -174,7 +175,7 @@ module ring_bridge
   always_comb begin
     case (target)
       TARGET_CTRL: begin
-        register_value = {62'd0, par_flip, track_en};
+        register_value = {61'd0, perr_use, par_flip, track_en};
       end
       TARGET_STATUS: begin
         register_value = {53'd0, sticky_old_gen, sticky_perr, waiting, active_id};
@@ -301,9 +302,11 @@ module ring_bridge
     if (!rst_n) begin
       track_en <= 1'b0;
       par_flip <= 1'b0;
+      perr_use <= 1'b0;
     end else if (in_access && (target == TARGET_CTRL) && core_write) begin
       track_en <= core_wdata[0];
       par_flip <= core_wdata[1];
+      perr_use <= core_wdata[2];
     end
   end
 

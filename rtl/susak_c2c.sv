@@ -269,6 +269,7 @@ module susak_c2c
   logic                waiting;
   logic                track_en;
   logic                par_flip;
+  logic                perr_use;
   logic                sticky_clear;
   logic                sticky_perr;
   logic                sticky_old_gen;
@@ -364,6 +365,7 @@ module susak_c2c
     .sum_count      (sum_count),
     .sum_perr       (sum_perr),
     .track_en       (track_en),
+    .perr_use       (perr_use),
     .waiting        (waiting),
     .cancel         (cancel),
     .active_gen     (active_gen),
@@ -641,6 +643,7 @@ module susak_c2c
     .ring_pitch_id    (ring_pitch_id),
     .track_en         (track_en),
     .par_flip         (par_flip),
+    .perr_use         (perr_use),
     .sticky_clear     (sticky_clear),
     .active_id        (active_id),
     .waiting          (waiting),

@@ -13,6 +13,7 @@ module trk_sum
   input  logic [3:0][COUNT_W-1:0] sum_count,
   input  logic [3:0]              sum_perr,
   input  logic                    track_en,
+  input  logic                    perr_use,
   input  logic                    waiting,
   input  logic                    cancel,
   input  logic [GEN_W-1:0]        active_gen,
@@ -77,14 +78,17 @@ module trk_sum
 
   // ACCEPTANCE
   // The sums count only when both they and the pitch captured for their
-  // epoch belong to the active generation.
+  // epoch belong to the active generation. Unless perr_use is set, a dump
+  // that any lane flagged with a parity error is not accepted either.
   logic dump;
+  logic perr_ok;
   logic gen_ok;
   logic accept;
 
-  assign dump   = second_valid[0];
-  assign gen_ok = (second_gen[0] == active_gen) && (measured_gen == active_gen);
-  assign accept = dump && gen_ok && track_en && !waiting && !cancel;
+  assign dump    = second_valid[0];
+  assign perr_ok = perr_use || !(|second_perr);
+  assign gen_ok  = (second_gen[0] == active_gen) && (measured_gen == active_gen);
+  assign accept  = dump && perr_ok && gen_ok && track_en && !waiting && !cancel;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

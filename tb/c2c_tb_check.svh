@@ -126,6 +126,7 @@
   int epoch_pitch [4];
   int pred [4];                               // -1 no step, -2 not computed
   bit pred_clamped [4];                       // the predicted step was clamped to the recipe's range
+  int epoch_perr [4][LANES];                  // a result beat of the epoch had res_perr, three-valued
 
   initial begin
     for (int k = 0; k < 128; k++) begin
@@ -209,6 +210,9 @@
       epoch_pitch[i] = 0;
       pred[i] = -2;
       pred_clamped[i] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        epoch_perr[i][l] = 0;
+      end
     end
   end
 
@@ -355,6 +359,9 @@
     ctrl_par_flip = 0;
     for (int i = 0; i < 4; i++) begin
       pred[i] = -2;
+      for (int l = 0; l < LANES; l++) begin
+        epoch_perr[i][l] = 0;
+      end
     end
     tstat_flush();
     disturb();
@@ -594,9 +601,10 @@
       expect_pitch = -1;
       if (ctrl_trk_en == 0 && last_trk_on < c - 3 * EPOCH) begin
         expect_pitch = trk_pitch;
-      end else if (ctrl_trk_en == 1 && m >= 2 && last_disturb < e0 + (m - 2) * EPOCH - 2 && recipe_active_known && pred[m % 4] != -2) begin
+      end else if (ctrl_trk_en == 1 && m >= 2 && last_disturb < e0 + (m - 2) * EPOCH - 2 && recipe_active_known && pred[m % 4] != -2 &&
+                   perr_barred(e0 + (m - 1) * EPOCH) != 2) begin
         steps_checked++;
-        if (pred[m % 4] == -1) begin
+        if (pred[m % 4] == -1 || perr_barred(e0 + (m - 1) * EPOCH) == 1) begin
           expect_pitch = trk_pitch;
         end else begin
           expect_pitch = pred[m % 4];
@@ -681,6 +689,9 @@
       epoch_count[n % 4] = 0;
       epoch_pitch[n % 4] = set_pitch[v];
       pred[(n + 2) % 4] = -2;
+      for (int l = 0; l < LANES; l++) begin
+        epoch_perr[n % 4][l] = 0;
+      end
     end
     for (int l = 0; l < LANES; l++) begin
       process_lane(l, c, v, past_parity[h]);
@@ -896,6 +907,16 @@
     return $sformatf("lane %0d row %0d pair %0d (D %0d, P %0d, %s)", l, id, j, d, p, trig ? "triggered" : "drained");
   endfunction
 
+  // The dump of an epoch carries a parity error when one of its result beats does.
+  task automatic perr_note(input int l, input int c, input int value);
+    int n;
+    if (e0 < 0 || c - L_OUT < e0) begin
+      return;
+    end
+    n = (c - L_OUT - e0) / EPOCH;
+    epoch_perr[n % 4][l] = or3(epoch_perr[n % 4][l], value);
+  endtask
+
   // RESULT PORTS OF ONE LANE
   task automatic check_lane(input int l, input int c);
     int hd;
@@ -923,6 +944,9 @@
     int got_prev [2];
     int got_next [2];
     if (!outputs_judged) begin
+      if (!core_in_reset) begin
+        perr_note(l, c, 2);
+      end
       return;
     end
     hd = expect_head[l];
@@ -1011,6 +1035,9 @@
     if (res_perr[l] == 1'b1) begin
       perr_seen++;
     end
+
+    // Where the stored parity is not known, the beat itself tells what the lane dumps.
+    perr_note(l, c, perr_unknown ? int'(res_perr[l]) : int'(exp_perr));
     got_pix0 = int'(res_data[l][11:0]);
     got_pix1 = int'(res_data[l][23:12]);
     got_prev[0] = int'(res_data[l][35:24]);

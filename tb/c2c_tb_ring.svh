@@ -453,7 +453,12 @@
       if (ctrl_par_flip != int'(data[1])) begin
         ctrl_par_flip = 2;
       end
-      disturb();
+
+      // Only TRACK_EN stops the pitch check. The Newton step follows PERR_USE
+      // and the parity errors of each dump, which the bench knows by cycle.
+      if (ctrl_trk_en == 2) begin
+        disturb();
+      end
     end
   endtask
 
@@ -478,9 +483,11 @@
         coef_wr_done[addr - A_COEF] = cycle;
       end
       if (addr == A_CTRL) begin
+        if (ctrl_trk_en != int'(data[0])) begin
+          disturb();
+        end
         ctrl_trk_en = int'(data[0]);
         ctrl_par_flip = int'(data[1]);
-        disturb();
       end
     end else begin
       if (addr >= A_RECIPE && addr < A_RECIPE + 256) begin

@@ -564,6 +564,224 @@
     expect_status(64'h0, 64'h600);
   endtask
 
+  // PARITY ERRORS AGAINST THE TRACKER
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'($rtoi(now * 1000.0 + 0.5));
+  endfunction
+
+  // Writes CTRL so that the window of its access starts offset cycles after
+  // an epoch boundary, which it returns. The frame starts at the next falling
+  // ring_clk edge, and its window follows from the edges of both clocks as
+  // the access window process finds it: the station starts the request 7.5
+  // ring periods later, and the window starts two cycles after the first clk
+  // edge past that. Both clocks are periodic, so one clk edge is the
+  // reference for all later ones.
+  task automatic ctrl_write_at(input logic [63:0] value, input int offset, output int boundary);
+    longint half_ring;
+    longint half_clk;
+    longint edge_ps;
+    longint start;
+    int edge_cycle;
+    int access;
+    int guard;
+    half_ring = longint'($rtoi(ring_period_ns * 500.0 + 0.5));
+    half_clk = longint'($rtoi(period_ns * 500.0 + 0.5));
+    @(negedge clk);
+    edge_ps = now_ps() - half_clk;
+    edge_cycle = cycle;
+    guard = 0;
+    do begin
+      @(negedge ring_clk);
+      start = now_ps() + 17 * half_ring;
+      access = edge_cycle + int'((start - edge_ps) / (2 * half_clk)) + 3;
+      guard++;
+    end while (((access - e0) % EPOCH + EPOCH) % EPOCH != offset && guard < 400);
+    if (((access - e0) % EPOCH + EPOCH) % EPOCH != offset) begin
+      fail($sformatf("no ring_clk edge places a CTRL write at E + %0d", offset));
+    end
+    boundary = access - offset;
+    ring_write(A_CTRL, value);
+    if (request_access != access) begin
+      fail($sformatf("bench placed the CTRL write's access window at cycle %0d, not %0d (E + %0d)", request_access, access, offset));
+    end
+  endtask
+
+  // A judged TSTAT read that must be exact. Its counts stay in tstat_last.
+  // A read whose access meets a count's increment is judged in its window
+  // and read again 23 cycles later, since the phase of the access against
+  // the epoch depends on both clocks' periods.
+  task automatic tstat_exact_read(input string what);
+    int exact;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      exact = tstat_exact;
+      tstat_check();
+      if (tstat_exact == exact + 1) begin
+        return;
+      end
+      core_idle(23);
+    end
+    fail($sformatf("TSTAT read %s is not exact in four reads", what));
+  endtask
+
+  // Between two reads the counts must have moved by the dumps that the bench
+  // judged: every dump with TRACK_EN 1, less those with a parity error while
+  // PERR_USE was 0, and every step of those that count.
+  task automatic perr_counts(input string what, input int accepts, input int updates, input int from, input int spread);
+    int got_accepts;
+    int got_updates;
+    int want_accepts;
+    int want_updates;
+    tally_sum(from, request_access);
+    got_accepts = (tstat_last[KIND_ACCEPTS] - accepts) & 16'hffff;
+    got_updates = (tstat_last[KIND_UPDATES] - updates) & 16'hffff;
+    want_accepts = en_dumps - perr_dumps + perr_taken;
+    want_updates = clean_steps + perr_steps_taken;
+    if (got_accepts < want_accepts || got_accepts > want_accepts + spread) begin
+      fail($sformatf("%s: ACCEPTS rose by %0d, expected %0d (%0d dumps, %0d with a parity error, %0d of them with PERR_USE 1)",
+                     what, got_accepts, want_accepts, en_dumps, perr_dumps, perr_taken));
+    end
+    if (got_updates < want_updates || got_updates > want_updates + spread) begin
+      fail($sformatf("%s: UPDATES rose by %0d, expected %0d (%0d steps without a parity error, %0d with one and PERR_USE 1)",
+                     what, got_updates, want_updates, clean_steps, perr_steps_taken));
+    end
+    if (verbose) begin
+      $display("parity case %s: ACCEPTS +%0d, UPDATES +%0d, %0d dumps, %0d with an error, lanes %b", what, got_accepts,
+               got_updates, en_dumps, perr_dumps, perr_lanes[3:0]);
+    end
+  endtask
+
+  // A parity error in one lane (lane < LANES) or in all four, with tracking
+  // on in a region whose every dump with products gives a step.
+  task automatic perr_case(input int lane, input bit perr_use);
+    logic [63:0] ctrl;
+    int accepts;
+    int updates;
+    int from;
+    int mask;
+    string what;
+    what = $sformatf("parity error in %s, PERR_USE %0d", (lane < LANES) ? $sformatf("lane %0d", lane) : "all lanes", perr_use);
+    ctrl = perr_use ? 64'h5 : 64'h1;
+    ring_write(A_CTRL, ctrl);
+    core_idle(EPOCH);
+    tstat_exact_read({"before the ", what});
+    accepts = tstat_last[KIND_ACCEPTS];
+    updates = tstat_last[KIND_UPDATES];
+    from = request_access;
+    if (lane < LANES) begin
+      mask = 1 << lane;
+      fork
+        drive_row_solo(lane, 200, 700);
+        begin
+          core_wait(20);
+          ring_write(A_CTRL, ctrl | 64'h2);
+          ring_write(A_CTRL, ctrl);
+        end
+      join
+    end else begin
+      mask = (1 << LANES) - 1;
+      ring_write(A_CTRL, ctrl | 64'h2);
+      drive_row(120, 0, 1);
+      ring_write(A_CTRL, ctrl);
+    end
+    core_idle(1);
+    drain();
+    core_idle(2 * EPOCH);
+    tstat_exact_read({"after the ", what});
+    perr_counts(what, accepts, updates, from, 0);
+    if (perr_dumps == 0 || perr_steps == 0) begin
+      fail($sformatf("%s: %0d dumps with the error, %0d of them with a step", what, perr_dumps, perr_steps));
+    end
+    if (perr_lanes != mask) begin
+      fail($sformatf("%s: lanes %b reported it, expected %b", what, perr_lanes[3:0], mask[3:0]));
+    end
+    if (perr_unsure != 0 || perr_taken != (perr_use ? perr_dumps : 0)) begin
+      fail($sformatf("%s: %0d dumps unsure, %0d of %0d taken", what, perr_unsure, perr_taken, perr_dumps));
+    end
+    expect_status(64'h200, 64'h200);
+    ring_write(A_STATUS, 64'h0);
+  endtask
+
+  // With PAR_FLIP held, every dump carries an error in every lane, and
+  // PERR_USE is written with its window at E + offset. From E + 5 the write
+  // is done by E + 6, so the dump of E takes the new value. From E + 7 it
+  // keeps the old one. From E + 6 the synchronizer decides.
+  task automatic perr_use_write(input bit perr_use, input int offset);
+    int accepts;
+    int updates;
+    int from;
+    int boundary;
+    int slot;
+    int want;
+    string what;
+    what = $sformatf("PERR_USE written %0d with its access from E + %0d", perr_use, offset);
+    tstat_exact_read({"before ", what});
+    accepts = tstat_last[KIND_ACCEPTS];
+    updates = tstat_last[KIND_UPDATES];
+    from = request_access;
+    ctrl_write_at(perr_use ? 64'h7 : 64'h3, offset, boundary);
+    while (cycle <= boundary + UPDATE_SHOWN) begin
+      @(negedge clk);
+    end
+    slot = ((boundary - e0) / EPOCH) % 8;
+    want = (offset <= 5) ? int'(perr_use) : (offset >= 7) ? 1 - int'(perr_use) : 2;
+    if (dump_boundary[slot] != boundary || dump_errors[slot] != 1 || dump_accept[slot] != want) begin
+      fail($sformatf("%s: dump of %0d judged %0d with parity error %0d, expected %0d with an error", what, boundary,
+                     dump_accept[slot], dump_errors[slot], want));
+    end
+    if (offset == 6) begin
+      tstat_check();
+    end else begin
+      tstat_exact_read({"after ", what});
+    end
+    perr_counts(what, accepts, updates, from, (offset == 6) ? 1 : 0);
+    if (perr_dumps != en_dumps || perr_dumps < 2) begin
+      fail($sformatf("%s: %0d of %0d dumps had a parity error", what, perr_dumps, en_dumps));
+    end
+  endtask
+
+  task automatic perr_cases();
+    bit rows_done;
+    setup_region(6, to_fixed(40.0), pinned_recipe(40));
+    switch_region(6, 60);
+    core_idle(1);
+    drain();
+
+    // ONE LANE AND ALL LANES
+    for (int l = 0; l < LANES; l++) begin
+      perr_case(l, 1'b0);
+    end
+    perr_case(2, 1'b1);
+    perr_case(LANES, 1'b0);
+    perr_case(LANES, 1'b1);
+
+    // PERR_USE WRITTEN AGAINST THE DUMP
+    ring_write(A_CTRL, 64'h3);
+    rows_done = 1'b0;
+    fork
+      begin
+        while (!rows_done) begin
+          drive_row(200, 0, 1);
+        end
+      end
+      begin
+        core_wait(2 * EPOCH);
+        perr_use_write(1'b1, 5);
+        perr_use_write(1'b0, 7);
+        perr_use_write(1'b1, 7);
+        perr_use_write(1'b0, 5);
+        perr_use_write(1'b1, 6);
+        rows_done = 1'b1;
+      end
+    join
+    ring_write(A_CTRL, 64'h0);
+    core_idle(1);
+    drain();
+    ring_write(A_STATUS, 64'h0);
+    ring_expect(A_CTRL, 64'h0, '1);
+  endtask
+
   task automatic test_ring();
     logic [63:0] data;
     logic [63:0] value;
@@ -574,7 +792,7 @@
     int s2;
     logic [63:0] d1;
     logic [63:0] d2;
-    max_cycles = 54000;
+    max_cycles = 75000;
     start_up();
     ring_junk = 1'b1;
     junk_idle = 1'b1;
@@ -610,9 +828,11 @@
 
     // CONTROL AND STATUS REGISTERS
     ring_write(A_CTRL, 64'hffff_ffff_ffff_fffc);
-    ring_expect(A_CTRL, 64'h0, '1);
+    ring_expect(A_CTRL, 64'h4, '1);
     ring_write(A_CTRL, 64'h2);
     ring_expect(A_CTRL, 64'h2, '1);
+    ring_write(A_CTRL, 64'h6);
+    ring_expect(A_CTRL, 64'h6, '1);
     ring_write(A_CTRL, 64'h0);
     ring_write(A_TRACK, {$urandom, $urandom});
     ring_expect(A_TRACK, 64'(P_RESET_FIX), '1);
@@ -721,6 +941,9 @@
       parity_one_lane(l);
     end
 
+    // PARITY ERRORS WITH TRACKING ON
+    perr_cases();
+
     // RING AGAINST THE TRACKER
     setup_region(2, to_fixed(23.5), plain_recipe());
     setup_region(3, to_fixed(27.0), plain_recipe());
@@ -742,6 +965,7 @@
     core_idle(1);
     drain();
     tstat_finish(4, 4);
+    tstat_expect_cases(13'b1_1000_0000_0000);
   endtask
 
   // RESETS
@@ -967,8 +1191,9 @@
 
     // CORE RESET IN MID-TRAFFIC
     // Tracking is on before it, so both counts must start again from 0.
+    // PERR_USE is set too, and must be 0 again afterwards.
     updates_before = int'(tstat_total[KIND_UPDATES]);
-    ring_write(A_CTRL, 64'h1);
+    ring_write(A_CTRL, 64'h5);
     core_idle(LEAD);
     drive_row(160, 0, 1);
     core_idle(2 * EPOCH);
@@ -999,6 +1224,12 @@
     reset_wait_epoch();
     drain();
     tstat_check();
+    ring_expect(A_CTRL, 64'h0, '1);
+    switch_region(1, 60);
+    core_idle(1);
+    drain();
+    perr_case(LANES, 1'b0);
+    ring_write(A_CTRL, 64'h0);
 
     // A REQUEST WHILE THE CORE IS IN RESET
     fork
@@ -1100,7 +1331,7 @@
     // error among them.
     setup_region(1, to_fixed(40.0), pinned_recipe(40));
     switch_region(1, 60);
-    ring_write(A_CTRL, 64'h3);
+    ring_write(A_CTRL, 64'h7);
     core_idle(2 * EPOCH);
     tstat_check();
     fork
@@ -1166,7 +1397,7 @@
   // at the registers that the specification allows. The third takes releases
   // late, which gives the latest exit.
   task automatic test_resets();
-    max_cycles = 240000;
+    max_cycles = 300000;
     start_up();
     reset_cases();
     skew_set(1'b1, 1'b1, 1'b0);
@@ -1190,7 +1421,7 @@
     first_accesses();
     skew_set(1'b0, 1'b0, 1'b0);
     tstat_finish(10, 10);
-    tstat_expect_cases(11'b100_0000_0101);
+    tstat_expect_cases(13'b1_1100_0000_0101);
     expect_min(tstat_cases[10], 20, "core resets");
   endtask
 
@@ -1318,7 +1549,7 @@
       timing_access(A_COEF + int'($urandom % 128), {$urandom, $urandom});
 
       // REGISTERS
-      ctrl = (round % 2 == 0) ? 64'h2 : 64'h0;
+      ctrl = 64'(2 * (round % 4));
       ring_write(A_CTRL, ctrl);
       ring_idle($urandom % 4);
       ring_expect(A_CTRL, ctrl, '1);

@@ -43,10 +43,12 @@
   bit load_sure [SEL_N];
   int load_count = 0;
 
-  // TRACK_EN AS THE CORE SEES IT
+  // TRACK_EN AND PERR_USE AS THE CORE SEES THEM
   int en_before = 0;
   int en_after = 0;
   int en_from = -NEVER;                       // first cycle that surely has en_after
+  int use_before = 0;
+  int use_after = 0;
   int request_resets = 0;
   bit request_ctrl = 1'b0;
   bit request_ring_sel = 1'b0;
@@ -61,6 +63,9 @@
   int dump_boundary [8];
   int dump_accept [8];
   int dump_update [8];
+  int dump_base [8];                          // the verdict without the parity rule
+  int dump_errors [8];                        // a lane's parity error, three-valued
+  int dump_flags [8];                         // its tally flags
   int tstat_resets = 0;
   longint tstat_total [3];
 
@@ -82,8 +87,31 @@
   int tstat_windowed = 0;
   int tstat_unsure = 0;
   int tstat_compared = 0;
-  int tstat_cases [11];
-  string tstat_case_names [11];
+  int tstat_cases [13];
+  string tstat_case_names [13];
+  int tstat_last [3];                         // counts of the last judged read
+
+  // DUMPS WITH TRACK_EN 1, BY THE CYCLE FROM WHICH THEIR COUNT SHOWS
+  localparam int TALLY_N = 256;
+  localparam int TALLY_ERROR = 1;             // a lane's sure parity error
+  localparam int TALLY_TAKEN = 2;             // and PERR_USE 1 in E + 7
+  localparam int TALLY_UNSURE = 4;            // the error or the rule is unsure
+  localparam int TALLY_STEP = 8;              // gives a step if the parity rule lets it
+  int tally_cycle [TALLY_N];
+  int tally_kind [TALLY_N];
+  int tally_flags [TALLY_N];
+  int tally_lanes [TALLY_N];
+  int tally_next = 0;
+
+  // Sums over the dumps shown in (from, to]
+  int en_dumps = 0;
+  int perr_dumps = 0;
+  int perr_lanes = 0;
+  int perr_unsure = 0;
+  int perr_taken = 0;
+  int perr_steps = 0;
+  int perr_steps_taken = 0;
+  int clean_steps = 0;
 
   initial begin
     for (int i = 0; i < SEL_N; i++) begin
@@ -98,6 +126,9 @@
       dump_boundary[i] = -NEVER;
       dump_accept[i] = 0;
       dump_update[i] = 0;
+      dump_base[i] = 0;
+      dump_errors[i] = 0;
+      dump_flags[i] = 0;
     end
     for (int i = 0; i < 3; i++) begin
       base_count[i] = 0;
@@ -107,8 +138,16 @@
       file_tstat[i] = '1;
       file_tstat_seen[i] = 1'b0;
     end
-    for (int i = 0; i < 11; i++) begin
+    for (int i = 0; i < 13; i++) begin
       tstat_cases[i] = 0;
+    end
+    tstat_last[KIND_ACCEPTS] = 0;
+    tstat_last[KIND_UPDATES] = 0;
+    for (int i = 0; i < TALLY_N; i++) begin
+      tally_cycle[i] = -NEVER;
+      tally_kind[i] = 0;
+      tally_flags[i] = 0;
+      tally_lanes[i] = 0;
     end
     tstat_case_names[0] = "step taken";
     tstat_case_names[1] = "no step";
@@ -121,6 +160,8 @@
     tstat_case_names[8] = "select in E+18 to E+63";
     tstat_case_names[9] = "select waiting";
     tstat_case_names[10] = "core reset";
+    tstat_case_names[11] = "parity error, PERR_USE 0";
+    tstat_case_names[12] = "parity error, PERR_USE 1";
   end
 
   function automatic int next_random(input int range);
@@ -136,6 +177,8 @@
     en_before = 0;
     en_after = 0;
     en_from = -NEVER;
+    use_before = 0;
+    use_after = 0;
     ev_head = ev_tail;
     base_count[KIND_ACCEPTS] = 0;
     base_count[KIND_UPDATES] = 0;
@@ -264,6 +307,72 @@
     return en_before;
   endfunction
 
+  function automatic int perr_use_at(input int x);
+    if (x >= en_from) begin
+      return use_after;
+    end
+    if (x == en_from - 1 && use_before != use_after) begin
+      return 2;
+    end
+    return use_before;
+  endfunction
+
+  // Whether a lane reported a parity error in the epoch that ends at the boundary.
+  function automatic int dump_error(input int boundary);
+    int n;
+    int e;
+    n = (boundary - e0) / EPOCH - 1;
+    if (e0 < 0 || n < 0) begin
+      return 2;
+    end
+    e = 0;
+    for (int l = 0; l < LANES; l++) begin
+      e = or3(e, epoch_perr[n % 4][l]);
+    end
+    return e;
+  endfunction
+
+  // A dump with an error is held off the tracker while PERR_USE is 0 in E + 7.
+  function automatic int perr_barred(input int boundary);
+    return and3(dump_error(boundary), not3(perr_use_at(boundary + ACCEPT_CYCLE)));
+  endfunction
+
+  task automatic tally_add(input int c, input int kind, input int flags, input int lanes);
+    tally_cycle[tally_next] = c;
+    tally_kind[tally_next] = kind;
+    tally_flags[tally_next] = flags;
+    tally_lanes[tally_next] = lanes;
+    tally_next = (tally_next + 1) % TALLY_N;
+  endtask
+
+  task automatic tally_sum(input int from, input int to);
+    int f;
+    en_dumps = 0;
+    perr_dumps = 0;
+    perr_lanes = 0;
+    perr_unsure = 0;
+    perr_taken = 0;
+    perr_steps = 0;
+    perr_steps_taken = 0;
+    clean_steps = 0;
+    for (int i = 0; i < TALLY_N; i++) begin
+      if (tally_cycle[i] > from && tally_cycle[i] <= to) begin
+        f = tally_flags[i];
+        if (tally_kind[i] == KIND_ACCEPTS) begin
+          en_dumps++;
+          perr_lanes = perr_lanes | tally_lanes[i];
+          perr_dumps += (f & TALLY_ERROR) ? 1 : 0;
+          perr_taken += (f & TALLY_TAKEN) ? 1 : 0;
+          perr_unsure += (f & TALLY_UNSURE) ? 1 : 0;
+        end else if (f & TALLY_STEP) begin
+          clean_steps += (f & (TALLY_ERROR | TALLY_UNSURE)) ? 0 : 1;
+          perr_steps += (f & TALLY_ERROR) ? 1 : 0;
+          perr_steps_taken += (f & TALLY_TAKEN) ? 1 : 0;
+        end
+      end
+    end
+  endtask
+
   task automatic tstat_request_begin(input int kind, input int addr, input logic [63:0] data);
     request_kind = kind;
     request_addr = addr;
@@ -283,6 +392,8 @@
     if (addr == A_CTRL) begin
       en_before = en_after;
       en_after = int'(data[0]);
+      use_before = use_after;
+      use_after = int'(data[2]);
       en_from = request_access + 2;
       request_ctrl = 1'b1;
     end
@@ -298,6 +409,8 @@
     if (request_ctrl && status != ST_DONE && status != ST_DROP && tstat_resets == request_resets) begin
       en_before = 2;
       en_after = 2;
+      use_before = 2;
+      use_after = 2;
       en_from = request_access;
     end
     request_ctrl = 1'b0;
@@ -425,29 +538,53 @@
     int en;
     int w;
     int g;
+    int e;
+    int u;
+    int base;
     int a;
     int slot;
+    int n;
+    int lanes;
     en = track_en_at(boundary + ACCEPT_CYCLE);
     w = waiting_at(boundary + ACCEPT_CYCLE);
     g = old_generation(boundary);
-    a = and3(en, and3(not3(w), not3(g)));
+    e = dump_error(boundary);
+    u = perr_use_at(boundary + ACCEPT_CYCLE);
+    base = and3(en, and3(not3(w), not3(g)));
+    a = and3(base, not3(and3(e, not3(u))));
     slot = ((boundary - e0) / EPOCH) % 8;
     dump_boundary[slot] = boundary;
     dump_accept[slot] = a;
     dump_update[slot] = 0;
+    dump_base[slot] = base;
+    dump_errors[slot] = e;
     if (en == 0) begin
       tstat_cases[3]++;
     end else if (g == 1) begin
       tstat_cases[5]++;
     end else if (w == 1) begin
       tstat_cases[9]++;
+    end else if (base == 1 && e == 1 && u != 2) begin
+      tstat_cases[(u == 1) ? 12 : 11]++;
+    end
+    if (en == 1) begin
+      lanes = 0;
+      n = (boundary - e0) / EPOCH - 1;
+      for (int l = 0; l < LANES && n >= 0; l++) begin
+        if (epoch_perr[n % 4][l] == 1) begin
+          lanes = lanes | (1 << l);
+        end
+      end
+      dump_flags[slot] = ((e == 1) ? TALLY_ERROR : 0) | ((e == 1 && u == 1) ? TALLY_TAKEN : 0) |
+                         ((e == 2 || (e == 1 && u == 2)) ? TALLY_UNSURE : 0);
+      tally_add(c, KIND_ACCEPTS, dump_flags[slot], lanes);
     end
     if (a != 0) begin
       log_event(c, KIND_ACCEPTS, a);
     end
     if (verbose && (a != 0 || en != 0)) begin
-      $display("tstat: dump of %0d %s (TRACK_EN %0d, waiting %0d, old generation %0d)", boundary,
-               (a == 1) ? "accepted" : (a == 2) ? "may be accepted" : "discarded", en, w, g);
+      $display("tstat: dump of %0d %s (TRACK_EN %0d, waiting %0d, old generation %0d, parity error %0d, PERR_USE %0d)",
+               boundary, (a == 1) ? "accepted" : (a == 2) ? "may be accepted" : "discarded", en, w, g, e, u);
     end
     file_compare(c, KIND_ACCEPTS, a);
   endtask
@@ -469,7 +606,7 @@
       tstat_cases[8]++;
     end
 
-    if (dump_boundary[slot] != boundary || dump_accept[slot] == 0) begin
+    if (dump_boundary[slot] != boundary || dump_base[slot] == 0) begin
       file_compare(c, KIND_UPDATES, 0);
       return;
     end
@@ -487,6 +624,13 @@
       end
     end
     x = cancelled(boundary + CANCEL_FIRST, boundary + CANCEL_LAST);
+    if (and3(dump_base[slot], and3(s, not3(x))) == 1) begin
+      tally_add(c, KIND_UPDATES, dump_flags[slot] | TALLY_STEP, 0);
+    end
+    if (dump_accept[slot] == 0) begin
+      file_compare(c, KIND_UPDATES, 0);
+      return;
+    end
     u = and3(dump_accept[slot], and3(s, not3(x)));
     if (dump_accept[slot] == 1) begin
       if (x == 1) begin
@@ -649,6 +793,8 @@
     end
     judge_count(KIND_UPDATES, int'(data[15:0]), request_access, exact_u, window_u, unsure_u);
     judge_count(KIND_ACCEPTS, int'(data[31:16]), request_access, exact_a, window_a, unsure_a);
+    tstat_last[KIND_UPDATES] = int'(data[15:0]);
+    tstat_last[KIND_ACCEPTS] = int'(data[31:16]);
     if (exact_u && exact_a) begin
       tstat_exact++;
     end
@@ -746,8 +892,8 @@
   endtask
 
   // Every case that the mask names must have been met.
-  task automatic tstat_expect_cases(input bit [10:0] mask);
-    for (int i = 0; i < 11; i++) begin
+  task automatic tstat_expect_cases(input bit [12:0] mask);
+    for (int i = 0; i < 13; i++) begin
       if (mask[i]) begin
         expect_min(tstat_cases[i], 1, {"dumps of the case '", tstat_case_names[i], "'"});
       end
@@ -757,7 +903,7 @@
   task automatic tstat_report();
     string line;
     line = "";
-    for (int i = 0; i < 11; i++) begin
+    for (int i = 0; i < 13; i++) begin
       line = {line, $sformatf("%s%s %0d", (i == 0) ? "" : ", ", tstat_case_names[i], tstat_cases[i])};
     end
     $display("TSTAT: %0d reads (%0d judged, %0d exact, %0d with a rise in the window, %0d with an unsure rise), %0d dumps compared with the scenario, %0d accepts and %0d updates counted",
