@@ -78,6 +78,10 @@ module lane_coef
   // CLASSIFY THE LOAD
   // A load is judged against the generation of the beat presented with it,
   // which is the held one when that beat starts a row with a region load.
+  // In that cycle no update of the held generation can exist, since the
+  // tracker takes no step while a region load waits. A load that carries
+  // the held generation then is a region load sent before the row start
+  // showed, so it is ignored, and the tracker sends its select again.
   logic             commit;
   logic [GEN_W-1:0] gen_now;
   logic             update;
@@ -85,7 +89,7 @@ module lane_coef
 
   assign commit = beat_sol && held_valid;
   assign gen_now = commit ? held_gen : active_gen;
-  assign update = load_q && (gen_q == gen_now);
+  assign update = load_q && (gen_q == gen_now) && !commit;
   assign region = load_q && (gen_q == gen_now + 1'b1);
 
   // VALUE SET CLOCKS

@@ -21,6 +21,8 @@ module trk_active
   output logic [GEN_W-1:0]    measured_gen,
   output logic                switched,
   output logic [PITCH_W-1:0]  switch_pitch,
+  output logic [REGION_W-1:0] switch_id,
+  output logic                took_load,
   output logic                pending,
   output logic                late_valid,
   output logic [REGION_W-1:0] late_id,
@@ -78,6 +80,7 @@ module trk_active
   logic [RECIPE_W-1:0] held_recipe;
 
   logic                switch_now;
+  logic                is_stale;
   logic                is_update;
   logic                is_region;
   logic [PITCH_W-1:0]  cur_pitch;
@@ -89,14 +92,17 @@ module trk_active
 
   // A held region load is taken by a row start presented at least one
   // cycle after the load. A load is judged against the generation of the
-  // beats presented with it, which already includes such a row start.
+  // beats presented with it, which already includes such a row start. A
+  // load of the held generation in the cycle of that row start is a region
+  // load that the lanes ignore, as they do.
   assign switch_now = in_sol && held_valid;
 
   assign cur_pitch = switch_now ? held_pitch : act_pitch;
   assign cur_id    = switch_now ? held_id : active_id;
   assign cur_gen   = switch_now ? held_gen : active_gen;
 
-  assign is_update = in_load && (in_gen == cur_gen);
+  assign is_stale  = in_load && switch_now && (in_gen == held_gen);
+  assign is_update = in_load && (in_gen == cur_gen) && !switch_now;
   assign is_region = in_load && (in_gen == cur_gen + 1'b1);
 
   assign held_valid_next = is_region || (held_valid && !switch_now);
@@ -150,12 +156,14 @@ module trk_active
 
   assign switched     = switch_now;
   assign switch_pitch = held_pitch;
+  assign switch_id    = held_id;
+  assign took_load    = is_region;
   assign pending      = (in_load && in_region) || held_valid;
 
   // A region load presented in the very cycle of a row start that takes
-  // an older held load is an update to the lanes. Its select is started
+  // an older held load is ignored by the lanes. Its select is started
   // again, so it takes effect at the next row start.
-  assign late_valid = in_load && in_region && is_update;
+  assign late_valid = in_region && is_stale;
   assign late_id    = in_id;
 
   // STATUS OUTPUT
@@ -176,9 +184,9 @@ module trk_active
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n && checks_on && in_load) begin
-      assert (in_region ? (is_region || is_update) : is_update)
+      assert (in_region ? (is_region || is_stale) : is_update)
         else $error("broadcast load with an unexpected generation");
-      assert (!(switch_now && is_update && !in_region))
+      assert (!(is_stale && !in_region))
         else $error("update presented at a region switch");
     end
   end

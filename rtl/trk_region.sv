@@ -53,6 +53,8 @@ module trk_region
   // ACTIVE VALUES
   logic                switched;
   logic [PITCH_W-1:0]  switch_pitch;
+  logic [REGION_W-1:0] switch_id;
+  logic                took_load;
   logic                pending;
   logic                late_valid;
   logic [REGION_W-1:0] late_id;
@@ -77,6 +79,8 @@ module trk_region
     .measured_gen   (measured_gen),
     .switched       (switched),
     .switch_pitch   (switch_pitch),
+    .switch_id      (switch_id),
+    .took_load      (took_load),
     .pending        (pending),
     .late_valid     (late_valid),
     .late_id        (late_id),
@@ -136,16 +140,88 @@ module trk_region
     start_write_back <= select_valid;
   end
 
+  // SAVED PITCHES WRITTEN BY THE RING
+  // A select writes the tracked pitch back only over a saved pitch that the
+  // tracker has read since the ring last wrote it, so that no ring write is
+  // undone by a pitch held from before it. Each region load carries a flag,
+  // set when the ring writes its region's saved pitch after the load read
+  // it, from the read to the lanes' held set and on to the active values.
+  // The ring writes a saved pitch only in a cycle that the tracker leaves
+  // free, so the two never meet. A load leaves the stations at most two
+  // cycles after a newer select starts, which is before that select's load
+  // is sent, so one sent load is in flight at a time.
+  logic                pitch_read;
+  logic                clamp_newer;
+  logic                load_newer;
+  logic                sent_newer;
+  logic [REGION_W-1:0] sent_id;
+  logic                held_newer;
+  logic                saved_newer;
+
+  assign pitch_read = read_valid && !start_valid;
+
+  function automatic logic written(input logic [REGION_W-1:0] id);
+    return ring_pitch_write && (ring_pitch_id == id);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    clamp_newer <= written(recipe_id);
+    load_newer  <= clamp_newer || written(clamp_id);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_newer  <= 1'b0;
+      held_newer  <= 1'b0;
+      saved_newer <= 1'b0;
+    end else begin
+      if (load_valid) begin
+        sent_newer <= load_newer || written(load_id);
+      end else if (written(sent_id)) begin
+        sent_newer <= 1'b1;
+      end
+
+      if (took_load) begin
+        held_newer <= sent_newer || written(sent_id);
+      end else if (written(switch_id)) begin
+        held_newer <= 1'b1;
+      end
+
+      if (switched) begin
+        saved_newer <= held_newer || written(switch_id);
+      end else if (written(active_id)) begin
+        saved_newer <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid) begin
+      sent_id <= load_id;
+    end
+  end
+
+  // WRITE BACK
+  // In the cycle of a row start that takes a region load, the region and
+  // pitch written back are the ones loaded there.
+  logic                write_back;
+  logic [REGION_W-1:0] back_id;
+  logic [PITCH_W-1:0]  back_pitch;
+
+  assign write_back = start_valid && start_write_back && !(switched ? held_newer : saved_newer);
+  assign back_id    = switched ? switch_id : active_id;
+  assign back_pitch = switched ? switch_pitch : tracked_pitch;
+
   // MEMORY ACCESS
   // The write back comes before the pitch read, so a select of the active
   // region reads the pitch it just wrote.
   assign cancel      = start_valid;
   assign recipe_ce   = start_valid;
   assign recipe_addr = start_id;
-  assign pitch_ce    = (start_valid && start_write_back) || (read_valid && !start_valid);
+  assign pitch_ce    = write_back || pitch_read;
   assign pitch_we    = start_valid;
-  assign pitch_addr  = start_valid ? active_id : read_id;
-  assign pitch_wdata = {{(WORD_W - PITCH_W){1'b0}}, tracked_pitch};
+  assign pitch_addr  = start_valid ? back_id : read_id;
+  assign pitch_wdata = {{(WORD_W - PITCH_W){1'b0}}, back_pitch};
 
   // RECIPE LIMITS
   logic [PITCH_INT_W-1:0] lowest_raw;
