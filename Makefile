@@ -472,7 +472,6 @@ signoff-top-1000: gds-top vectors
 clean:
 	rm -rf $(BUILD)/c2c_lane $(BUILD)/susak_c2c
 
-include mk/eco.mk
 include mk/formal.mk
 include mk/gates_formal.mk
 include mk/survivors.mk

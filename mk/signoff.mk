@@ -5,16 +5,15 @@
 .PHONY: signoff signoff-levels signoff-checks own-checks reports
 
 own-checks: flat-timing flat-timing-1000 scan-lane scan-top xcheck bench-probes check-cells tstat-formal gates-formal survivors \
-  gate-edges gate-test-pins eq-release test-eq-release check-floorplan-top check-base test-check-base \
-  eco-own-checks test-check-floorplan-eco test-eco-bench
+  gate-edges gate-test-pins eq-release test-eq-release check-floorplan-top check-base test-check-base
 
 # Reports of the routed design, committed from the release run
 reports: clock-report hold-classes risk-paths budget-report test-clock-gates test-risk-gates test-hold-classes
 
 # The sign-off runs go one level at a time, the lanes first, since each top
-# takes its lanes' power and verdict from their runs. Release 1.4's tops come
-# before the ECO's levels, which judge the ECO made on them. The own checks
-# and reports read only built files, so they run beside them.
+# takes its lanes' power and verdict from their runs. The ECO 2 levels judge
+# the same routed top as the tops of their grade. The own checks and reports
+# read only built files, so they run beside them.
 SIGNOFF_ORDER := c2c_lane_1100 c2c_lane susak_c2c_1100 susak_c2c susak_c2c_1100_eco2 susak_c2c_eco2
 
 signoff-levels: vectors
@@ -23,11 +22,10 @@ signoff-levels: vectors
 	  $(SIGNOFF) run signoff/$$level.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; exit $$status
 
-# The ECO'd top, which is the hand-off, gets the same reports.
 signoff-checks: vectors
-	$(MAKE) --no-print-directory -k -o vectors own-checks reports eco-reports
+	$(MAKE) --no-print-directory -k -o vectors own-checks reports
 
-signoff: views clock-report-lane gds-top eco eco-synth check-eco-frozen eco-src vectors
+signoff: views clock-report-lane gds-top vectors
 	@status=0; $(MAKE) --no-print-directory -k -j 2 -o vectors signoff-levels signoff-checks || status=1; \
 	  $(MAKE) --no-print-directory power-report || status=1; \
 	  echo "signoff: every step ran"; exit $$status

@@ -1,13 +1,15 @@
-include = ["signoff/susak_c2c_eco2.limits.toml", "signoff/eco2_frozen.toml"]
-design = "designs/susak_c2c_eco2.json"
+include = "signoff/susak_c2c_eco2.limits.toml"
+design = "design.json"
+# ECO 2 is part of the RTL from release 1.6 on, so this level judges the
+# same routed top as susak_c2c.
 # The gate-level runs of tstat_wrap on the top's final netlist take about
 # five minutes each.
 patience = 10
 
 [files]
-synth = "build/eco2/synth/susak_c2c.v"
-def = "build/eco2/final/6_final.def"
-gds = "build/eco2/final/6_final.gds"
+synth = "build/susak_c2c/synth/susak_c2c.v"
+def = "build/susak_c2c/final/6_final.def"
+gds = "build/susak_c2c/final/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -103,23 +105,3 @@ scheme = "qualified"
 from = ["u_ring_bridge.core_status", "u_ring_bridge.core_data"]
 to = ["u_ring_bridge.resp_status", "u_ring_bridge.resp_data"]
 reason = "the response is complete one cycle before the acknowledge toggles, and the ring half takes it when the synchronized acknowledge changes"
-
-# ECO 2
-# Metal and vias only: no cell of release 1.4's routed top is added, removed,
-# moved or resized. The [frozen] table and the bound on the nets rerouted
-# come from signoff/eco2_frozen.toml.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
