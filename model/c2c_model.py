@@ -415,6 +415,7 @@ class Waiting:
     row: tuple
     recipe: Recipe
     offset: int
+    newer: bool = False   # the ring wrote the region's saved pitch after this read
 
 
 @dataclass
@@ -437,6 +438,7 @@ class C2CModel:
         self.ctrl_next = None
         self.active = Active(P_RESET << FRACTION_BITS, unit_row(taps), 0, 0)
         self.tracked = self.active.pitch
+        self.saved_newer = False   # the ring wrote the active saved pitch after its read
         self.recipe = None
         self.waiting = None
         self.waiting_since = None
@@ -462,6 +464,10 @@ class C2CModel:
             region = address - PITCH_BASE
             self.pitches[region] = data & PITCH_MASK
             if region == self.active.region:
+                self.saved_newer = True
+            if self.waiting is not None and self.waiting.region == region:
+                self.waiting.newer = True
+            if region == self.active.region and self.waiting is None:
                 self.ring_loads.append(offset)
                 self.load_region(offset, region)
         elif COEF_BASE <= address < COEF_BASE + PHASES:
@@ -487,9 +493,11 @@ class C2CModel:
             self.perr_use = (data >> 2) & 1
             self.ctrl_next = None
 
+    # No write back over a saved pitch that the ring wrote after the tracker read it.
     def select(self, offset, region):
         self.selected.append(offset)
-        self.pitches[self.active.region] = self.tracked & PITCH_MASK
+        if not self.saved_newer:
+            self.pitches[self.active.region] = self.tracked & PITCH_MASK
         self.load_region(offset, region)
 
     def load_region(self, offset, region):
@@ -536,6 +544,7 @@ class C2CModel:
             self.active = Active(waiting.pitch, waiting.row,
                                  (self.active.generation + 1) % 4, waiting.region)
             self.tracked = waiting.pitch
+            self.saved_newer = waiting.newer
             self.recipe = waiting.recipe
             self.blocked.append((self.waiting_since, offset))
             self.waiting = None
