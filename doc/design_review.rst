@@ -394,7 +394,7 @@ listed after the table.
      - The interface states 0 from the cycle after the reset reaches them.
      - ``make eco-formal`` (0 after every edge in reset)
    * - T7
-     - A region load that the lanes take as an update at a row start is not
+     - A region load that meets the row start taking a held load is not
        counted, while the specification said the copy station sees every
        update that the lanes see.
      - note

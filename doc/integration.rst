@@ -246,9 +246,10 @@ Resets
 
 Both resets are asynchronous and active low, and may be asserted and
 released at any time. ``rst_n`` must stay low for at least 60 ns and
-``ring_rst_n`` for at least four ``ring_clk`` cycles. After ``rst_n`` rises,
-pixel beats are taken from the fourth core cycle and ring requests are served
-from the fourth ring cycle. After ``ring_rst_n`` rises, a frame is taken from
+``ring_rst_n`` for at least four ``ring_clk`` cycles. A reset acts only at
+clock edges, so both clocks must run while it is held for its minimum length.
+After ``rst_n`` rises, pixel beats are taken from the fourth core cycle and
+ring requests are served from the fourth ring cycle. After ``ring_rst_n`` rises, a frame is taken from
 the fourth ring cycle, when an idle cycle precedes it. The specification's
 Resets section gives the cycles in between, which allow for a synchronizer
 that resolves one cycle late or early.
@@ -257,7 +258,8 @@ The register ring
 -----------------
 
 The block is one station of a daisy-chained ring on ``ring_clk``. It takes
-requests whose hop count is 0 and forwards all other words two cycles later.
+requests whose hop count is 0, drops frames of the reserved kind and forwards
+all other words two cycles later.
 The chip's ring master keeps one request outstanding on the whole ring. The
 interface document gives the frames, the address map and what happens where
 requests meet. After reset the recipes and the coefficient table hold no

@@ -49,7 +49,7 @@ these rules:
 * The next row's first pair is not issued before the old row's drain has
   ended. For rows of at least ``B`` beats this means at least
   ``B_old - B_new`` idle cycles between a ``pix_eol`` beat and the next
-  ``pix_sol`` beat, where ``B = ceil((D + 4) / 2)`` for the row delays ``D``
+  ``pix_sol`` beat, where ``B = ceil((D + 5) / 2)`` for the row delays ``D``
   of the two rows. Rows of equal delay can be back to back.
 * ``pix_rgn_valid`` comes at least 16 cycles before the ``pix_sol`` at which
   the new region should take effect.
@@ -105,7 +105,9 @@ Port                    Dir    Width           Meaning
 ``bc_epoch`` presented in cycle ``t`` makes the shadow values active for beats
 presented from cycle ``t + 1`` on. ``bc_load`` and ``bc_epoch`` never come in
 the same cycle. A held region load is used by the ``pix_sol`` beat if the load
-was presented at least one cycle before it.
+was presented at least one cycle before it. A load presented in the cycle of
+that ``pix_sol`` beat is judged against the held generation, and one that
+carries the held generation is ignored.
 
 Register ring
 -------------
@@ -115,8 +117,9 @@ Frames
 
 A frame is a run of 16-bit words with ``ring_in_valid`` high in every cycle
 of it. Frames are separated by at least one idle cycle. The station forwards
-every word two ``ring_clk`` cycles after it arrived, except a request
-addressed to this station, which it takes.
+every word two ``ring_clk`` cycles after it arrived, except in a request
+addressed to this station, which it takes (or drops if its length is wrong),
+and in a frame of reserved kind, which it drops.
 
 Header word:
 
@@ -124,10 +127,13 @@ Header word:
 Bits     Field
 =======  =================================================================
 [15:12]  hop count. A request with hop count 0 is for this station. Any other
-         request is forwarded with its hop count less one.
+         request is forwarded with its hop count less one. The station sends
+         its own responses with hop count 0.
 [11:10]  kind: 0 read request, 1 write request, 2 response, 3 reserved
 [9:8]    status, in a response: 0 done, 1 address error, 2 reset error,
-         3 a frame was dropped since the last response
+         3 a frame was dropped since the last response. A response's own
+         error (1 or 2) comes before a pending drop report, which status 3
+         then gives on the next response.
 [7:0]    0
 =======  =================================================================
 
@@ -140,11 +146,12 @@ response to a read        data[15:0], data[31:16], data[47:32], data[63:48]
 response to a write       none
 ========================  ==========================================================
 
-Responses are forwarded unchanged. A frame of reserved kind, or a request
-whose length is wrong, is dropped and reported by status 3 on the next
-response. The ring master keeps one request outstanding on the whole ring and
-waits for its response. A request that reaches the station while it still
-works on one is dropped and reported the same way.
+Responses are forwarded unchanged. A frame of reserved kind, whatever its hop
+count, or a request with hop count 0 whose length is wrong, is dropped and
+reported by status 3 on the next response. The ring master keeps one request
+outstanding on the whole ring and waits for its response. A request that
+reaches the station while it still works on one is dropped and reported the
+same way.
 
 The response leaves the station when the core access has finished. A read
 response holds the value read. A write response comes after the write.
@@ -180,18 +187,22 @@ write's does not, and its response then comes one ring cycle later.
 Address map
 ~~~~~~~~~~~
 
-===================  ======  =====================================================
+===================  ======  ================================================================
 Address              Access  Content
-===================  ======  =====================================================
+===================  ======  ================================================================
 0x0000 to 0x00FF     R/W     recipe of region r (64 bits)
-0x0100 to 0x01FF     R/W     saved pitch of region r, [27:0], upper bits read 0
+0x0100 to 0x01FF     R/W     saved pitch of region r, [27:0], upper bits read 0 once written
 0x0200 to 0x027F     R/W     coefficient row k (64 bits, tap i in [8i+7:8i])
 0x0300               R/W     ``CTRL``
 0x0301               R/W     ``STATUS``, a write clears the sticky bits
 0x0302               R       ``TRACK``
 0x0303               R       ``TSTAT``, tracker statistics (from ECO 1)
 other                        address error
-===================  ======  =====================================================
+===================  ======  ================================================================
+
+Recipe words and coefficient rows are stored and read back whole, bits
+[63:42] and [63:48] included. A saved pitch reads the memory's undefined word
+until it is first written, by the ring or by a select's write-back.
 
 Recipe word:
 
@@ -203,7 +214,7 @@ Bits     Field
 [26:24]  gain shift ``g``
 [31:27]  curvature shift ``c``
 [41:32]  count threshold
-[63:42]  0
+[63:42]  stored, not used by the tracker
 =======  ==========================================================
 
 Control and status:
@@ -212,7 +223,9 @@ Control and status:
 Register  Bits     Field
 ========  =======  ==============================================================
 CTRL      [0]      ``TRACK_EN``: Newton steps allowed, reset 0
-CTRL      [1]      ``PAR_FLIP``: every lane stores pixel ``4w``'s parity inverted, reset 0
+CTRL      [1]      ``PAR_FLIP``: every lane stores pixel ``4w``'s parity inverted, reset 0.
+                   It applies to the beats presented from the third core cycle after
+                   the write's access (placed as in Tracker statistics, Read window).
 CTRL      [2]      ``PERR_USE``: dumps with a lane's parity error are accepted as others, reset 0 (release 1.5)
 STATUS    [7:0]    active region
 STATUS    [8]      a region select is waiting for its row start
@@ -224,7 +237,7 @@ TSTAT     [15:0]   ``UPDATES``: Newton updates broadcast to the lanes, modulo 2^
 TSTAT     [31:16]  ``ACCEPTS``: epoch dumps accepted for a Newton step, modulo 2^16
 ========  =======  ==============================================================
 
-Unused bits read 0. Writes to read-only fields are ignored. A write to
+Unused register bits read 0. Writes to read-only fields are ignored. A write to
 ``TRACK`` or ``TSTAT`` changes nothing and is answered with status done.
 
 Tracker statistics
@@ -339,16 +352,18 @@ ring and tracker on the recipe memory                  tracker first, ring acces
 ring and tracker on the pitch memory                   tracker first, the same
 ring and tracker on the coefficient memory             tracker first. An update in the same cycle reads the old row, and the ring write is done in the next free cycle
 ring write to row ``k`` while an update reads it       as above: the update uses the old row, the next read of the row the new one
-ring write to the active region's saved pitch          stored, and loaded into the tracker and lanes at the next row start as a select of the active region without write back
-ring write to a selected region not yet active         stored. The select already read its pitch and is not changed
-ring write to the active pitch while a select waits    stored only, the waiting select is not changed
+ring write to the active region's saved pitch          stored, and loaded into the tracker and lanes at the next row start as a select of the active region without write back. No select before that row start writes back over it
+ring write to a selected region not yet active         stored. A select that has already read the pitch is not changed, and once the region is active the tracker does not write its pitch back over the written value
+ring write to the active pitch while a select waits    stored only. The waiting select is not changed, and no later select writes back over the written value
 region select while another waits for its row start    the later select replaces the earlier one
+region select with the ``pix_sol`` taking a held load  the region and pitch written back are the ones loaded at that row start
+region load with the ``pix_sol`` taking a held one     a load that reaches the lanes in that cycle is ignored, so the row that starts there runs on the held region's values. The tracker sends its select again, and it takes effect at the following row start
 region select during a Newton step                     the step in flight is cancelled, and no step is taken until the row start
 dump with an older generation                          discarded, ``STATUS[10]`` set
 ring read of ``TSTAT``                                  the counts of the access cycle, one of two consecutive cycles (Tracker statistics)
 ring request while ``rst_n`` is low                    reset error response
 ``rst_n`` while a ring request is open                 reset error response, or the request's result if its access was already done
-``ring_rst_n`` while a ring request is open            no response, the core abandons the request
+``ring_rst_n`` while a ring request is open            no response, the core abandons the request. A write whose core access was done before the ring reset reached the core half stays done, so a write cut by the reset may or may not have been made
 frame during ``ring_rst_n``, or cut by its end          dropped whole, never half taken, and so is a frame that starts in the ring cycle in which ``ring_rst_n`` rises or the next. One that starts two or three ring cycles after it may be dropped (Resets in the specification)
 parity error                                           ``resK_perr`` on the beat, ``sum_perr`` on the epoch's dump, ``STATUS[9]``. While ``PERR_USE`` is 0 the dump is not accepted for a Newton step (release 1.4 accepted it)
 =====================================================  ==================================================

@@ -104,9 +104,9 @@ follow each other with no gap. If a source leaves a shorter gap, the pairs of
 the old row that are still undrained when the new row's first pair is issued
 are dropped. The bench never does this.
 
-Worked at ``D = 2048``: ``B = 1026``, so a row needs at least 1,026 beats
-before any pair is triggered, and the drain after the last beat takes 1,026
-cycles. At ``D = 16``, ``B = 10``.
+Worked at ``D = 2048``: ``B = 1027``, so a row needs at least 1,027 beats
+before any pair is triggered, and the drain after the last beat takes 1,027
+cycles. At ``D = 16``, ``B = 11``.
 
 Active values
 ~~~~~~~~~~~~~
@@ -306,12 +306,22 @@ equals the active generation is an update, and its values become active for
 beats presented from the cycle after the next ``bc_epoch``. A load whose
 ``bc_gen`` is the active generation plus one (modulo 4) is a region load. It
 is held until the next ``pix_sol`` beat, and that beat and the rest of its row
-use it, with the new generation. It replaces the shadow too, so an update of
-the old generation waiting there never returns. A later region load replaces
-a held one. A load with any other generation is ignored, since it was sent
-before a region load took effect. A load presented in the cycle of the
-``pix_sol`` beat that takes a held region load is judged against the new
-generation.
+use it, with the new generation. A later region load replaces a held one. A
+load with any other generation is ignored, since it was sent before a region
+load took effect.
+
+An update of the active generation that waits in the shadow while a region
+load is held becomes active at an epoch that comes before the row start, as
+any update does. The region load replaces the shadow at that row start, so an
+update of the old generation never becomes active after it.
+
+A load presented in the cycle of the ``pix_sol`` beat that takes a held region
+load is judged against the held generation. No update of that generation can
+exist yet, because the tracker takes no Newton step while a region load
+waits, so a load that carries it is a region load sent before that row start
+showed. The lanes ignore it, and the row that starts there runs on the held
+region's values for its whole length. The tracker sends that select again
+(Regions).
 
 The shadow, held and active value sets each have a clock gate on the free
 branch, enabled by the set's own load: the reset, an update or a commit for
@@ -407,8 +417,8 @@ step towards the peak.
 
 Quotient. When ``S0`` is the largest, ``|N| <= D``, so ``|q| <= 1/2``. Both are
 normalized by one shift ``s``, the number of leading zeros of ``D`` in 36 bits.
-The top 12 bits of the shifted values are ``N'`` and ``D'``, with
-``2048 <= D' <= 4095``. The magnitude is
+``N'`` and ``D'`` are the top 12 bits of ``|N|`` and ``D`` shifted by ``s``,
+with ``2048 <= D' <= 4095``. The magnitude is
 ``qm = min(511, floor(|N'| * 512 / D'))`` in units of ``2^-10`` pixel, found by a
 radix-4 restoring division over five steps, and ``q`` takes the sign of ``N``.
 In 12.16 the target is ``T = (C << 16) + (q << 6)``.
@@ -455,6 +465,9 @@ values. ``res_trk_valid`` is presented at ``E + K_TRK`` of every epoch, and
 with ``res_trk_pitch`` the 12.16 pitch and ``res_trk_region`` the region that
 are active from then on. When both fall in one cycle a single pulse is given.
 A bench can therefore tell the active values of every beat from this output.
+The first epoch boundary after the core reset is core cycle 69 after ``rst_n``
+rises (68 or 70 with a synchronizer early or late), and its ``res_trk_valid``
+pulse comes two cycles later.
 
 Regions
 ~~~~~~~
@@ -476,24 +489,32 @@ select reaches the lanes' ports 9 cycles after it is presented, so a row start
 10 or more cycles later takes it. Only the 16-cycle lead is promised.
 
 A region load that reaches the lanes in the very cycle of the row start at
-which they take an earlier held load is judged by them as an update of the new
-generation. The tracker detects this case and sends the later select again,
-so it takes effect at the following row start.
+which they take an earlier held load is ignored by them (Broadcast capture and
+the clock gate). The tracker detects this case and sends that select again,
+without a write back, so it takes effect at the following row start and the
+tracker takes no step until then.
 
 A ring write to the active region's saved pitch is handled as a select of the
 active region without the write back, so the written value is loaded at the
 next row start and all sums measured before it are discarded. While a select
-of another region waits, such a write is only stored.
+waits, such a write is only stored.
 
 A select cancels every update that has not entered the first broadcast
 station by the end of the cycle after the one in which the select is
 presented. For the dump of epoch boundary ``E`` that is a select presented by
 ``E + 17``. One presented in ``E + 18`` or later finds the update in the
-broadcast stations, which nothing cancels. An update already broadcast stays in the
-lanes' shadow until an epoch makes it active, or until the region load
-replaces it at the row start. The tracked pitch that is written back is the
-last update broadcast, or the pitch loaded at the last row start if no update
-came since.
+broadcast stations, which nothing cancels, and the lanes treat it as
+Broadcast capture and the clock gate describes. The tracked pitch that is
+written back is the last update broadcast, or the pitch loaded at the last
+row start if no update came since. A select presented in the cycle of the
+``pix_sol`` beat that takes a held region load writes back the region and
+pitch loaded at that row start.
+
+A select presented on ``pix_rgn_valid`` writes back only if the ring has not
+written the active region's saved pitch since the tracker read the pitch that
+the active values came from. Otherwise the entry keeps the ring's value, and a select of the active
+region resumes from it. No ring write is therefore undone by a pitch that
+the tracker held from before it.
 
 The generation is two bits and changes only at a row start. A dump that
 carries an older generation can only be in flight for about 30 cycles, so a
@@ -509,7 +530,9 @@ Reset state
 After reset the lanes' active pitch is 64.0, the coefficient row is a unit
 tap at ``i = TAPS/2 - 1``, the generation is 0 and no region load is held.
 The tracker has region 0, tracked pitch 64.0, ``TRACK_EN`` low and no select
-waiting. Memory contents are not cleared, so the recipe, pitch and coefficient
+waiting. Until the first region select takes effect, the tracker steps with a
+recipe of range 16 to 2048, gain shift, curvature shift and threshold 0.
+Memory contents are not cleared, so the recipe, pitch and coefficient
 memories must be written over the ring before a region is selected.
 
 Register ring and bridge
@@ -551,8 +574,8 @@ the broadcast gains logic in front of its register:
   ``trk_coef`` presents a load (``copy_load``) whose region bit
   (``copy_region``) is 0. The copy station is loaded in the same cycles as the
   four lane stations, so it sees every Newton update that the lanes see, and
-  no region load. That holds for a region load that the lanes take as an
-  update at a row start, too, since its region bit is 1.
+  no region load. That holds for a region load that the lanes ignore at a
+  row start, too, since its region bit is 1.
 
 The bridge decodes 0x0303 and returns ``{32'd0, ACCEPTS, UPDATES}`` from the
 same read path as ``CTRL``, ``STATUS`` and ``TRACK``.

@@ -103,7 +103,7 @@ module trk_region
   // SELECT
   // A ring write to the active region's saved pitch acts as a select of
   // that region without the write back, and so does a region load that
-  // the lanes took as an update. A port select in the same cycle wins,
+  // the lanes ignored at a row start. A port select in the same cycle wins,
   // and while another select waits the write is only stored.
   logic                start_valid;
   logic [REGION_W-1:0] start_id;
