@@ -976,8 +976,7 @@ ECO 2 and release 1.5
 
 ECO 2 adds ``PERR_USE`` (``CTRL[2]``) on release 1.4's routed top, in metal and
 vias only, so that a dump with a lane's parity error no longer steps the
-tracker (specification, Sums and Newton step and Metal-only change of
-release 1.5). The plan was read against the requirements, the bench, the
+tracker (specification, Sums and Newton step). The plan was read against the requirements, the bench, the
 sign-off checks and release 1.4's record before the patch was written, and
 the five cases below (F1 to F5) were worked through it.
 

@@ -5,20 +5,20 @@ These notes are for the chip engineer who places the four copies of
 ``susak_c2c``, one per sensor quadrant. Each copy takes four pixel lanes from
 its deserializer, sends four result lanes to its receiver, and is loaded and
 read over the register ring. The block comes in two speed grades, 1.0 GHz and
-1.1 GHz, from one layout. The figures below come from the release 1.3 run
-(``runs/2026-12-25-release-1.3.rst``), unless a line names another run.
-What release 1.3 changes for the chip is listed under Release 1.3 below.
-Release 1.3.1 changes no view (Release 1.3.1 below).
-What releases 1.4 and 1.5 change is listed under their own headings.
-Release 1.5 is the hand-off, and its top is release 1.4's with a metal-only
-change.
+1.1 GHz, from one layout. Release 1.6 is the hand-off. Its lane and top
+are synthesized and laid out anew from the RTL (Release 1.6 below). The
+figures below come from the release 1.3 run
+(``runs/2026-12-25-release-1.3.rst``), unless a line names another run, and
+have not yet been measured again on release 1.6's layouts.
+What each release changes for the chip is listed under its own heading
+below. Release 1.3.1 changes no view.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the lane and of the top from their routed
 databases, into ``build/c2c_lane/views`` and ``build/susak_c2c/views``. The
-chip needs only the top's, which replace release 1.2's.
+chip needs only the top's, which replace release 1.5's.
 
 ==============================  ==========================================================
 File                            Content
@@ -274,18 +274,51 @@ The block has 19 chains: four in each lane (``scan_in[4K..4K+3]``), two on
 100 MHz on both clocks, with ``scan_en`` high. ``scan_en`` must change only
 while both clocks are stopped. It holds the lanes' clock gates open. The
 scan flops have only an inverted output, so a chain with an odd number of
-flops inverts. From release 1.4 each lane's chains hold 1,213 flops, the
-54 spare flops among them, and the top's core chains 1,727 and 1,722 with
+flops inverts. Each lane's chains hold 1,213 flops, the 54 spare flops
+among them. The top's core chains 16 and 17 hold 1,730 and 1,733 flops with
 46 spare flops, and the ring chain 213 with the four spare flops on
-``ring_clk`` (release 1.3.1: 1,199 or 1,200 in a lane, 1,717 and 1,686,
-and 209).
+``ring_clk``.
+
+Release 1.6
+-----------
+
+Release 1.6 has release 1.5's function with the region selects repaired, and
+``PERR_USE`` is now part of the RTL. The lane and the top are synthesized
+and laid out again, with their spare cells inserted as in release 1.4. For
+the chip:
+
+* The Liberty, netlist, SPEF and GDS of both levels change. Whether the LEF
+  files of the lane and the top equal release 1.5's is not yet confirmed.
+  ``make views`` holds the top's abstract to release 1.0's outline, pins and
+  M9 straps (Outline and pins).
+* The top's core chains 16 and 17 hold 1,730 and 1,733 flops (release 1.5:
+  1,727 and 1,722), so chain 16 no longer inverts and chain 17 now does. The
+  ring chain and the lanes' chains keep their lengths (see Scan).
+* Two region-select cases behave differently for the host, as the
+  interface document states them (Where requests meet). A region load that
+  meets the row start taking an earlier held load is ignored, so that row
+  runs on the held region's values, and the select that the tracker sends
+  again takes effect at the following row start. Release 1.5 took such a
+  load as an update, which went live at the next epoch in mid-row. A select
+  no longer writes its tracked pitch back over a saved pitch that the ring
+  wrote after the tracker read it, so a ring write answered as done stays
+  done.
+* ``CTRL[2]`` ``PERR_USE`` is unchanged for host software. Its reset value,
+  its access and the rule it selects are release 1.5's. It is now an
+  ordinary register of the ring bridge rather than a spare flop.
+
+A metal-only change after release 1.6 follows the steps under Release 1.4,
+with release 1.6 in place of release 1.4. It rebuilds release 1.6 from its
+commit, and ``make check-base`` compares the rebuild with release 1.6's
+digests. Release 1.6 uses no spare, so every spare of both levels is free.
 
 Release 1.5
 -----------
 
 Release 1.5 is release 1.4 with ECO 2, a metal-only change of the top: a
 dump in which any lane reported a parity error no longer steps the tracker
-(specification, Sums and Newton step and Metal-only change of release 1.5).
+(specification, Sums and Newton step, and the specification at commit
+77287f7, Metal-only change of release 1.5).
 For the chip:
 
 * The lanes' views are release 1.4's, since no lane was touched. The top's
@@ -305,9 +338,10 @@ For the chip:
   change. A host that wants release 1.4's behaviour, for a diagnosis, writes
   the bit as 1, and a read of ``CTRL`` now returns it.
 
-The next metal-only change starts from release 1.5's top. It rebuilds
-release 1.4 from the release 1.5 commit, runs ``make check-base`` and the
-ECO 2 stage (``make eco``), and makes its own edits on the ECO'd database.
+A metal-only change on release 1.5's top is made at commit 77287f7, whose
+build runs ECO 2. It rebuilds release 1.4 from that commit, runs
+``make check-base`` and the ECO 2 stage (``make eco``), and makes its own
+edits on the ECO'd database.
 The spares left are those of release 1.4's insertion list
 (``spare_cells.txt`` in the top's reports folder) that the ECO report
 (``build/eco2/eco_report.txt``) does not name: 361 of the top's 375, and all

@@ -226,7 +226,7 @@ CTRL      [0]      ``TRACK_EN``: Newton steps allowed, reset 0
 CTRL      [1]      ``PAR_FLIP``: every lane stores pixel ``4w``'s parity inverted, reset 0.
                    It applies to the beats presented from the third core cycle after
                    the write's access (placed as in Tracker statistics, Read window).
-CTRL      [2]      ``PERR_USE``: dumps with a lane's parity error are accepted as others, reset 0 (release 1.5)
+CTRL      [2]      ``PERR_USE``: dumps with a lane's parity error are accepted as others, reset 0
 STATUS    [7:0]    active region
 STATUS    [8]      a region select is waiting for its row start
 STATUS    [9]      sticky: a lane reported a parity error

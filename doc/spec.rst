@@ -380,9 +380,9 @@ A dump is also discarded when any lane's second receive station holds
 on pixels read with a wrong parity. ``STATUS[9]`` is set for it as for any
 dump with a parity error. With ``PERR_USE`` at 1 such a dump is treated as any
 other. Release 1.4 had no ``PERR_USE`` and accepted these dumps, so one lane's
-error could move the pitch of all four lanes. Release 1.5 adds the rule in
-metal only (Metal-only change of release 1.5), and its reset value gives the
-rule to host software written for release 1.4, which writes ``CTRL[2]`` as 0.
+error could move the pitch of all four lanes. The reset value of
+``PERR_USE`` gives the rule to host software written for release 1.4, which
+writes ``CTRL[2]`` as 0.
 
 The tracker keeps ``A``, the 12.16 pitch active in the lanes during the
 measured epoch, and ``C = A[27:16] + A[15]``. A step is taken as follows, with
@@ -558,8 +558,8 @@ cycle and sees the SRAM's held data between accesses.
 Tracker statistics
 ~~~~~~~~~~~~~~~~~~
 
-ECO 1 adds the read-only register ``TSTAT`` at 0x0303 (doc/interface.rst,
-Tracker statistics). Its two 16-bit counters stand in their own unit,
+The read-only register ``TSTAT`` at 0x0303 (interface document, Tracker
+statistics) holds two 16-bit counters. They stand in their own unit,
 ``trk_stat``, on the tracker's reset copy, and count events that registers
 of the release 1.1 design already hold, so that no net of the Newton stage or
 the broadcast gains logic in front of its register:
@@ -622,7 +622,7 @@ Reset           Domain   Synchronizer output                       Registers
 ==============  =======  ========================================  ======================================
 ``rst_n``       core     ``u_rst_sync_core.rst_out_n[3:0]``        ``u_lane0`` to ``u_lane3``
 ``rst_n``       core     ``u_rst_sync_core.rst_out_n[4]``          ``u_trk_sum``, ``u_trk_newton``,
-                                                                   ``u_trk_stat`` (ECO 1)
+                                                                   ``u_trk_stat``
 ``rst_n``       core     ``u_rst_sync_core.rst_out_n[5]``          ``u_trk_coef``
 ``rst_n``       core     ``u_rst_sync_core.rst_out_n[6]``          ``u_trk_region``
 ``rst_n``       core     ``u_rst_sync_core.rst_out_n[7]``          core half of ``u_ring_bridge``, and the
@@ -890,8 +890,8 @@ groups that must step aside from a tap cell or a macro.
   and the six broadcast stations (near, copy and one for each lane). The 25
   groups cover 49.6 um2, 2.2% of the top's standard-cell area.
 
-Measured on the placed registers of release 1.4, the farthest register is
-13.1 um from a group in the lane and 20.9 um at the top.
+Measured on the placed registers of release 1.6, the farthest register is
+13.4 um from a group in the lane and 20.7 um at the top.
 
 Places. The grid groups are placed after the macros, the power grid and the
 tap cells and before the logic, as fixed cells that placement works around,
@@ -933,11 +933,11 @@ They are dont-touch from the end of the post-tree repair, before routing.
 Every spare keeps the master that it was inserted with, which the cell
 report checks against the insertion list. Fill goes in after the spares.
 
-Base layers. Release 1.4 commits a digest of each level's base layers
-(``doc/c2c_lane_1.4_base.txt``, ``doc/susak_c2c_1.4_base.txt``), written by
+Base layers. Release 1.6 commits a digest of each level's base layers
+(``doc/c2c_lane_1.6_base.txt``, ``doc/susak_c2c_1.6_base.txt``), written by
 ``make release-digest`` from the final layouts: a hash over the sorted list
 of every instance's master, placement status, place and orientation, taps,
-fill and blocks included. A metal-only change rebuilds release 1.4 with the
+fill and blocks included. A metal-only change rebuilds release 1.6 with the
 same tool versions and 14 threads and first runs ``make check-base``, which
 stops on any difference, so that the change is judged against the base that
 was released and not against a rebuild that moved a cell.
@@ -947,69 +947,14 @@ ports, so a change whose signal must cross the lane boundary (a new ring
 register bit that the lanes must see, for example) needs new base layers.
 Spare ports would change the lane's RTL and pins.
 
-Metal-only change of release 1.5
---------------------------------
-
-Release 1.5 adds ``PERR_USE`` (Sums and Newton step) to release 1.4's routed
-top by reconnecting 14 of its spares. No cell is added, removed, moved or
-resized, the lanes are untouched, and the change is made by
-``flow/scripts/eco_spares.tcl`` as a stage of its own on the rebuilt top,
-after ``make check-base``. The RTL change is ``eco/rtl.patch``.
-
-Where the term enters. A spare gate costs 20 to 50 ps at SS and nothing can
-be sized, so the term must not follow the last gate of the accept cone. The
-ECO stage reads the slack at every input of the cone on release 1.4's routed
-top at 909 ps before it edits anything. The cone's worst path has +377 ps,
-and the ``dump`` input from ``second_valid[0]`` arrives first, with +644 ps
-at the NOR2 that joins it to the tracker's reset. That input feeds
-``accept`` alone, while the same register's other load reaches
-``sticky_old_gen``. The term therefore enters at that one pin, found by
-query as the load of ``second_valid[0]`` whose cone reaches ``pair_valid``
-and not ``sticky_old_gen``. The fallback of a second spare flop that
-registers the term a cycle earlier was not needed.
-
-Logic. ``PERR_USE`` is ``spare_bridgecore_sdfh_0`` on ``clk``, which keeps its
-clock, scan pins and place in its chain. It has only ``QN``, which the gates
-below take as the inverted bit.
-
-==================  =====  ==================================================
-Role                Kind   Function
-==================  =====  ==================================================
-hold term           nor2   not the CTRL write enable, and ``PERR_USE``
-next state          ao22   hold term and the core reset, or the write enable and ``core_wdata[2]``
-CTRL select         nand2  access cycle and ``target[1:0]`` of ``CTRL``
-read                nand2  not ``target[2]`` and not ``core_write``
-CTRL read           nor2   a read of ``CTRL`` in its access cycle
-``PERR_USE``        inv    the true bit
-read mux            aoi22  the old next state of ``core_data[2]``, or the CTRL read of ``PERR_USE``
-read mux output     inv    the new next state of ``core_data[2]``
-parity, lanes 0, 1  nand2  ``second_perr[0]`` or ``second_perr[1]``
-parity, lanes 2, 3  nand2  ``second_perr[2]`` or ``second_perr[3]``
-parity held         ao22   any lane's parity error while ``PERR_USE`` is 0
-dump accepted       nor2   ``second_valid[0]`` and no parity held
-dump pin            inv    its inverse, into the ``dump`` pin of the cone
-==================  =====  ==================================================
-
-The existing nets are found from the registers that the RTL names: the
-write enable, the access-cycle and decode terms and the core reset are the
-inputs of the mux in front of ``track_en``, checked against ``core_write``
-and ``target[2]``. Each cluster's spares are the free ones of each kind
-nearest the mean place of the cells on the nets it reads and drives. For
-the bridge that is the ``bridgecore`` group and for the accept term the
-``station`` group, whose ring-clock flops the change does not use.
-
-Protection and routing. Each used cell and its group's tie net lose
-dont-touch for the edit and get it back, and every spare and tie net is
-dont-touch at the end. The wires of the nets whose pins changed are removed
-and routed again incrementally. The stage writes ``eco_report.txt``, which
-lists the spares used, the nets touched and the wire rerouted, and its
-count of rerouted nets bounds sign-off's ``nets_rerouted``
-(``signoff/eco2_frozen.toml``).
-
-Next change. Release 1.5 leaves 361 of the top's 375 spares free. The
-insertion list of release 1.4 and the ECO report together give which are
-left, and the floorplan check on the ECO'd top lists the used ones and
-confirms that every unused input is still on its tie net.
+Next change. Release 1.6 uses none of the spares, so all 405 cells of the
+lane's 27 groups and all 375 of the top's 25 groups are free. The insertion
+list of each level gives every group with its place, the clock nets of its
+flops and its cells, and the floorplan check holds every spare input to its
+group's tie net. A spare gate costs 20 to 50 ps at SS and cannot be sized. A
+change therefore reads the slack at every input of the cone that it edits and
+lets the new term enter at the input with the most slack, not after the
+cone's last gate.
 
 Speed grades
 ------------
@@ -1036,7 +981,7 @@ the period from a grade file that sign-off reads ahead of them
 synthesis, layout and the own timing runs take it from ``GRADE_PERIOD`` in
 the Makefile (909 ps).
 
-The RTL is that of release 1.0. Timed at 909 ps, release 1.0's layout missed
+The grade changed no RTL. Timed at 909 ps, release 1.0's layout missed
 setup by up to 66 ps on 857 endpoints, nearly all of it logic depth (the
 interpolators' and the correlator's multiply and sum stages, the input
 counter into the window, the line-buffer address and the Newton stage). That
@@ -1062,10 +1007,20 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit c48f169 with ``TAPS`` = 6. Later changes need a
-reason from a report, a review finding or a failing test. One has been made:
-at commit 47b1fab the ring bridge loads the reset error a cycle before its
-acknowledge toggles and carries assertions on its crossing (finding C2 of the
-design review). It changes only ``ring_bridge``.
+reason from a report, a review finding or a failing test. These have been
+made:
+
+* 47b1fab: the ring bridge loads the reset error a cycle before its
+  acknowledge toggles and carries assertions on its crossing (finding C2 of
+  the design review).
+* ``TSTAT`` (Tracker statistics), first made on a routed top and part of the
+  RTL from release 1.3.
+* Release 1.3: a clock gate in every SRAM wrapper and on the lane's value
+  sets and line-buffer slots, for the power goal.
+* ``PERR_USE`` (Sums and Newton step), first made on a routed top and part of
+  the RTL from release 1.6.
+* Release 1.6: the region selects (Regions), for two faults that bench
+  cases show on release 1.5.
 
 =========  ================  =============  ==========================================
 Level      Synthesized       Placed, final  Outline

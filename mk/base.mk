@@ -1,12 +1,12 @@
 # BASE LAYERS
-# Release 1.4 places spare cells so that a later change can be made in metal
-# and vias alone. That change rebuilds release 1.4, and the rebuilt placement
-# must equal the released base layers before any metal is edited, because a
-# tool update or another thread count can move cells. Each level's placement
-# is therefore committed as a digest of its final DEF.
+# Both levels carry spare cells so that a later change can be made in metal
+# and vias alone. That change rebuilds the last release, and the rebuilt
+# placement must equal the released base layers before any metal is edited,
+# because a tool update or another thread count can move cells. Each level's
+# placement is therefore committed as a digest of its final DEF.
 .PHONY: base-digest release-digest check-base test-check-base
 
-BASE_RELEASE := 1.4
+BASE_RELEASE := 1.6
 BASE_LEVELS := c2c_lane susak_c2c
 BASE_LAYOUTS := $(foreach level,$(BASE_LEVELS),$(BUILD)/$(level)/final/6_final.gds)
 BASE_DIGEST := python3 scripts/base_digest.py
