@@ -118,21 +118,27 @@ module trk_region
   logic [RECIPE_W-1:0] clamp_recipe;
 
   logic reselect;
+  logic resend;
 
   assign reselect = ring_pitch_write && (ring_pitch_id == active_id) && !waiting;
+
+  // Loads reach the lanes in the order of their selects, so any select in
+  // flight when the ignored load arrives is newer, and the re-send yields.
+  assign resend = late_valid && !(start_valid || read_valid || recipe_valid || clamp_valid
+                                  || load_valid || region_busy);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_valid <= 1'b0;
     end else begin
-      start_valid <= select_valid || late_valid || reselect;
+      start_valid <= select_valid || resend || reselect;
     end
   end
 
   always_ff @(posedge clk) begin
     if (select_valid) begin
       start_id <= select_id;
-    end else if (late_valid) begin
+    end else if (resend) begin
       start_id <= late_id;
     end else begin
       start_id <= active_id;
