@@ -353,11 +353,11 @@ ring and tracker on the pitch memory                   tracker first, the same
 ring and tracker on the coefficient memory             tracker first. An update in the same cycle reads the old row, and the ring write is done in the next free cycle
 ring write to row ``k`` while an update reads it       as above: the update uses the old row, the next read of the row the new one
 ring write to the active region's saved pitch          stored, and loaded into the tracker and lanes at the next row start as a select of the active region without write back. No select before that row start writes back over it
-ring write to a selected region not yet active         stored. A select that has already read the pitch is not changed, and once the region is active the tracker does not write its pitch back over the written value
+ring write to a selected region not yet active         stored. A select that has already read the pitch is not changed, and once the region is active the tracker does not write its pitch back over the written value. A select sent again (two rows below) reads the pitch again
 ring write to the active pitch while a select waits    stored only. The waiting select is not changed, and no later select writes back over the written value
-region select while another waits for its row start    the later select replaces the earlier one
+region select while another waits for its row start    the later select replaces the earlier one. A load that the lanes already hold is taken at a row start that comes before the later select's load reaches them (Regions)
 region select with the ``pix_sol`` taking a held load  the region and pitch written back are the ones loaded at that row start
-region load with the ``pix_sol`` taking a held one     a load that reaches the lanes in that cycle is ignored, so the row that starts there runs on the held region's values. The tracker sends its select again, and it takes effect at the following row start
+region load with the ``pix_sol`` taking a held one     a load that reaches the lanes in that cycle is ignored, so the row that starts there runs on the held region's values. The tracker sends its select again, unless a newer select is on its way, and it takes effect at the following row start
 region select during a Newton step                     the step in flight is cancelled, and no step is taken until the row start
 dump with an older generation                          discarded, ``STATUS[10]`` set
 ring read of ``TSTAT``                                  the counts of the access cycle, one of two consecutive cycles (Tracker statistics)

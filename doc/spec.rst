@@ -486,13 +486,19 @@ region that is already active resumes from the tracked pitch that was just
 written back. The recipe's highest pitch is taken within 16 to 2048 and its
 lowest within 16 and the highest, so the range is never empty. In the RTL a
 select reaches the lanes' ports 9 cycles after it is presented, so a row start
-10 or more cycles later takes it. Only the 16-cycle lead is promised.
+10 or more cycles later takes it. Only the 16-cycle lead is promised. Until
+a later select's load reaches the lanes, a load that they already hold is
+taken at a row start, so a select presented fewer than 10 cycles before a
+row start leaves that row to the earlier select and takes effect at the next
+one.
 
 A region load that reaches the lanes in the very cycle of the row start at
 which they take an earlier held load is ignored by them (Broadcast capture and
 the clock gate). The tracker detects this case and sends that select again,
 without a write back, so it takes effect at the following row start and the
-tracker takes no step until then.
+tracker takes no step until then. The select sent again reads its recipe and
+saved pitch again. It is not sent if a newer select is already on its way to
+the lanes, since that one replaces it.
 
 A ring write to the active region's saved pitch is handled as a select of the
 active region without the write back, so the written value is loaded at the
@@ -533,7 +539,9 @@ The tracker has region 0, tracked pitch 64.0, ``TRACK_EN`` low and no select
 waiting. Until the first region select takes effect, the tracker steps with a
 recipe of range 16 to 2048, gain shift, curvature shift and threshold 0.
 Memory contents are not cleared, so the recipe, pitch and coefficient
-memories must be written over the ring before a region is selected.
+memories must be written over the ring before a region is selected. The
+first select after a core reset writes the tracked pitch back to region 0's
+saved pitch, unless the ring has written that entry since the reset.
 
 Register ring and bridge
 ------------------------
