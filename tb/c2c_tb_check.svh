@@ -118,6 +118,38 @@
   logic [63:0] load_recipe = '0;
   int region_loads = 0;
 
+  // The selects that the waiting one replaced, newest first. The load of one
+  // of them may still be held in the lanes when the later selects come too
+  // late for the next row start.
+  localparam int PRIORS = 4;
+  int prior_n = 0;
+  int prior_region [PRIORS];
+  int prior_early [PRIORS];
+  int prior_late [PRIORS];
+  int prior_pitch [PRIORS];
+  bit prior_recipe_known [PRIORS];
+  logic [63:0] prior_recipe [PRIORS];
+  bit prior_newer [PRIORS];
+  bit load_either = 1'b0;                     // the row start takes the waiting select or a prior one
+  int alt_n = 0;
+  int alt_region [PRIORS];
+  int alt_pitch [PRIORS];
+  int alt_read_from [PRIORS];
+  bit alt_recipe_known [PRIORS];
+  logic [63:0] alt_recipe [PRIORS];
+  bit alt_newer [PRIORS];
+
+  // WRITE BACK
+  // A select writes the tracked pitch back unless the ring has written that
+  // saved pitch since the tracker read it.
+  bit active_newer = 1'b0;
+  bit select_newer = 1'b0;
+  bit load_newer = 1'b0;
+  int load_start = -1000000;                  // last row start with a select waiting
+  bit load_start_sure = 1'b0;
+  int sample_row_start = -1;
+  int sample_select [2];
+
   // EPOCH SUMS
   longint epoch_lo [4];
   longint epoch_mid [4];
@@ -143,6 +175,8 @@
       saved_pitch[r] = 0;
       saved_known[r] = 1'b0;
     end
+    sample_select[0] = -1;
+    sample_select[1] = -1;
     for (int l = 0; l < LANES; l++) begin
       for (int i = 0; i < HIST; i++) begin
         past_valid[l][i] = 1'b0;
@@ -355,6 +389,11 @@
     select_pending = 1'b0;
     load_pulse = -1;
     load_maybe = 1'b0;
+    prior_n = 0;
+    load_either = 1'b0;
+    active_newer = 1'b0;
+    select_newer = 1'b0;
+    load_start = -1000000;
     ctrl_trk_en = 0;
     ctrl_par_flip = 0;
     for (int i = 0; i < 4; i++) begin
@@ -455,41 +494,116 @@
   task automatic sample_region(input int c);
     bit row_start;
     row_start = (in_valid[1] == 1'b1) && (in_sol[1] == 1'b1);
-    if (row_start && select_pending) begin
+    if (row_start) begin
+      sample_row_start = c;
+    end
+    if (row_start && select_pending && c > select_early) begin
+      load_either = 1'b0;
+      load_start = c;
+      load_start_sure = 1'b0;
+      load_region = select_region;
+      load_pitch = select_pitch;
+      load_read_from = select_early;
+      load_recipe_known = select_recipe_known;
+      load_recipe = select_recipe;
+      load_newer = select_newer;
       if (c >= select_late + LEAD) begin
         load_pulse = c + K_TRK;
         load_maybe = 1'b0;
-        load_region = select_region;
-        load_pitch = select_pitch;
-        load_read_from = select_early;
-        load_recipe_known = select_recipe_known;
-        load_recipe = select_recipe;
+        load_start_sure = 1'b1;
         select_pending = 1'b0;
         disturb();
-      end else if (c > select_early) begin
+      end else if (prior_held(c) >= 0) begin
+        // A prior load is held, so this row start takes the waiting select
+        // or one of the priors from the newest back to the first that came
+        // LEAD cycles before it, and the pulse tells which.
+        load_pulse = c + K_TRK;
+        load_maybe = 1'b0;
+        load_either = 1'b1;
+        alt_n = prior_held(c) + 1;
+        for (int i = 0; i < alt_n; i++) begin
+          alt_region[i] = prior_region[i];
+          alt_pitch[i] = prior_pitch[i];
+          alt_read_from[i] = prior_early[i];
+          alt_recipe_known[i] = prior_recipe_known[i];
+          alt_recipe[i] = prior_recipe[i];
+          alt_newer[i] = prior_newer[i];
+        end
+        disturb();
+      end else begin
         load_pulse = c + K_TRK;
         load_maybe = 1'b1;
-        load_region = select_region;
-        load_pitch = select_pitch;
-        load_read_from = select_early;
-        load_recipe_known = select_recipe_known;
-        load_recipe = select_recipe;
         disturb();
       end
+      prior_n = 0;
     end
     if (in_rgn_valid == 1'b1) begin
+      sample_select[1] = sample_select[0];
+      sample_select[0] = c;
+      select_write_back(c);
+      select_begin(int'(in_rgn_id), c, c);
+      tstat_select(c, c);
+    end
+  endtask
+
+  // Up to K_TRK cycles after a row start that takes a region load, the
+  // tracker already holds the loaded values, so a select writes back the
+  // loaded pitch to the loaded region.
+  task automatic select_write_back(input int c);
+    if (c <= load_start + K_TRK) begin
+      if (!load_start_sure) begin
+        saved_known[trk_region] = 1'b0;
+        saved_known[load_region] = 1'b0;
+        if (load_either) begin
+          for (int i = 0; i < alt_n; i++) begin
+            saved_known[alt_region[i]] = 1'b0;
+          end
+        end
+      end else if (!load_newer) begin
+        saved_pitch[load_region] = load_pitch;
+        saved_known[load_region] = (load_pitch >= 0);
+      end
+    end else if (!active_newer) begin
       if (tracked_known && !trk_on_since_load) begin
         saved_pitch[trk_region] = tracked_pitch;
         saved_known[trk_region] = 1'b1;
       end else begin
         saved_known[trk_region] = 1'b0;
       end
-      select_begin(int'(in_rgn_id), c, c);
-      tstat_select(c, c);
     end
   endtask
 
+  // Index of the newest prior select that came LEAD cycles before row start c, or -1.
+  function automatic int prior_held(input int c);
+    for (int i = 0; i < prior_n; i++) begin
+      if (c >= prior_late[i] + LEAD) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
   task automatic select_begin(input int id, input int early, input int late);
+    if (select_pending) begin
+      for (int i = PRIORS - 1; i > 0; i--) begin
+        prior_region[i] = prior_region[i - 1];
+        prior_early[i] = prior_early[i - 1];
+        prior_late[i] = prior_late[i - 1];
+        prior_pitch[i] = prior_pitch[i - 1];
+        prior_recipe_known[i] = prior_recipe_known[i - 1];
+        prior_recipe[i] = prior_recipe[i - 1];
+        prior_newer[i] = prior_newer[i - 1];
+      end
+      prior_n = (prior_n < PRIORS) ? prior_n + 1 : PRIORS;
+      prior_region[0] = select_region;
+      prior_early[0] = select_early;
+      prior_late[0] = select_late;
+      prior_pitch[0] = select_pitch;
+      prior_recipe_known[0] = select_recipe_known;
+      prior_recipe[0] = select_recipe;
+      prior_newer[0] = select_newer;
+    end
+    select_newer = 1'b0;
     select_pending = 1'b1;
     select_region = id;
     select_early = early;
@@ -509,6 +623,8 @@
     bit epoch_due;
     bit rl_due;
     bit is_rl;
+    bit prior_taken;
+    int taken;
     int pitch;
     int region;
     int v;
@@ -556,9 +672,36 @@
         select_pending = 1'b0;
       end
     end
+    prior_taken = 1'b0;
+    if (is_rl && load_either) begin
+      taken = -1;
+      if (region != load_region || (load_pitch >= 0 && pitch != load_pitch)) begin
+        for (int i = 0; i < alt_n && taken < 0; i++) begin
+          if (region == alt_region[i] && (alt_pitch[i] < 0 || pitch == alt_pitch[i])) begin
+            taken = i;
+          end
+        end
+      end
+      prior_taken = (taken >= 0);
+      if (prior_taken) begin
+        load_region = alt_region[taken];
+        load_pitch = alt_pitch[taken];
+        load_read_from = alt_read_from[taken];
+        load_recipe_known = alt_recipe_known[taken];
+        load_recipe = alt_recipe[taken];
+        load_newer = alt_newer[taken];
+      end else begin
+        select_pending = 1'b0;
+      end
+      load_start_sure = 1'b1;
+      load_either = 1'b0;
+    end
     if (is_rl) begin
       gate_region_load(c - K_TRK, 1'b1);
       tstat_region_load(c - K_TRK, 1'b1, pitch);
+      if (prior_taken) begin
+        tstat_select(select_early, select_late);
+      end
     end else if (c == load_pulse && load_maybe) begin
       gate_region_load(c - K_TRK, 1'b0);
       tstat_region_load(c - K_TRK, 1'b0, pitch);
@@ -569,6 +712,7 @@
 
     if (is_rl) begin
       load_pulse = -1;
+      active_newer = load_newer;
       if (region != load_region) begin
         fail($sformatf("region load shows region %0d, selected %0d", region, load_region));
       end

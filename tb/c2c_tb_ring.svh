@@ -473,6 +473,17 @@
         r = addr - A_PITCH;
         saved_pitch[r] = int'(data[27:0]);
         saved_known[r] = 1'b1;
+        if (r == trk_region) begin
+          active_newer = 1'b1;
+        end
+        if (select_pending && r == select_region) begin
+          select_newer = 1'b1;
+        end
+        for (int i = 0; i < prior_n; i++) begin
+          if (r == prior_region[i]) begin
+            prior_newer[i] = 1'b1;
+          end
+        end
         if (r == trk_region && !core_in_reset && !select_pending) begin
           select_begin(r, start, cycle);
           tstat_ring_select(start, cycle);

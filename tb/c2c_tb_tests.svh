@@ -383,7 +383,224 @@
     tstat_expect_cases(11'b000_0000_1000);
   endtask
 
+  // DIRECTED CASE RECORDS
+  // The falling edge sees the outputs of the cycle being driven.
+  localparam int PULSE_N = 32;
+  localparam int PAIR_N = 64;
+
+  bit record_on = 1'b0;
+  int pulse_n = 0;
+  int pulse_cycle [PULSE_N];
+  int pulse_region [PULSE_N];
+  int pulse_pitch [PULSE_N];
+  int pair_rows [LANES];
+  int pair_n [LANES];
+  logic [1:0] pair_next [LANES][PAIR_N];
+  logic [1:0] pair_prev [LANES][PAIR_N];
+
+  always @(negedge clk) begin
+    if (record_on) begin
+      if (res_trk_valid === 1'b1 && pulse_n < PULSE_N) begin
+        pulse_cycle[pulse_n] = cycle;
+        pulse_region[pulse_n] = int'(res_trk_region);
+        pulse_pitch[pulse_n] = int'(res_trk_pitch);
+        pulse_n++;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (res_valid[l] === 1'b1) begin
+          if (res_sol[l] === 1'b1) begin
+            pair_rows[l]++;
+          end
+          if (pair_rows[l] == 1 && pair_n[l] < PAIR_N) begin
+            pair_next[l][pair_n[l]] = res_next_ok[l];
+            pair_prev[l][pair_n[l]] = res_prev_ok[l];
+            pair_n[l]++;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic record_start();
+    pulse_n = 0;
+    for (int l = 0; l < LANES; l++) begin
+      pair_rows[l] = 0;
+      pair_n[l] = 0;
+    end
+    record_on = 1'b1;
+  endtask
+
+  function automatic int pulse_at(input int at);
+    for (int i = 0; i < pulse_n; i++) begin
+      if (pulse_cycle[i] == at) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic expect_pulse(input int at, input int region, input int pitch, input string what);
+    int i;
+    i = pulse_at(at);
+    if (i < 0) begin
+      fail($sformatf("%s: no status pulse in cycle %0d", what, at));
+    end else if (pulse_region[i] != region || pulse_pitch[i] != pitch) begin
+      fail($sformatf("%s: status pulse in cycle %0d shows region %0d pitch %s, expected region %0d pitch %s", what, at,
+                     pulse_region[i], fixed_str(pulse_pitch[i]), region, fixed_str(pitch)));
+    end
+  endtask
+
+  // Flags of pair j in a gapless row of the given beats, from the reference rules.
+  function automatic logic [1:0] next_flags(input int j, input int beats, input int d, input int p);
+    bit inreach;
+    inreach = (p >= d - REACH) && (p <= d + REACH);
+    return (inreach && j + beats_of_delay(d) <= beats - 1) ? 2'b11 : 2'b00;
+  endfunction
+
+  function automatic logic [1:0] prev_flags(input int j, input int d, input int p);
+    bit inreach;
+    logic [1:0] flags;
+    inreach = (p >= d - REACH) && (p <= d + REACH);
+    for (int i = 0; i < 2; i++) begin
+      flags[i] = inreach && (2 * j + i >= p + HALF);
+    end
+    return flags;
+  endfunction
+
+  // Every lane's first recorded row must carry the flags of pitch p throughout.
+  // One message names the first lane that differs and how many do.
+  task automatic expect_row_flags(input int beats, input int p, input string what);
+    int bad;
+    int lanes_bad;
+    int first_lane;
+    int first_pair;
+    lanes_bad = 0;
+    first_lane = -1;
+    first_pair = -1;
+    for (int l = 0; l < LANES; l++) begin
+      bad = (pair_n[l] != beats) ? pair_n[l] : -1;
+      for (int j = 0; j < pair_n[l] && bad < 0; j++) begin
+        if (pair_next[l][j] != next_flags(j, beats, p, p) || pair_prev[l][j] != prev_flags(j, p, p)) begin
+          bad = j;
+        end
+      end
+      if (bad >= 0) begin
+        lanes_bad++;
+        if (first_lane < 0) begin
+          first_lane = l;
+          first_pair = bad;
+        end
+      end
+    end
+    if (first_lane < 0) begin
+      return;
+    end
+    if (pair_n[first_lane] != beats) begin
+      fail($sformatf("%s: lane %0d gave %0d pairs of the row, expected %0d (%0d lanes differ)", what, first_lane,
+                     pair_n[first_lane], beats, lanes_bad));
+    end else begin
+      fail($sformatf("%s: lane %0d pair %0d has prev_ok %b next_ok %b, expected %b %b for pitch %0d (%0d lanes differ)",
+                     what, first_lane, first_pair, pair_prev[first_lane][first_pair], pair_next[first_lane][first_pair],
+                     prev_flags(first_pair, p, p), next_flags(first_pair, beats, p, p), p, lanes_bad));
+    end
+  endtask
+
+  // Presents a select in the given cycle, beside whatever drives the lanes.
+  task automatic select_at(input int at, input int id);
+    fork
+      begin
+        while (cycle < at) begin
+          @(negedge clk);
+        end
+        in_rgn_valid = 1'b1;
+        in_rgn_id = id[7:0];
+        @(negedge clk);
+        in_rgn_valid = 1'b0;
+        in_rgn_id = junk_idle ? 8'($urandom) : 8'h0;
+      end
+    join_none
+  endtask
+
   // REGIONS
+  // The region at 30.0 is selected 40 cycles before a row start and the one
+  // at 25.0 nine cycles before it, so the second load reaches the lanes in
+  // the cycle of the row start that takes the first. The first must hold for
+  // the whole row, across the epoch boundary, and the second follow at the
+  // next row start.
+  task automatic late_select_case(input int boundary);
+    string what;
+    int start;
+    int second;
+    int i;
+    what = $sformatf("late select, epoch boundary at row start + %0d", boundary);
+    switch_region(R0 + 10, 40);
+    drain();
+
+    start = cycle + 48;
+    while ((start + boundary - e0) % EPOCH != 0) begin
+      start++;
+    end
+    select_at(start - 40, R0 + 11);
+    select_at(start - 9, R0 + 12);
+    core_idle(start - cycle - 1);
+    record_start();
+    drive_row(60, 0, 1);
+    if (sample_row_start != start || sample_select[1] != start - 40 || sample_select[0] != start - 9) begin
+      fail($sformatf("%s: row start in cycle %0d and selects in %0d and %0d, expected %0d, %0d and %0d", what,
+                     sample_row_start, sample_select[1], sample_select[0], start, start - 40, start - 9));
+    end
+    core_idle(4);
+    second = cycle + 1;
+    drive_row(40, 0, 1);
+    drain();
+    record_on = 1'b0;
+
+    expect_pulse(start + K_TRK, R0 + 11, to_fixed(30.0), what);
+    if (pulse_at(start + boundary + K_TRK) < 0) begin
+      fail($sformatf("%s: no epoch pulse in cycle %0d", what, start + boundary + K_TRK));
+    end
+    for (i = 0; i < pulse_n && pulse_cycle[i] < second + K_TRK; i++) begin
+      if (pulse_region[i] != R0 + 11 || pulse_pitch[i] != to_fixed(30.0)) begin
+        fail($sformatf("%s: status pulse in cycle %0d (row start + %0d) shows region %0d pitch %s inside the row of region %0d",
+                       what, pulse_cycle[i], pulse_cycle[i] - start, pulse_region[i], fixed_str(pulse_pitch[i]), R0 + 11));
+        break;
+      end
+    end
+    expect_pulse(second + K_TRK, R0 + 12, to_fixed(25.0), what);
+    expect_row_flags(60, 30, what);
+  endtask
+
+  // A third select two cycles or less before the row start is newer than the
+  // one sent again there, so it must take effect at the next row start.
+  task automatic late_select_newer_case(input int lead);
+    string what;
+    int start;
+    int second;
+    what = $sformatf("late select with a newer select at row start - %0d", lead);
+    switch_region(R0 + 10, 40);
+    drain();
+
+    start = cycle + 48;
+    select_at(start - 40, R0 + 11);
+    select_at(start - 9, R0 + 12);
+    select_at(start - lead, R0 + 13);
+    core_idle(start - cycle - 1);
+    record_start();
+    drive_row(60, 0, 1);
+    if (sample_row_start != start) begin
+      fail($sformatf("%s: row start in cycle %0d, expected %0d", what, sample_row_start, start));
+    end
+    core_idle(4);
+    second = cycle + 1;
+    drive_row(40, 0, 1);
+    drain();
+    record_on = 1'b0;
+
+    expect_pulse(start + K_TRK, R0 + 11, to_fixed(30.0), what);
+    expect_pulse(second + K_TRK, R0 + 13, to_fixed(28.0), what);
+    expect_row_flags(60, 30, what);
+  endtask
+
   task automatic test_regions();
     logic [63:0] rec;
     int region;
@@ -451,6 +668,19 @@
     switch_region(R0 + 6, 40);
     core_idle(40);
     ring_expect(A_PITCH + R0 + 5, 64'(to_fixed(31.25)), '1);
+
+    // A SELECT RESENT AT A ROW START
+    rec = recipe_word(16, 2048, 0, 0, 0);
+    setup_region(R0 + 10, to_fixed(20.0), rec);
+    setup_region(R0 + 11, to_fixed(30.0), rec);
+    setup_region(R0 + 12, to_fixed(25.0), rec);
+    late_select_case(25);
+    late_select_case(9);
+    late_select_case(12);
+    setup_region(R0 + 13, to_fixed(28.0), rec);
+    for (int lead = 0; lead <= 2; lead++) begin
+      late_select_newer_case(lead);
+    end
 
     // THREE REGION LOADS IN ONE EPOCH
     ring_write(A_CTRL, 64'h1);
@@ -782,6 +1012,116 @@
     ring_expect(A_CTRL, 64'h0, '1);
   endtask
 
+  // SAVED PITCH WRITTEN OVER THE RING AGAINST THE WRITE BACK
+  // Region 0 is made active with its saved and tracked pitch both at pitch.
+  task automatic region_zero_at(input int pitch);
+    ring_write(A_PITCH + 0, 64'(pitch));
+    if (trk_region != 0) begin
+      pulse_select(0);
+    end
+    core_idle(LEAD + 4);
+    drive_row(40, 0, 1);
+    drain();
+    if (trk_region != 0 || trk_pitch != pitch) begin
+      fail($sformatf("region 0 at %s expected before a write back case, found region %0d at %s", fixed_str(pitch),
+                     trk_region, fixed_str(trk_pitch)));
+    end
+  endtask
+
+  task automatic expect_saved(input int region, input int pitch, input string what);
+    logic [63:0] data;
+    ring_read(A_PITCH + region, data);
+    if (data != 64'(pitch)) begin
+      fail($sformatf("%s: saved pitch of region %0d reads %s, expected %s", what, region, fixed_str(int'(data[27:0])),
+                     fixed_str(pitch)));
+    end
+    if (!saved_known[region] || saved_pitch[region] != pitch) begin
+      fail($sformatf("%s: bench copy of the saved pitch of region %0d is %s (known %0b), expected %s", what, region,
+                     fixed_str(saved_pitch[region]), saved_known[region], fixed_str(pitch)));
+    end
+  endtask
+
+  task automatic write_back_cases();
+    int start;
+    int second;
+    int p25;
+    int p30;
+    int p33;
+    string what;
+    p30 = to_fixed(30.0);
+    p33 = to_fixed(33.0);
+    p25 = to_fixed(25.0);
+    ring_write(A_RECIPE + 0, recipe_word(16, 2048, 0, 0, 0));
+    ring_write(A_PITCH + 2, 64'(p25));
+
+    // SELECT OF ANOTHER REGION AFTER THE WRITE
+    what = "write back after a ring write, select of region 2";
+    region_zero_at(p30);
+    ring_write(A_PITCH + 0, 64'(p33));
+    core_idle(10);
+    pulse_select(2);
+    core_idle(LEAD + 2);
+    drive_row(40, 0, 1);
+    drain();
+    if (trk_region != 2) begin
+      fail($sformatf("%s: region %0d active after the row start, expected 2", what, trk_region));
+    end
+    expect_saved(0, p33, what);
+
+    // SELECT OF THE ACTIVE REGION AFTER THE WRITE
+    what = "write back after a ring write, select of region 0 itself";
+    region_zero_at(p30);
+    ring_write(A_PITCH + 0, 64'(p33));
+    core_idle(10);
+    pulse_select(0);
+    core_idle(LEAD + 2);
+    start = cycle + 1;
+    record_start();
+    drive_row(40, 0, 1);
+    drain();
+    record_on = 1'b0;
+    expect_pulse(start + K_TRK, 0, p33, what);
+    expect_saved(0, p33, what);
+
+    // WRITE WHILE A SELECT WAITS, THEN ANOTHER SELECT
+    what = "write back after a ring write stored while a select waits";
+    region_zero_at(p30);
+    pulse_select(2);
+    core_idle(10);
+    ring_write(A_PITCH + 0, 64'(p33));
+    expect_status(64'h0, 64'h0);
+    pulse_select(3);
+    core_idle(LEAD + 2);
+    drive_row(40, 0, 1);
+    drain();
+    if (trk_region != 3) begin
+      fail($sformatf("%s: region %0d active after the row start, expected 3", what, trk_region));
+    end
+    expect_saved(0, p33, what);
+
+    // SELECT IN THE CYCLE OF THE ROW START THAT LOADS THE WRITE
+    what = "write back of a select presented with the row start that loads the ring write";
+    region_zero_at(p30);
+    ring_write(A_PITCH + 0, 64'(p33));
+    core_idle(LEAD + 4);
+    start = cycle + 1;
+    select_at(start, 2);
+    record_start();
+    drive_row(40, 0, 1);
+    if (sample_row_start != start || sample_select[0] != start) begin
+      fail($sformatf("%s: row start in cycle %0d and select in %0d, expected both in %0d", what, sample_row_start,
+                     sample_select[0], start));
+    end
+    core_idle(LEAD + 4);
+    second = cycle + 1;
+    drive_row(40, 0, 1);
+    drain();
+    record_on = 1'b0;
+    expect_pulse(start + K_TRK, 0, p33, what);
+    expect_pulse(second + K_TRK, 2, p25, what);
+    expect_saved(0, p33, what);
+  endtask
+
   task automatic test_ring();
     logic [63:0] data;
     logic [63:0] value;
@@ -964,6 +1304,9 @@
     switch_region(3, 40);
     core_idle(1);
     drain();
+
+    // WRITE BACK AGAINST RING WRITES
+    write_back_cases();
     tstat_finish(4, 4);
     tstat_expect_cases(13'b1_1000_0000_0000);
   endtask
