@@ -1038,3 +1038,79 @@ the five cases below (F1 to F5) were worked through it.
      - The specification and the interface document describe release 1.5
        and say what release 1.4 did differently.
      - The bench's new cases, written from those sections
+
+Release 1.6
+-----------
+
+Release 1.6 repairs the region selects in the RTL (specification, Regions
+and Broadcast capture and the clock gate) and lays out both levels again.
+The change from 3a08a06 (release 1.5's RTL) in ``rtl/`` was read by one
+reviewer against the specification and the interface (Where requests meet),
+and worked through the RTL cycle by cycle in the simulator: selects from 4 to
+12 cycles before a row start, selects in the row start's own cycle, ring
+writes granted from 45 cycles before to 14 after a select and from 64 before
+to 10 after a row start, and the core reset in each cycle from a select to
+the lanes. V1 was mended in the RTL before the layout that was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Select A 40 cycles before row start ``p``, B at ``p - 9`` (its load
+       meets the row start that takes A) and C at ``p - 2``, ``p - 1`` or
+       ``p``. The re-send of B starts after C and cancels C's sequence, so
+       the row at the next start ``q`` runs on B, while C is the later
+       select and came over 16 cycles before ``q``.
+     - serious
+     - The re-send is dropped while any newer select is in flight (start,
+       read, recipe, clamp or load stage, or a region load in the broadcast
+       stations). Loads reach the lanes in the order of their selects.
+     - ``regions``: a select two, one and no cycles before the row start
+       beside the one sent again (fails on the RTL before the fix)
+   * - V2
+     - A at ``p - 40``, C at ``p - 4``. The lanes already hold A, so A runs
+       the row at ``p`` and C from ``q``. The specification said only that a
+       later select replaces an earlier one.
+     - note
+     - The design is kept. Regions and Where requests meet say that a load
+       the lanes already hold is taken at a row start that comes before the
+       later select's load reaches them.
+     - The documents; the bench's selects keep the 16-cycle lead
+   * - V3
+     - B's saved pitch is written over the ring between B's first pitch read
+       (``p - 7``) and ``p + 2``. The select sent again reads it again, so the
+       written value is loaded at ``q``, while the interface said a select
+       that has read its pitch is not changed.
+     - note
+     - The design is kept, and the documents say that a select sent again
+       reads its recipe and saved pitch again.
+     - The documents
+   * - V4
+     - Region 0's saved pitch is written over the ring before a core reset
+       and not after. The first select after the reset writes the reset
+       pitch (or the pitch tracked since) over it, since the active values
+       came from no read.
+     - note
+     - The design is kept, and Reset state says so. The memories must be
+       written after reset in any case.
+     - The documents
+
+Cases that held: the lanes' rule that no update of the held generation can
+reach them in the cycle of a commit (updates carry the active generation, and
+the first after a switch reaches the lanes five cycles later at the
+earliest), B from ``p - 12`` to ``p - 7`` with and without a later select,
+region loads delayed a cycle by the epoch hold, loads cancelled in
+``trk_coef`` and the one sent load in flight, a port select in the same cycle
+as a ring write to the active saved pitch (60 trials, the entry always ends
+at the ring's value), ring writes to a selected region between its read and
+the lanes (60 trials), a ring reselect meeting a row start, a select in the
+row start's own cycle, and the core reset in each of the 16 cycles from a
+select to the lanes. Not settled by simulation: a ring write while a region
+load waits in the epoch hold (by argument only), and ``PERR_USE``, which
+does not touch the select path beyond ``waiting``.
