@@ -26,7 +26,11 @@ Proofs
 
 We compare each gated unit from rtl/ with its release 1.2 form, taken from
 git by the make rule and renamed (``_ungated`` suffix). Both sides get the
-same inputs.
+same inputs. From release 1.6 ``lane_coef`` ignores a load of the held
+generation in the cycle of a commit (specification, Broadcast capture and the
+clock gate), and the make rule gives release 1.2's form the same rule by one
+edit of its ``update`` term, checked after the edit, so that the proof still
+compares the gates alone.
 
 .. list-table::
    :header-rows: 1

@@ -9,6 +9,10 @@ GATES_BASE ?= 790ab6d
 GATES_TIMEOUT ?= 600
 GATES_JOBS ?= 4
 GATES_OWN := $(wildcard formal/gates/*.sv formal/gates/*.v formal/gates/*.sby)
+# Release 1.6 ignores a load of the held generation in the cycle of a commit.
+# The same rule is given to release 1.2's unit, so the proof compares the
+# gates alone.
+COEF_RULE := s/^  assign update = load_q \&\& (gen_q == gen_now);$$/  assign update = load_q \&\& (gen_q == gen_now) \&\& !commit;/
 GATES_RTL := $(addprefix rtl/,c2c_pkg.sv c2c_icg.sv c2c_sram_256x64.sv c2c_sram_128x64.sv lane_linebuf.sv lane_coef.sv) \
   rtl/models/fakeram_256x64.sv rtl/models/fakeram7_128x64.sv
 
@@ -20,11 +24,12 @@ cp $(GATES_OWN) $(GATES_RTL) $(1)/
 git show $(GATES_BASE):rtl/c2c_sram_256x64.sv | sed 's/^module c2c_sram_256x64 /module c2c_sram_256x64_ungated /' > $(1)/c2c_sram_256x64_ungated.sv
 git show $(GATES_BASE):rtl/c2c_sram_128x64.sv | sed 's/^module c2c_sram_128x64 /module c2c_sram_128x64_ungated /' > $(1)/c2c_sram_128x64_ungated.sv
 git show $(GATES_BASE):rtl/lane_linebuf.sv | sed 's/^module lane_linebuf$$/module lane_linebuf_ungated/; s/^  c2c_sram_256x64 /  c2c_sram_256x64_ungated /' > $(1)/lane_linebuf_ungated.sv
-git show $(GATES_BASE):rtl/lane_coef.sv | sed 's/^module lane_coef$$/module lane_coef_ungated/' > $(1)/lane_coef_ungated.sv
+git show $(GATES_BASE):rtl/lane_coef.sv | sed 's/^module lane_coef$$/module lane_coef_ungated/; $(COEF_RULE)' > $(1)/lane_coef_ungated.sv
 grep -q '^module c2c_sram_256x64_ungated ' $(1)/c2c_sram_256x64_ungated.sv
 grep -q '^module c2c_sram_128x64_ungated ' $(1)/c2c_sram_128x64_ungated.sv
 test $$(grep -c '^module lane_linebuf_ungated$$\|^  c2c_sram_256x64_ungated ' $(1)/lane_linebuf_ungated.sv) -eq 9
 grep -q '^module lane_coef_ungated$$' $(1)/lane_coef_ungated.sv
+grep -q -x '  assign update = load_q && (gen_q == gen_now) && !commit;' $(1)/lane_coef_ungated.sv
 endef
 
 # $(call gates_sby,DIR,SBY,TASKS) passes only when every task passes.
