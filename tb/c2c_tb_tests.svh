@@ -1122,6 +1122,87 @@
     expect_saved(0, p33, what);
   endtask
 
+  // Starts a ring write of a saved pitch at the next ring edge and presents a
+  // select of region id so that the write's access falls k cycles after it.
+  task automatic pitch_write_after_select(input int addr, input logic [63:0] value, input int id, input int k,
+                                          input string what);
+    longint half_ring;
+    longint half_clk;
+    longint edge_ps;
+    longint start;
+    int access;
+    half_ring = longint'($rtoi(ring_period_ns * 500.0 + 0.5));
+    half_clk = longint'($rtoi(period_ns * 500.0 + 0.5));
+    @(negedge clk);
+    edge_ps = now_ps() - half_clk;
+    access = cycle;
+    @(negedge ring_clk);
+    start = now_ps() + 17 * half_ring;
+    access = access + int'((start - edge_ps) / (2 * half_clk)) + 3;
+    select_at(access - k, id);
+    ring_write(addr, value);
+    if (request_access != access || sample_select[0] != access - k) begin
+      fail($sformatf("%s: write access window at cycle %0d and select in %0d, expected %0d and %0d", what,
+                     request_access, sample_select[0], access, access - k));
+    end
+  endtask
+
+  // RING WRITES WHILE A SELECT IS IN FLIGHT
+  // A write to the selected region's saved pitch lands from 3 to 10 cycles
+  // after the select, between its pitch read and its arrival at the lanes,
+  // so the load keeps the old pitch and no later write back may undo the
+  // write. A write to another region in the same cycles must leave the write
+  // back alone: the selected region's saved pitch lies above its recipe, so
+  // the write back of the clamped pitch shows.
+  task automatic in_flight_write_cases();
+    int p20;
+    int p22;
+    int p40;
+    int p50;
+    logic [63:0] rec;
+    string what;
+    p20 = to_fixed(20.0);
+    p22 = to_fixed(22.0);
+    p40 = to_fixed(40.0);
+    p50 = to_fixed(50.0);
+    rec = recipe_word(16, 40, 0, 0, 0);
+    ring_write(A_CTRL, 64'h0);
+    setup_region(5, p20, rec);
+    setup_region(6, to_fixed(24.0), rec);
+    setup_region(7, to_fixed(26.0), rec);
+    switch_region(7, 20);
+    drain();
+    for (int k = 3; k <= 10; k++) begin
+      what = $sformatf("write of the selected region's saved pitch %0d cycles after its select", k);
+      ring_write(A_PITCH + 5, 64'(p20));
+      pitch_write_after_select(A_PITCH + 5, 64'(p22), 5, k, what);
+      core_idle(LEAD + 2);
+      drive_row(20, 0, 1);
+      drain();
+      if (trk_region != 5 || trk_pitch != p20) begin
+        fail($sformatf("%s: region %0d at %s active, expected region 5 at %s", what, trk_region, fixed_str(trk_pitch),
+                       fixed_str(p20)));
+      end
+      switch_region(7, 20);
+      drain();
+      expect_saved(5, p22, what);
+
+      what = $sformatf("write of another saved pitch %0d cycles after a select", k);
+      ring_write(A_PITCH + 5, 64'(p50));
+      pitch_write_after_select(A_PITCH + 6, 64'(to_fixed(24.0 + k)), 5, k, what);
+      core_idle(LEAD + 2);
+      drive_row(20, 0, 1);
+      drain();
+      if (trk_region != 5 || trk_pitch != p40) begin
+        fail($sformatf("%s: region %0d at %s active, expected region 5 at %s", what, trk_region, fixed_str(trk_pitch),
+                       fixed_str(p40)));
+      end
+      switch_region(7, 20);
+      drain();
+      expect_saved(5, p40, what);
+    end
+  endtask
+
   task automatic test_ring();
     logic [63:0] data;
     logic [63:0] value;
@@ -1132,7 +1213,7 @@
     int s2;
     logic [63:0] d1;
     logic [63:0] d2;
-    max_cycles = 75000;
+    max_cycles = 100000;
     start_up();
     ring_junk = 1'b1;
     junk_idle = 1'b1;
@@ -1307,6 +1388,7 @@
 
     // WRITE BACK AGAINST RING WRITES
     write_back_cases();
+    in_flight_write_cases();
     tstat_finish(4, 4);
     tstat_expect_cases(13'b1_1000_0000_0000);
   endtask
