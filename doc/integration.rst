@@ -275,7 +275,7 @@ The block has 19 chains: four in each lane (``scan_in[4K..4K+3]``), two on
 while both clocks are stopped. It holds the lanes' clock gates open. The
 scan flops have only an inverted output, so a chain with an odd number of
 flops inverts. Each lane's chains hold 1,213 flops, the 54 spare flops
-among them. The top's core chains 16 and 17 hold 1,730 and 1,733 flops with
+among them. The top's core chains 16 and 17 hold 1,736 and 1,727 flops with
 46 spare flops, and the ring chain 213 with the four spare flops on
 ``ring_clk``.
 
@@ -287,11 +287,11 @@ Release 1.6 has release 1.5's function with the region selects repaired, and
 and laid out again, with their spare cells inserted as in release 1.4. For
 the chip:
 
-* The Liberty, netlist, SPEF and GDS of both levels change. Whether the LEF
-  files of the lane and the top equal release 1.5's is not yet confirmed.
-  ``make views`` holds the top's abstract to release 1.0's outline, pins and
-  M9 straps (Outline and pins).
-* The top's core chains 16 and 17 hold 1,730 and 1,733 flops (release 1.5:
+* The Liberty, netlist, SPEF and GDS of both levels change. ``make views``
+  holds the top's abstract to release 1.0's outline, 551 pins and 42 M9
+  straps, and they are equal (Outline and pins). The LEF files were not
+  compared byte for byte with release 1.5's.
+* The top's core chains 16 and 17 hold 1,736 and 1,727 flops (release 1.5:
   1,727 and 1,722), so chain 16 no longer inverts and chain 17 now does. The
   ring chain and the lanes' chains keep their lengths (see Scan).
 * Two region-select cases behave differently for the host, as the

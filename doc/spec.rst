@@ -899,7 +899,7 @@ groups that must step aside from a tap cell or a macro.
   groups cover 49.6 um2, 2.2% of the top's standard-cell area.
 
 Measured on the placed registers of release 1.6, the farthest register is
-13.4 um from a group in the lane and 20.7 um at the top.
+13.4 um from a group in the lane and 20.4 um at the top.
 
 Places. The grid groups are placed after the macros, the power grid and the
 tap cells and before the logic, as fixed cells that placement works around,
