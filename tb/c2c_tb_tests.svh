@@ -601,6 +601,34 @@
     expect_row_flags(60, 30, what);
   endtask
 
+  // The first region's saved pitch lies above its recipe, so it loads
+  // clamped. The select sent again at the row start writes nothing back, so
+  // the saved pitch must still read unclamped after the next row start.
+  task automatic late_select_clamped_case();
+    string what;
+    int start;
+    what = "late select after a clamped region";
+    switch_region(R0 + 10, 40);
+    drain();
+
+    start = cycle + 48;
+    select_at(start - 40, R0 + 14);
+    select_at(start - 9, R0 + 12);
+    core_idle(start - cycle - 1);
+    record_start();
+    drive_row(40, 0, 1);
+    core_idle(4);
+    drive_row(40, 0, 1);
+    drain();
+    record_on = 1'b0;
+
+    expect_pulse(start + K_TRK, R0 + 14, to_fixed(28.0), what);
+    if (trk_region != R0 + 12) begin
+      fail($sformatf("%s: region %0d active after the next row start, expected %0d", what, trk_region, R0 + 12));
+    end
+    expect_saved(R0 + 14, to_fixed(30.0), what);
+  endtask
+
   task automatic test_regions();
     logic [63:0] rec;
     int region;
@@ -681,6 +709,8 @@
     for (int lead = 0; lead <= 2; lead++) begin
       late_select_newer_case(lead);
     end
+    setup_region(R0 + 14, to_fixed(30.0), recipe_word(16, 28, 0, 0, 0));
+    late_select_clamped_case();
 
     // THREE REGION LOADS IN ONE EPOCH
     ring_write(A_CTRL, 64'h1);
