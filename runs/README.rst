@@ -371,3 +371,36 @@ rests on the SRAMs' typical-only timing, are estimates.
      - 0
      - 27,336 and 15,077
      - 2026-12-26-release-1.5.rst
+   * - first layout of the release 1.6 sources (before the V1 mend), development build
+     - b21421e
+     - c2c_lane, susak_c2c
+     - GDS, flow report
+     - flow report: lane +13.5, top +30.8 at 909 (not judged)
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - 2026-12-26-release-1.6.rst
+   * - recording run of the release 1.6 sources, six levels (top laid out again with the V1 mend)
+     - a22a163 (RTL)
+     - six levels
+     - GDS, sign-off --record, own checks
+     - 1.1: lane +17.0, top +86.5, flat +13.5; 1.0: lane +108.0, top +177.5, flat +104.5
+     - 0
+     - lane +13.3, top +7.1, flat +6.2
+     - 0
+     - 0
+     - 27,725 and 14,813
+     - 2026-12-26-release-1.6.rst
+   * - release 1.6: clean clone, empty build, --release (all six levels SIGNOFF PASS, every own check passing)
+     - f43c487
+     - six levels
+     - GDS, sign-off, own checks
+     - 1.1: lane +17.0, top +86.5, flat +13.5; 1.0: lane +108.0, top +177.5, flat +104.5
+     - 0
+     - lane +13.3, top +7.1, flat +6.2
+     - 0
+     - 0
+     - 27,725 and 14,813
+     - 2026-12-26-release-1.6.rst
