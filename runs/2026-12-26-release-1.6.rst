@@ -154,7 +154,8 @@ CI
 function, above), while every sign-off function group passed, the top's
 mutants at 26 of 30 and 15 of 20 with the survivors named above. The steps
 that the failure cut off passed in a build of their own. f43c487 passed in
-23 min 11 s, beside the release run.
+23 min 11 s, beside the release run, and ad8402a, with the clamped re-send case in
+``regions``, in 22 min 4 s on an otherwise idle machine.
 
 Release run
 -----------
