@@ -629,6 +629,37 @@
     expect_saved(R0 + 14, to_fixed(30.0), what);
   endtask
 
+  // STATUS[10]. A region load at a row start in E to E + 5 leaves the dump
+  // of E an old generation, which sets the sticky bit, and only a STATUS
+  // write clears it: two later dumps of the active generation must leave it
+  // set. A row start at E - 1 or E + 20 leaves every dump of the active
+  // generation, and the bit clear.
+  task automatic old_generation_case(input int offset, input int region);
+    string what;
+    logic [63:0] sticky;
+    what = $sformatf("STATUS[10] after a region load at epoch boundary + %0d", offset);
+    sticky = (offset < ACCEPT_CYCLE - 1) ? 64'h400 : 64'h0;
+    ring_write(A_STATUS, 64'h0);
+    expect_status(64'h0, 64'h400);
+    pulse_select(region);
+    core_idle(LEAD);
+    core_align(offset);
+    drive_row(24, 0, 1);
+    if (sample_row_start < 0 || ((sample_row_start - e0) % EPOCH + EPOCH) % EPOCH != offset) begin
+      fail($sformatf("%s: row start in cycle %0d, %0d cycles after the epoch boundary", what, sample_row_start,
+                     ((sample_row_start - e0) % EPOCH + EPOCH) % EPOCH));
+    end
+    core_idle(EPOCH);
+    if (trk_region != region) begin
+      fail($sformatf("%s: region %0d active, expected %0d", what, trk_region, region));
+    end
+    expect_status(sticky, 64'h400);
+    core_idle(2 * EPOCH);
+    expect_status(sticky, 64'h400);
+    ring_write(A_STATUS, 64'h0);
+    expect_status(64'h0, 64'h400);
+  endtask
+
   task automatic test_regions();
     logic [63:0] rec;
     int region;
@@ -736,6 +767,13 @@
     end
     core_idle(1);
     drain();
+
+    // THE OLD GENERATION FLAG
+    old_generation_case(0, R0 + 2);
+    old_generation_case(3, R0 + 3);
+    old_generation_case(5, R0 + 2);
+    old_generation_case(EPOCH - 1, R0 + 3);
+    old_generation_case(20, R0 + 2);
     ring_write(A_CTRL, 64'h0);
     expect_min(region_loads, 70, "region loads");
     tstat_finish(20, 20);
