@@ -3,6 +3,7 @@ include tools/tools.mk
 -include tools/probes.mk
 -include tools/gates.mk
 -include tools/eq_release.mk
+-include tools/faults.mk
 include mk/ci.mk
 include mk/signoff.mk
 include mk/reports.mk

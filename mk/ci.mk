@@ -50,7 +50,7 @@ early-top: synth-top
 # lane, so that no two makes build it at once. Each chain runs its steps one
 # after another and stops at the first that fails.
 CI_LAYOUT := ci-flow test-check-floorplan eq-lane test-checks early-lane early-top
-CI_CHECKS := bench-probes survivors survivors-mutants gates-formal gates-formal-mutants gate-edges test-gate-edges \
+CI_CHECKS := bench-probes bench-faults test-bench-faults survivors survivors-mutants gates-formal gates-formal-mutants gate-edges test-gate-edges \
   test-gate-test-pins test-check-abstract test-budget-report test-period-whatif test-power-report
 
 ci-layout:

@@ -5,7 +5,8 @@
 .PHONY: signoff signoff-levels signoff-checks own-checks reports
 
 own-checks: flat-timing flat-timing-1000 scan-lane scan-top xcheck bench-probes check-cells tstat-formal gates-formal survivors \
-  gate-edges gate-test-pins eq-release test-eq-release check-floorplan-top check-base test-check-base
+  gate-edges gate-test-pins eq-release test-eq-release check-floorplan-top check-base test-check-base \
+  bench-faults test-bench-faults
 
 # Reports of the routed design, committed from the release run
 reports: clock-report hold-classes risk-paths budget-report test-clock-gates test-risk-gates test-hold-classes
