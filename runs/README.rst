@@ -404,3 +404,14 @@ rests on the SRAMs' typical-only timing, are estimates.
      - 0
      - 27,725 and 14,813
      - 2026-12-26-release-1.6.rst
+   * - release 1.6.1: release 1.6's design and layout with the bench's STATUS[10] cases and the listed faults; clean clone, empty build, --release (all six levels SIGNOFF PASS, every own check passing)
+     - 3633a43
+     - six levels
+     - GDS, sign-off, own checks
+     - 1.1: lane +17.0, top +86.5, flat +13.5; 1.0: lane +108.0, top +177.5, flat +104.5
+     - 0
+     - lane +13.3, top +7.1, flat +6.2
+     - 0
+     - 0
+     - 27,725 and 14,813
+     - 2026-12-27-release-1.6.1.rst
