@@ -52,7 +52,10 @@ CI
 43 s, with the release run beside it on 14 of the machine's 15 cores. Its
 lane and top mutant checks took 1,500 and 1,558 s. The top's draw kept 26 of
 30 (survivors 0, 19, 24, 30) and 18 of 20 in the control draw (96, 98);
-survivor 101 of release 1.6's draw is killed.
+survivor 101 of release 1.6's draw is killed. On the record commit 985df16
+it passed in 28 min 43 s on an otherwise idle machine, its lane and top
+mutant checks taking 1,150 and 1,252 s and the top's bench 71 s (release
+1.6's CI took 22 to 23 minutes).
 
 Release run
 -----------
